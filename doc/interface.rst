@@ -1,0 +1,812 @@
+Topaz-ISP pixel cluster interface
+=================================
+
+The cluster (``topaz_cluster``) takes 12-bit samples on an AXI4-Stream input,
+passes them through up to six identical tiles (``topaz_tile``) in an order that
+software sets in the stream switch, and returns up to three 12-bit planes on a
+48-bit AXI4-Stream output. An AHB-Lite slave on its own clock gives access to
+every register and memory. This manual gives what is seen at the ports and in
+the registers. The numbers in it are the ones that the testbench and the
+reference model use.
+
+Cluster ports
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 800 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 400 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - AHB-Lite reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 16
+     - clk
+     - input sample in bits 11:0, bits 15:12 ignored
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk
+     - input valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk
+     - input ready, driven from a register
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - clk
+     - start of frame, on the first sample of a frame
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - clk
+     - end of line, on the last sample of a line
+   * - ``m_axis_tdata``
+     - out
+     - 48
+     - clk
+     - plane k in bits 16k+11:16k, other bits 0
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - clk
+     - output valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - clk
+     - output ready
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - clk
+     - start of frame
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - clk
+     - end of line
+   * - ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - interrupt, level, active high
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in[31:0]``
+     - in
+     - 32
+     - clk, hclk
+     - scan chain inputs
+   * - ``scan_out[31:0]``
+     - out
+     - 32
+     - clk, hclk
+     - scan chain outputs, 0 until the chains are stitched
+
+Every data port is registered inside the cluster. The two clocks are
+asynchronous. In scan shift mode both clocks run at 100 MHz.
+
+Stream protocol
+---------------
+
+Both stream ports follow AXI4-Stream. A transfer takes place in a cycle in
+which valid and ready are both high. A sample is the 12-bit value in
+``s_axis_tdata[11:0]``. A frame is ``height`` lines of ``width`` samples, where
+``width`` and ``height`` are set in each tile. TUSER is high on the first sample
+of a frame and TLAST on the last sample of each line.
+
+On the output, one transfer carries one pixel of every routed plane. Pixels
+leave in raster order, with TUSER on the first pixel of a frame and TLAST on the
+last pixel of each line. A plane that is not routed reads 0.
+
+Frames of the wrong shape are handled as described under `Malformed frames`_.
+
+Address map
+-----------
+
+All registers are 32 bits wide and word aligned. Only 32-bit transfers
+(``hsize`` = 2) to word-aligned addresses are supported. Any other size, an
+unaligned address or an address not listed below ends with an ERROR response
+and has no side effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - clock
+     - contents
+   * - 0x0000 to 0x0007
+     - hclk
+     - identification and crossing status
+   * - 0x0100 to 0x0147
+     - clk
+     - routing and interrupt
+   * - 0x0200 to 0x02B7
+     - clk
+     - status counters
+   * - 0x4000 + 0x2000 t
+     - clk
+     - configuration space of tile t (t = 0 to 5), 8 KiB each
+
+Registers in the hclk domain answer with no wait state. Every access to the clk
+domain passes the crossing and holds ``hreadyout`` low until the clk domain has
+answered, typically for 8 to 12 hclk cycles.
+
+Cluster registers
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x0000
+     - ID
+     - RO
+     - 0x544F5041
+     - identification
+   * - 0x0004
+     - CROSS_STATUS
+     - RO
+     - 1
+     - bit 0: the clk domain is in reset, as seen from hclk
+   * - 0x0100 + 4k
+     - ROUTE[k]
+     - RW
+     - 0
+     - bits 4:0: source plane of sink k (k = 0 to 8)
+   * - 0x0140
+     - IRQ_STATUS
+     - W1C
+     - 0
+     - interrupt events, see below
+   * - 0x0144
+     - IRQ_MASK
+     - RW
+     - 0
+     - 1 enables the event of the same bit
+   * - 0x0200 + 0x20 t + 4c
+     - COUNT[t][c]
+     - RW
+     - 0
+     - status counter c of tile t
+
+Writes to a read-only register end with an ERROR response. A ROUTE write is
+compared as a 32-bit number with the range 0 to 19. In IRQ_STATUS and IRQ_MASK,
+bits that are not listed read 0 and ignore writes.
+
+Stream switch
+~~~~~~~~~~~~~
+
+The switch has seven sources and nine sinks. Sinks 0 to 5 are the inputs of
+tiles 0 to 5, and sinks 6, 7 and 8 are output planes 0, 1 and 2. ROUTE[k]
+selects the source plane of sink k:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ROUTE value
+     - source plane
+   * - 0
+     - none
+   * - 1
+     - the stream input
+   * - 2 + 3t + p
+     - plane p (0 to 2) of tile t (0 to 5), 2 to 19
+   * - 20 to 31
+     - reserved: the write ends with an ERROR response and has no effect
+
+A tile's plane p is bits 12p+11:12p of its output. A source that feeds several
+sinks advances only when every one of them accepts (fork). The output transfer
+is valid only when at least one output plane is routed and every routed plane
+has data (join). It takes TUSER and TLAST from the lowest-numbered routed plane.
+With no output plane routed, no transfer leaves the cluster.
+
+A tile output that no sink selects is drained: its pixels are taken and
+dropped, so that a tile can run for its statistics alone. The stream input is
+not drained: ``s_axis_tready`` is low while no sink selects the stream input.
+
+Branches that a fork splits and the output joins must have equal latency, for
+example tiles that run the same window size on planes of one source. Otherwise
+the fork and the join wait on each other and the stream stops. The output stall
+counter of the tile that feeds the fork then counts every cycle. An abort of the
+tiles concerned clears the state.
+
+ROUTE[0] to ROUTE[5] accept a write only while the tile of that sink is stopped.
+ROUTE[6] to ROUTE[8] accept a write only while all six tiles are stopped. A write
+at another time ends with an ERROR response and has no effect.
+
+Every source and every sink has a register slice, so a sample needs at least
+four cycles from one tile's output to the next tile's input.
+
+Interrupt
+~~~~~~~~~
+
+IRQ_STATUS collects events, one bit for each tile t:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - event
+   * - t (0 to 5)
+     - tile t completed a frame
+   * - 8 + t
+     - tile t set an error flag
+   * - 16 + t
+     - tile t stopped
+
+A bit is set by its event and cleared by writing 1 to it. An event in the same
+cycle as the clearing write wins. ``irq`` is high while any bit of IRQ_STATUS
+and the same bit of IRQ_MASK are both 1. It is synchronized into hclk, so it
+follows IRQ_STATUS after up to four hclk cycles.
+
+Status counters
+~~~~~~~~~~~~~~~
+
+Each tile t has six 32-bit counters. They count in every cycle in which their
+event occurs, wrap at 2^32, and are cleared by a write of any value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - c
+     - address offset
+     - counts
+   * - 0
+     - 0x00
+     - samples taken at the tile's input
+   * - 1
+     - 0x04
+     - pixels sent from the tile's output
+   * - 2
+     - 0x08
+     - input stall cycles: the tile is offered a sample and does not take it
+   * - 3
+     - 0x0C
+     - output stall cycles: the tile offers a pixel and it is not taken
+   * - 4
+     - 0x10
+     - frames completed
+   * - 5
+     - 0x14
+     - cycles in which the tile detected at least one error
+
+Tile configuration space
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration space of tile t starts at 0x4000 + 0x2000 t. The byte offset
+within it, divided by four, is the tile's word address ``cfg_addr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word address
+     - contents
+   * - 0x000 to 0x00A
+     - tile registers
+   * - 0x200 to 0x3FF
+     - program memory: bundle b at 0x200 + 2b (bits 31:0) and 0x201 + 2b (bits 63:32)
+   * - 0x400 + 0x100 e
+     - scratchpad of element e, 256 words (e = 0 to N_PE - 1)
+
+Other word addresses are unmapped. With N_PE = 2, the scratchpads occupy 0x400
+to 0x5FF.
+
+Tile registers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - bit 0 ENABLE; bit 1 ABORT (write 1 to abort, reads 0)
+   * - 0x001
+     - STATUS
+     - RO
+     - 1
+     - bit 0 STOPPED
+   * - 0x002
+     - ERROR
+     - W1C
+     - 0
+     - error flags, see below
+   * - 0x003
+     - MODE
+     - RW, stopped
+     - 0
+     - bit 0: 1 for the 5x5 window, 0 for 3x3
+   * - 0x004
+     - WIDTH
+     - RW, stopped
+     - 3
+     - bits 11:0: samples per line, 3 to 2,560
+   * - 0x005
+     - HEIGHT
+     - RW, stopped
+     - 3
+     - bits 15:0: lines per frame, 3 to 65,535
+   * - 0x006
+     - PIXEL_START
+     - RW, stopped
+     - 0
+     - bits 7:0: first bundle of the pixel kernel
+   * - 0x007
+     - PIXEL_LENGTH
+     - RW, stopped
+     - 4
+     - bits 8:0: bundles in the pixel kernel, 4 to 256
+   * - 0x008
+     - FRAME_START
+     - RW, stopped
+     - 0
+     - bits 7:0: first bundle of the frame kernel
+   * - 0x009
+     - FRAME_LENGTH
+     - RW, stopped
+     - 0
+     - bits 8:0: bundles in the frame kernel, 0 (none) or 4 to 256
+   * - 0x00A
+     - INFO
+     - RO
+     - N_PE
+     - bits 1:0: elements in the tile
+
+CTRL, ERROR and the reads of every register are allowed at any time. The
+registers marked "stopped", the program memory and the scratchpads accept an
+access only while STOPPED is 1. An access at another time ends with an ERROR
+response and has no effect. A write to MODE, WIDTH, HEIGHT or a kernel register
+is compared as a 32-bit number with the listed range (MODE 0 to 1, a start 0 to
+255), and a value outside it ends with an ERROR response and has no effect. For
+FRAME_LENGTH the values 1 to 3 are outside the range. In CTRL and ERROR, bits
+that are not listed read 0 and ignore writes. A write to STATUS or INFO, or an
+access to an unmapped word, ends with an ERROR response.
+
+Program memory is written in bundle halves. A write of the low half (even word
+address) is held in the tile. A write of the high half (odd word address) writes
+the whole bundle, with the held low half in bits 31:0. Software therefore writes
+the low half first. Reads return either half of the stored bundle.
+
+The ERROR flags are sticky and are cleared by writing 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - set when
+   * - 0
+     - ILLEGAL
+     - an element decodes an illegal instruction
+   * - 1
+     - SLOT1_SCRATCH
+     - slot 1 addresses the scratchpad
+   * - 2
+     - SCRATCH_BUSY
+     - slot 0 addresses the scratchpad in the bundle after a scratchpad SB or SH
+   * - 3
+     - BAD_ACCESS
+     - a load or store is unaligned, unmapped, a store to a read-only address, a load from a store-only address, or an SB or SH to a result register
+   * - 4
+     - LONG_LINE
+     - a line has more samples than WIDTH
+   * - 5
+     - SHORT_LINE
+     - a line ends before WIDTH samples
+   * - 6
+     - EARLY_SOF
+     - a start of frame arrives in mid-frame
+   * - 7
+     - NO_SOF
+     - the first sample of a frame has no start of frame
+
+An event in the same cycle as the clearing write wins.
+
+Running and stopping a tile
+---------------------------
+
+After reset a tile is stopped. Software loads the program and the tables, sets
+MODE, WIDTH, HEIGHT and the kernels, sets the routes and writes ENABLE = 1. The
+tile then clears STOPPED and waits for a start of frame.
+
+Clearing ENABLE requests a stop at the next frame boundary. A tile that is
+waiting for a start of frame stops at once. A tile inside a frame completes the
+frame, its last output rows, its frame kernel and the drain of its output FIFO,
+and then stops. STOPPED rises when the tile has stopped, and sets the stopped
+event in IRQ_STATUS. Reset leaves the tile stopped without that event.
+
+Writing ABORT = 1 stops the tile at once. The tile issues no further bundle,
+drops the partial frame, empties its line state and output FIFO, clears ENABLE
+and sets STOPPED within 16 cycles. The register slices of the switch at the
+tile's input and output are emptied when the write takes effect. Bundles that
+were already issued complete, so the scratchpad holds the effect of every bundle
+issued before the abort. The results of the aborted iteration are dropped.
+
+A stopped tile takes no input (its input stalls) and sends no output.
+
+Processing
+----------
+
+A tile processes one frame at a time. For every output pixel it runs the pixel
+kernel once on each element, and after the last pixel of a frame it runs the
+frame kernel once if FRAME_LENGTH is not 0. The output frame has the size of the
+input frame.
+
+Pixel groups
+~~~~~~~~~~~~
+
+The N_PE elements execute the same bundle in lockstep on N_PE adjacent pixels.
+Pixel group g of line y holds the pixels x = N_PE g + e, for e = 0 to N_PE - 1.
+A line has ceil(WIDTH / N_PE) groups. A pixel with x >= WIDTH in the last group
+is a dummy: it is computed but its result is dropped.
+
+Output row y is computed once input line y + 2 (5x5) or y + 1 (3x3) has arrived.
+The last two rows (5x5) or the last row (3x3) of a frame are computed from the
+stored lines after the last input line. The tile takes the first sample of the
+next frame only after the last group of the current frame has started.
+
+A kernel iteration starts when the window of its group is complete and the
+output FIFO has room for its N_PE results. Between iterations the tile issues
+empty bundles. The bundles of one iteration are issued in consecutive cycles.
+
+Bundles and slots
+~~~~~~~~~~~~~~~~~
+
+A bundle is 64 bits. Bits 31:0 are the instruction of slot 0 and bits 63:32 the
+instruction of slot 1. A kernel is a start address S and a length K, and its
+bundles are at S, S + 1 and so on up to S + K - 1, modulo 256. The program
+counter of slot 0 of bundle b is 8b and that of slot 1 is 8b + 4. AUIPC uses
+it.
+
+Instruction set
+~~~~~~~~~~~~~~~
+
+Each slot executes one instruction of RV32E with the standard encodings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - instructions
+   * - upper immediate
+     - LUI, AUIPC
+   * - register and immediate
+     - ADDI, SLTI, SLTIU, XORI, ORI, ANDI, SLLI, SRLI, SRAI
+   * - register and register
+     - ADD, SUB, SLL, SLT, SLTU, XOR, SRL, SRA, OR, AND
+   * - multiply
+     - MUL (bits 31:0 of the product)
+   * - load
+     - LB, LH, LW, LBU, LHU
+   * - store
+     - SB, SH, SW
+
+Every other encoding is illegal: branches, jumps, SYSTEM, FENCE, MULH, MULHSU,
+MULHU, DIV, DIVU, REM, REMU, reserved function codes, and any instruction that
+names a register above x15 in a field that its format uses. An illegal
+instruction executes as a NOP and sets ILLEGAL.
+
+Registers and result visibility
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each element has registers x1 to x15 of 32 bits. x0 reads 0 and ignores writes.
+The registers keep their values between iterations and between frames, and
+reset clears them.
+
+Both slots of a bundle read their operands before either writes. If both slots
+write one register, slot 1 wins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result of bundle i
+     - visible to
+   * - LUI, AUIPC, register-immediate and register-register instructions
+     - bundle i + 1 and later
+   * - MUL, loads
+     - bundle i + 2 and later; bundle i + 1 reads the value from before bundle i
+
+A register written by a load or MUL in the last bundle of a kernel must not be
+read by the first bundle of the next iteration, because the number of empty
+bundles between iterations varies. The program checker rejects such kernels.
+
+Element address map
+~~~~~~~~~~~~~~~~~~~
+
+Loads and stores use byte addresses. Bits 31:11 of the address are ignored, so
+the map repeats every 2 KiB. Words are little endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte address
+     - contents
+     - access
+   * - 0x000 to 0x3FF
+     - scratchpad, 256 words
+     - load and store, slot 0 only
+   * - 0x400 to 0x463
+     - window, 25 words
+     - load
+   * - 0x480 to 0x493
+     - pixel registers, 5 words
+     - load
+   * - 0x4C0 to 0x4CB
+     - result registers OUT0 to OUT2
+     - SW only
+   * - 0x464 to 0x47F, 0x494 to 0x4BF, 0x4CC to 0x7FF
+     - unmapped
+     - none
+
+A load or store is performed only if it is aligned (LW and SW to a multiple of
+4, LH, LHU and SH to a multiple of 2), mapped, allowed for its kind and slot,
+and not a colliding scratchpad access. Otherwise it sets every flag that applies
+(SLOT1_SCRATCH, SCRATCH_BUSY, BAD_ACCESS). A load that is not performed leaves
+its destination register unchanged, and a store that is not performed changes
+nothing.
+
+Window
+~~~~~~
+
+The word at 0x400 + 4 (5 (dy + 2) + dx + 2), for dy and dx from -2 to 2, holds
+the sample at (x + dx, y + dy) zero-extended to 32 bits, where (x, y) is the
+element's pixel. LB, LBU, LH and LHU read parts of that word. In 3x3 mode the
+words with |dx| = 2 or |dy| = 2 read 0.
+
+At the frame edges the window mirrors without repeating the edge sample. A
+column x' < 0 reads column -x', and a column x' >= WIDTH reads column
+2 (WIDTH - 1) - x'. Rows are mirrored in the same way with HEIGHT. A column
+x' > WIDTH + 1, which only a dummy pixel reaches, reads 0. Every load of an
+iteration sees the window of that iteration's group.
+
+In the frame kernel the window reads 0.
+
+Pixel registers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte address
+     - contents
+   * - 0x480
+     - x of the element's pixel (in the frame kernel, 0)
+   * - 0x484
+     - y of the element's pixel (in the frame kernel, HEIGHT)
+   * - 0x488
+     - element index e
+   * - 0x48C
+     - WIDTH
+   * - 0x490
+     - HEIGHT
+
+Results
+~~~~~~~
+
+OUT0, OUT1 and OUT2 are at 0x4C0, 0x4C4 and 0x4C8. SW stores bits 11:0 of its
+data. The three registers read as 0 at the start of every iteration. At the end
+of a pixel iteration the values of every element go to the output FIFO, and
+are sent in pixel order as one output transfer each, with OUT0 to OUT2 as
+planes 0 to 2. Dummy pixels are dropped. The frame kernel produces no output.
+
+Scratchpad
+~~~~~~~~~~
+
+Each element has a scratchpad of 256 words, a single-port memory without a
+write mask. Only slot 0 can access it. A slot 1 access sets SLOT1_SCRATCH and is
+not performed. SB and SH to the scratchpad read the word in the memory stage and
+write the merged word one cycle later, so the next bundle, across the kernel
+wrap too, must not access the scratchpad. The hardware drops a scratchpad access
+in the cycle right after an SB or SH to the scratchpad and sets SCRATCH_BUSY.
+Inside an iteration that is always the next bundle. At the wrap it depends on
+whether empty bundles separate the iterations, so the outcome there is not
+defined and the program checker rejects such a kernel.
+
+Software reads and writes the scratchpads through the configuration space
+while the tile is stopped, for example to load a lookup table or read partial
+histograms between frames.
+
+Program checker
+~~~~~~~~~~~~~~~
+
+The reference model's program checker rejects a kernel that:
+
+- contains an illegal instruction,
+- has a load or store in slot 1 whose base register is not x0 (its address may
+  reach the scratchpad),
+- has a load or store in slot 0 whose base register is not x0 in the bundle
+  after an SB or SH whose base register is not x0, including the wrap from the
+  last bundle to the first,
+- reads in its first bundle a register that its last bundle writes by a load or
+  MUL,
+- or has a length outside 4 to 256.
+
+The hardware does not rely on the checker. The error flags above show every
+rejected case that reaches it.
+
+Malformed frames
+----------------
+
+A tile always sends complete frames of WIDTH by HEIGHT pixels. It repairs its
+input as follows, and sets the flag named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - tile action
+     - flag
+   * - a sample without TUSER where a frame must start
+     - the sample is taken and dropped; so is every sample until one with TUSER
+     - NO_SOF, once for each run of dropped samples
+   * - TLAST before WIDTH samples
+     - the rest of the line reads 0
+     - SHORT_LINE
+   * - no TLAST on sample WIDTH - 1 of a line
+     - the line ends there; the samples that follow are dropped up to and including the next TLAST
+     - LONG_LINE
+   * - TUSER on a sample other than the first of a frame
+     - the current line and the remaining lines of the frame read 0, and the sample starts a new frame
+     - EARLY_SOF
+
+A sample with TUSER ends the dropping of a long line, and is handled as a start
+of frame. After HEIGHT lines the frame is complete, and a further sample
+without TUSER is a missing start of frame.
+
+Resets
+------
+
+Each clock domain has its own reset. Both reset pins are asynchronous and pass
+a two-stage synchronizer, so a reset must stay asserted for at least 8 cycles
+of its clock, with the clock running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - every register of the clk domain returns to its reset value: tiles stop, routes are none, counters and IRQ_STATUS clear, the switch slices empty. ``s_axis_tready`` and ``m_axis_tvalid`` are low. Program memories, scratchpads and line buffers keep their contents. The hclk domain runs on. An access to the clk domain that is waiting when the clk domain enters reset, or that starts while it is in reset, ends with an ERROR response. CROSS_STATUS bit 0 is 1 while the clk domain is in reset. ``irq`` falls.
+   * - ``hresetn`` alone
+     - the AHB-Lite slave and the hclk side of the crossing return to their reset state, and ``irq`` is low until the interrupt level has passed the synchronizer again. The clk domain runs on, and the stream is not affected. An access in flight is abandoned. If the clk side had already taken it, it completes there, and its answer is discarded.
+
+No port accepts a transfer while the logic behind it is in reset. A transfer
+whose address phase falls in the first hclk cycles after ``hresetn`` rises,
+while the slave's synchronized reset is still active, is not lost: the slave
+captures it, holds ``hreadyout`` low until its reset has ended and then
+completes it. The first access to the clk domain after ``rst_n`` rises may end
+with an ERROR response while CROSS_STATUS bit 0 is still 1. Software polls
+CROSS_STATUS until bit 0 is 0.
+
+Tile ports
+----------
+
+The tile is hardened once and placed six times. Its ports are all synchronous
+to ``clk``, and each one is registered inside the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``tin_valid``, ``tin_data[11:0]``, ``tin_sof``, ``tin_eol``
+     - in
+     -
+     - input sample, start of frame, end of line
+   * - ``tin_ready``
+     - out
+     - 1
+     - input ready
+   * - ``tout_valid``, ``tout_data[35:0]``, ``tout_sof``, ``tout_eol``
+     - out
+     -
+     - output pixel, plane p in bits 12p+11:12p
+   * - ``tout_ready``
+     - in
+     - 1
+     - output ready
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``
+     - in
+     -
+     - configuration request
+   * - ``cfg_ack``, ``cfg_rdata[31:0]``, ``cfg_err``
+     - out
+     -
+     - configuration answer
+   * - ``sts_in``, ``sts_out``, ``sts_in_stall``, ``sts_out_stall``, ``sts_frame``, ``sts_error``
+     - out
+     - 1 each
+     - one-cycle events for the status block
+   * - ``sts_busy``
+     - out
+     - 1
+     - the tile is not stopped
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in[3:0]``
+     - in
+     - 4
+     - scan chain inputs
+   * - ``scan_out[3:0]``
+     - out
+     - 4
+     - scan chain outputs, 0 until the chains are stitched
+
+The tile input and output follow the valid and ready rules of AXI4-Stream. The
+tile's ``tin_ready`` and ``tout_valid`` come from registers, so a tile needs a
+slot of slack on its input to take a sample every cycle.
+
+``cfg_req`` is high for exactly one cycle for each access, with ``cfg_we``,
+``cfg_addr`` and ``cfg_wdata`` valid in that cycle. The tile answers every
+access with ``cfg_ack`` high for exactly one cycle, two or more cycles later,
+with ``cfg_rdata`` and ``cfg_err`` valid in that cycle. The requester starts no
+new access before the answer. ``cfg_err`` high is an ERROR response, with no
+effect. A tile in reset answers no access.
+
+``sts_in`` and ``sts_out`` mark a transfer at the tile input and output.
+``sts_in_stall`` marks a cycle with ``tin_valid`` high and ``tin_ready`` low, and
+``sts_out_stall`` a cycle with ``tout_valid`` high and ``tout_ready`` low.
+``sts_frame`` marks the completion of a frame: its last pixel sent and its frame
+kernel done. ``sts_error`` marks a cycle in which one or more error flags were
+set. The events reach the status block one or two cycles after they occur.

@@ -1,0 +1,17 @@
+module topaz_sync2 #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // two stages, no reset: a reset lasts at least 8 cycles, so both stages settle
+  logic [WIDTH-1:0] stage1;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    q <= stage1;
+  end
+
+endmodule

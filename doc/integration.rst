@@ -1,0 +1,87 @@
+Topaz-ISP pixel cluster integration notes
+=========================================
+
+The cluster is delivered as one hard macro, ``topaz_cluster``, that contains six
+copies of the hardened tile ``topaz_tile``. The SoC places two clusters, one
+for each concurrent camera. This note lists what the SoC must provide and what
+it receives.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - requirement
+   * - ``clk``
+     - 800 MHz, from the SoC clock controller beside the southwest corner
+   * - ``hclk``
+     - 400 MHz AHB-Lite fabric clock, asynchronous to ``clk``
+   * - ``rst_n``, ``hresetn``
+     - active low, asynchronous, each asserted for at least 8 cycles of its clock with the clock running
+
+The two resets may be asserted and released in any order. The effect of each
+reset alone is given in the interface manual (doc/interface.rst, "Resets"). In
+scan shift both clocks run at 100 MHz and ``scan_en`` is 1.
+
+Port timing
+-----------
+
+The cluster is timed with these budgets, counted from the mean clock arrival at
+the cluster's registers. Every port is driven by the equivalent of a BUFx4 cell
+and loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``s_axis_*``, ``m_axis_*``
+     - ``clk``
+     - 550 ps
+     - 500 ps
+   * - AHB-Lite, ``irq``
+     - ``hclk``
+     - 1,200 ps
+     - 1,100 ps
+
+Every data port is registered inside the cluster, so the SoC sees no
+combinational path through it.
+
+Pins and outline
+----------------
+
+The outline is about 2:1 (planned 553 x 276 um, fixed at RTL freeze). The clock
+pin sits at the southwest corner. The stream input is on the west edge at the
+spine and the output on the east edge at the spine. AHB-Lite, ``irq``, the
+resets and the scan pins are on the south edge near the clock corner. The LEF
+abstract gives the exact pin order.
+
+Power
+-----
+
+The cluster uses M1 to M7 for signals and carries power on M8 and M9. The SoC
+feeds the M9 straps from bumps on a 50 um pitch for each rail, each under a
+16 um pad. Of the 2.5% static IR-drop limit, 1.7% is allowed from the bumps to
+the tile pins and the spine cells, and 0.8% inside each tile.
+
+Hand-off views
+--------------
+
+``make`` builds, for each level, the GDS, the LEF abstract, Liberty timing
+views at the slow and fast corners, the netlist, the SPEF and the SDC, under
+``build/``. The tile's views are used by the cluster and are not needed by the
+SoC. The SRAM views are typical-only, so timing figures that rest on them are
+estimates.
+
+Software
+--------
+
+After both resets software polls CROSS_STATUS until bit 0 is 0, then loads each
+tile's program, tables and registers, sets the routes and enables the tiles.
+Branches that a fork splits and the output joins must have equal latency. A
+deadlocked fork shows as a steadily rising output stall counter of the forking
+tile and is cleared by aborting the tiles concerned.

@@ -1,0 +1,338 @@
+Topaz-ISP pixel cluster specification
+=====================================
+
+The Topaz-ISP pixel cluster is the programmable SIMD stage of a smartphone
+camera ISP. The application processor carries two clusters, one for each
+concurrent camera. A cluster takes 12-bit samples on an AXI4-Stream input,
+passes them through a chain of up to six identical tiles that a registered
+stream switch connects in any order, and returns up to three 12-bit planes on a
+48-bit AXI4-Stream output. It is built in ASAP7 for 800 MHz at the slow corner
+(SS, 0.63 V, 100 C).
+
+Each tile holds a neighborhood controller with four line buffers, a sequencer
+with a program memory, N_PE processing elements that execute one 64-bit bundle
+in lockstep on adjacent pixels, and an output serializer. The organization
+follows "eISP: a Programmable Processing Architecture for Smart Phone Image
+Enhancement", section IV (computing tiles of two-way VLIW processors behind a
+neighborhood controller) and section V (kernels of a few cycles a pixel,
+partial histograms in the scratchpads, algorithms spread over chained tiles).
+The ports, registers and programming model are specified in the interface
+manual (doc/interface.rst).
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+   * - top
+     - ``topaz_cluster``
+     - 1
+   * - tile, hardened
+     - ``topaz_tile``
+     - ``u_tile0`` to ``u_tile5``
+
+``u_tile0`` to ``u_tile2`` form the south row, west to east, in orientation R0.
+``u_tile3`` to ``u_tile5`` form the north row, west to east, mirrored (MX). The
+northeast tile is ``u_tile5``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - domain
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - tiles, stream switch, loader, counters
+   * - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - AHB-Lite slave and its side of the crossing
+
+The clocks are asynchronous. The modes are func (``scan_en`` = 0) and shift
+(``scan_en`` = 1, both clocks at 100 MHz). Setup uncertainty is 30 ps and hold
+uncertainty 5 ps in both modes.
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan
+flip-flop has a reset pin. ``rst_n`` and ``hresetn`` are asynchronous at the
+cluster pins and each passes a two-stage synchronizer. The synchronized
+``rst_n`` is registered again in the spine and once more at each tile input.
+
+Cluster
+-------
+
+The spine between the two tile rows holds the top's own logic.
+
+- The stream switch has seven sources and nine sinks, with a register slice at
+  every source and sink. A sink selects one source plane. A source that feeds
+  several sinks advances when all of them accept (fork), and the output is
+  valid when every routed plane has data (join).
+- The AHB-Lite slave answers its own registers on hclk and passes every other
+  access through one request and acknowledge crossing with held address and
+  data. The crossing is safe against a reset of either domain alone.
+- The loader decodes the crossing's requests into the switch's routes, the
+  status block and the configuration bus of each tile.
+- The status block keeps six 32-bit counters for each tile and the interrupt
+  status, mask and level.
+
+The rules that software sees are in the interface manual. A fork whose branches
+differ in latency deadlocks the switch. This is a configuration rule, shown by
+the output stall counter of the forking tile and cleared by abort, not a
+hardware fix.
+
+Tile
+----
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - work
+   * - issue
+     - 0
+     - the sequencer's address register drives the program memory
+   * - fetch
+     - 1
+     - the bundle arrives and is registered beside each element
+   * - decode
+     - 2
+     - decode, register file read (four ports), write-through from write back
+   * - execute
+     - 3
+     - operand bypass, ALU and shifter, address adder, first multiplier stage, scratchpad address
+   * - memory
+     - 4
+     - scratchpad data, 25-to-1 window multiplexer, second multiplier stage
+   * - write back
+     - 5
+     - register file write (two ports), result registers, SB and SH merge write
+
+An ALU result reaches the next bundle through a bypass from the execute
+register to the execute operands. Load and MUL results reach the bundle after
+next through a bypass from the write-back register. There are no interlocks:
+the visibility rules of the interface manual are the pipeline's own timing.
+
+The sequencer starts an iteration when the neighborhood controller has the
+window of the next pixel group and the serializer has room for its results. It
+tells the controller which group it takes in the issue cycle of the first
+bundle, and the controller moves that group into the window registers three
+cycles later, so the window changes between the memory stages of the last
+bundle of one iteration and the first bundle of the next.
+
+Neighborhood controller
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Samples are packed ten to a 128-bit word (bits 119:0), so a 256-word line
+buffer holds one line of up to 2,560 samples. Four line buffers hold the four
+previous lines. While a line arrives, each stored line is read one word ahead
+of the samples that need it, and the incoming line overwrites the oldest line
+word by word after its word has been read. Each single-port buffer then makes
+at most two accesses in ten cycles.
+
+Columns of five samples are built from the incoming sample and the four stored
+samples at the same position, with the rows mirrored at the top and bottom of
+the frame. Mirrored columns at the line ends are copies of columns already
+held. Staging columns collect the next group while the elements read the
+current window. The window registers hold 5 rows by N_PE + 4 columns, which is
+360 bits at N_PE = 2, placed between the elements.
+
+Serializer
+~~~~~~~~~~
+
+Each element's result registers go to a FIFO of at least 2 N_PE entries at the
+end of each pixel iteration. The serializer sends them in pixel order and drops
+the dummy pixels past the line's end.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - size (um)
+     - per tile
+     - total
+   * - line buffer
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 4
+     - 24
+   * - program
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 1
+     - 6
+   * - scratchpad
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - N_PE
+     - 12 at N_PE = 2
+
+That is 42 SRAMs at N_PE = 2. Each sits behind a wrapper (``topaz_sram_line``,
+``topaz_sram_prog``, ``topaz_sram_scratch``). The SRAM views are typical-only
+at 0.7 V, with 218 ps from clock to output and 50 ps of setup and hold, so
+their instances carry a 10% derate. Figures that rest on these views are
+estimates.
+
+Sizing
+------
+
+The plan estimates 27,000 cells for a tile at N_PE = 2 (about 10,500 for each
+element and 6,000 for the controller, sequencer and serializer) and 18,000 for
+the top's own logic, 180,000 placed cells in all. N_PE is set from the first
+synthesis of both levels, within 1 to 3, to the value that comes nearest to
+180,000 placed cells. The count and the decision are recorded in the run
+records.
+
+Timing budgets
+--------------
+
+At 1.25 ns with 30 ps of setup uncertainty, a 5% late derate on cells and nets
+and about 40 ps of clock-to-output and setup, a register-to-register path has
+about 1.1 ns for logic and wire at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - structure
+   * - ALU bypass
+     - execute register, bypass multiplexer, 32-bit adder or shifter, execute register (about 0.7 ns)
+   * - multiplier
+     - partial products and carry-save tree in execute, final adder in memory (about 0.9 ns each)
+   * - bundle fan-out
+     - program memory output (218 ps plus 10%) registered once beside each element
+   * - window to load data
+     - window register, 25-to-1 multiplexer in the element, load result register
+   * - tin to window
+     - at most 6 cycles, line-buffer reads done ahead
+   * - spine
+     - tile output register, source slice, switch multiplexer, sink slice, tile input register
+
+Tile ports are registered inside the tile. Each port path takes at most 25% of
+the period inside the tile (312 ps) and the top gets 75% (938 ps) for the wire
+and its spine register. The AHB-Lite ports meet 1.2 ns of input delay and 1.1 ns
+of output delay at 2.5 ns with a register at every port, which leaves 1.27 ns
+and 1.37 ns inside the cluster.
+
+Max transition is 150 ps on data nets and 80 ps on clock nets. Hold buffers
+must take under 8% of the cell area at each level, and SLVT cells at most 35% of
+the cells, with about 20% aimed at in A0 to leave room for the B0 changes.
+
+Clocking, scan and clock gating
+-------------------------------
+
+The clock pin is at the southwest corner of the cluster. The top's tree runs
+north along the west edge to the spine and then as a balanced tree along the
+spine to the clock pin of each tile, at the middle of its spine-facing edge.
+The cluster pin is about 615 um (Manhattan) from the clock pin of ``u_tile5``.
+The insertion budget of 595 ps is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget
+   * - cluster pin to tile clock pins
+     - 290 ps
+   * - tile pin to tile sinks
+     - 270 ps planned, 350 ps required
+   * - reserve
+     - 35 ps
+
+The repeated wire of the 615 um trunk costs about 229 ps, and each of two
+splits and the input stage about 13 ps, which gives 270 to 285 ps and needs the
+290 ps share. The top's trunk uses double width and spacing on M6 and M7 with
+large buffers about every 180 um. The tile's own trunk from its pin to the
+clock gates uses double width on M5 and M6.
+
+Skew is held to 80 ps inside a tile and 100 ps over the cluster in flat timing.
+Because the tile pins may spread by up to 30 ps, the tile is held to 65 ps and
+the spread of the tile pins to 30 ps, which leaves 5 ps for the spine's
+flip-flops. SRAM clock pins may be clocked early to give hold margin at their
+inputs. They are held to the insertion cap but not to the skew figure. The
+spine's registers are clocked to the mean arrival of the tile registers.
+
+Scan is full scan with mux scan flip-flops (SDFH, whose output is inverted),
+swapped and stitched by the project's own database scripts. A tile has four
+chains. The cluster has 32: tile t chain c is chain 4t + c, and chains 24 to 31
+are the top's own, with the hclk registers on chains of their own. No chain
+ends on the first stage of a synchronizer. Clock gates are ICGx1 cells with
+their test enable on ``scan_en``, one for each element and for wide register
+groups with a common enable.
+
+Floorplan
+---------
+
+Utilization is the area of the standard cells (fill and decap excluded) plus the
+macros, divided by the core area, on the routed tile. The target is 54%. At
+N_PE = 2 the macros of a tile take 7,022 um2 (4 x 1,404.5, 702.2 and
+2 x 351.1) and the cells about 3,900 um2 after scan, tree and repair, so the
+core is about (7,022 + 3,900) / 0.54 = 20,200 um2. The tile is about
+173 x 118 um.
+
+Two rows of three tiles with channels of 12 um and a spine of 30 um give a
+cluster of 3 x 173 + 2 x 12 + 10 = 553 um by 2 x 118 + 30 + 10 = 276 um, about
+2:1 and 0.153 mm2, where the 10 um is the ring at the outline. The outline is
+fixed at RTL freeze from the measured cell area.
+
+In the tile, drawn in R0 with the spine-facing edge at the north, the four line
+buffers form two mirrored pairs along the west and east edges, with their pins
+facing a channel of about 8 um between the two SRAMs of a pair. The
+neighborhood controller's word registers sit in those channels. The window
+registers and the sequencer sit in the middle, element 0 to the west and
+element 1 to the east. The program SRAM sits at the middle of the south edge
+and each scratchpad beside its element along the south edge, pins facing the
+logic. The tile pins are on the north edge: ``tin`` and ``cfg`` over the west
+half, ``tout`` and ``sts`` over the east half, and ``clk`` at the middle.
+
+At the top, the stream input pins are on the west edge at the spine, the output
+pins on the east edge at the spine, and the AHB-Lite, ``irq``, reset and scan
+pins on the south edge near the clock corner. The register block, loader and
+synchronizers sit at the west end of the spine, and each tile's slices and
+counters sit in the spine opposite that tile.
+
+Tiles route signals on M1 to M6, with power straps on M5 and M6 and power pins
+on M6. The top routes signals on M1 to M7 and carries power on M8 and M9, joined
+to the tile pins through M7.
+
+Power and IR drop
+-----------------
+
+The supply enters at bumps on a 50 um pitch for each rail, each feeding the M9
+straps under a 16 um pad. The 2.5% static drop limit is shared between the
+levels, because their drops add: 0.8% inside a tile from its M6 pins, and 1.7%
+from the bumps to the tile pins and the spine cells. SRAM power for IR analysis
+is 3.0 mW for each 256x128, 2.0 mW for each 256x64 and 1.2 mW for each 256x32.
+
+Throughput
+----------
+
+With a 12-bundle kernel, two elements take one sample every 6 cycles, which is
+133.3 Msample/s at 800 MHz and enough for 1080p60 (124.4 Msample/s). A
+1920-sample line needs 960 iterations, or 11,520 cycles. Two iterations of
+overhead for each line (24 cycles) give 1,920 / 11,544 x 800 = 133.06
+Msample/s, so the goal of 133 allows at most two iterations of overhead a line.
+The workload run of the cluster testbench measures the figure.
+
+B0 preparation
+--------------
+
+B0 raises the hold uncertainty to 10 ps and lowers the data transition limit to
+100 ps, as an ECO on the routed A0 tile and top with the clock tree, SRAMs and
+tile placements frozen and at most 3% of the standard cells moved. A0 therefore
+leaves 3 to 5 points of placement whitespace in every region, places no
+dont-touch on data paths, keeps SLVT near 20%, and repairs hold to at least
+10 ps of slack at the tile ports and SRAM inputs where that costs nothing.

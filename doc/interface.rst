@@ -296,10 +296,10 @@ event occurs, wrap at 2^32, and are cleared by a write of any value.
      - counts
    * - 0
      - 0x00
-     - samples taken at the tile's input
+     - samples taken at the tile's input, dropped ones included
    * - 1
      - 0x04
-     - pixels sent from the tile's output
+     - pixels sent from the tile's output, drained ones included
    * - 2
      - 0x08
      - input stall cycles: the tile is offered a sample and does not take it
@@ -487,7 +487,8 @@ Pixel groups
 The N_PE elements execute the same bundle in lockstep on N_PE adjacent pixels.
 Pixel group g of line y holds the pixels x = N_PE g + e, for e = 0 to N_PE - 1.
 A line has ceil(WIDTH / N_PE) groups. A pixel with x >= WIDTH in the last group
-is a dummy: it is computed but its result is dropped.
+is a dummy: it is computed, its scratchpad stores and error flags take effect,
+and its result is dropped.
 
 Output row y is computed once input line y + 2 (5x5) or y + 1 (3x3) has arrived.
 The last two rows (5x5) or the last row (3x3) of a frame are computed from the
@@ -543,7 +544,9 @@ The registers keep their values between iterations and between frames, and
 reset clears them.
 
 Both slots of a bundle read their operands before either writes. If both slots
-write one register, slot 1 wins.
+write one register, slot 1 wins, also for its visibility: when slot 1 writes by
+a load or MUL, bundle i + 1 reads the value from before bundle i even if slot 0
+wrote an ALU result. If both slots store to one result register, slot 1 wins.
 
 .. list-table::
    :header-rows: 1
@@ -646,7 +649,8 @@ write mask. Only slot 0 can access it. A slot 1 access sets SLOT1_SCRATCH and is
 not performed. SB and SH to the scratchpad read the word in the memory stage and
 write the merged word one cycle later, so the next bundle, across the kernel
 wrap too, must not access the scratchpad. The hardware drops a scratchpad access
-in the cycle right after an SB or SH to the scratchpad and sets SCRATCH_BUSY.
+in the cycle right after a performed SB or SH to the scratchpad and sets
+SCRATCH_BUSY. An SB or SH that is itself not performed blocks nothing.
 Inside an iteration that is always the next bundle. At the wrap it depends on
 whether empty bundles separate the iterations, so the outcome there is not
 defined and the program checker rejects such a kernel.
@@ -661,11 +665,11 @@ Program checker
 The reference model's program checker rejects a kernel that:
 
 - contains an illegal instruction,
-- has a load or store in slot 1 whose base register is not x0 (its address may
-  reach the scratchpad),
-- has a load or store in slot 0 whose base register is not x0 in the bundle
-  after an SB or SH whose base register is not x0, including the wrap from the
-  last bundle to the first,
+- has a load or store in slot 1 that may reach the scratchpad, which is any
+  access whose base register is not x0 or whose immediate is below 0x400,
+- has a load or store in slot 0 that may reach the scratchpad in the bundle
+  after an SB or SH that may reach it, including the wrap from the last bundle
+  to the first and between the pixel and frame kernels,
 - reads in its first bundle a register that its last bundle writes by a load or
   MUL,
 - or has a length outside 4 to 256.
@@ -695,7 +699,7 @@ input as follows, and sets the flag named.
      - the line ends there; the samples that follow are dropped up to and including the next TLAST
      - LONG_LINE
    * - TUSER on a sample other than the first of a frame
-     - the current line and the remaining lines of the frame read 0, and the sample starts a new frame
+     - the rest of the current line and the remaining lines of the frame read 0, and the sample starts a new frame
      - EARLY_SOF
 
 A sample with TUSER ends the dropping of a long line, and is handled as a start

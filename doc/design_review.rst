@@ -1,0 +1,88 @@
+Design review
+=============
+
+The plan was reviewed against the customer's requirements before design work,
+by working concrete cases through it. The findings R1 to R7 were fixed in the
+plan. S1 to S7 were found while the interface manual was written. Each row names
+the testbench run (``+test=NAME`` of the cluster testbench) or the flow run that
+covers it. A row whose run has not been made yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - high
+     - Two scratchpad accesses in one bundle, or an SB or SH followed by a scratchpad access in the next bundle, need two accesses of a single-port SRAM without a write mask in one cycle. One returns wrong data or is lost.
+     - Scratchpad access from slot 0 only. SB and SH read, merge and write, and block the scratchpad in the next bundle. The program checker rejects such kernels, and the hardware drops the colliding access and sets an error flag.
+     - ``errors`` (slot 1 access, colliding access, flags, no write), ``workload`` (table lookups, histogram by SB), model tests of the checker
+   * - R2
+     - high
+     - Software clears enable on a running tile to load a kernel or read histograms. The write ends in ERROR, sticky errors cannot be cleared, and a deadlocked fork can only be cleared by ``rst_n``.
+     - Enable, abort and the write-one-to-clear bits are writable at any time. Clearing enable stops at the next frame boundary after flush, frame kernel and FIFO drain. Abort stops at once and empties the tile's path. STOPPED reports it.
+     - ``stop`` (stop at a frame boundary and mid-frame, abort of a deadlocked fork, reconfigure and restart, histogram read-back)
+   * - R3
+     - high
+     - ``rst_n`` alone during an AHB access to the clk domain leaves the hclk side waiting for an acknowledge that never comes, or lets a write land on a freshly reset tile with OKAY. ``hresetn`` alone in mid-access lets the clk side sample cleared address and data.
+     - The reset state of each domain is synchronized into the other. Accesses waiting or starting while the clk domain is in reset end with ERROR. The clk side takes no request while hclk is in reset. Requests restart only from a clean handshake, and held address and data change only while idle.
+     - ``core_reset``, ``bus_reset``
+   * - R4
+     - high
+     - A transfer in the first hclk cycle after ``hresetn`` rises meets the slave's still active synchronized reset. The write is dropped with OKAY, and a read returns 0.
+     - The slave captures such a transfer, holds ``hreadyout`` low until its reset ends, and then completes it.
+     - ``bus_reset`` (write then read in the first and second cycles after ``hresetn`` rises)
+   * - R5
+     - medium
+     - With no output plane routed, the join is valid at once and sends endless zero beats. With plane 0 unrouted, TUSER and TLAST stay 0.
+     - The output needs at least one routed plane and every routed plane valid. TUSER and TLAST come from the lowest-numbered routed plane.
+     - ``switch`` (reset routing sends nothing, single planes, planes 1 and 2 without plane 0)
+   * - R6
+     - medium
+     - A tile at 78 ps skew and 340 ps insertion passes alone, but with tile pins spread by 30 ps and a 265 ps trunk the cluster shows 108 ps skew and 605 ps insertion.
+     - Split of the plan: tile skew 65 ps, tile pin spread 30 ps, 290 ps from the cluster pin to the tile pins, 270 ps inside a tile, 35 ps reserve.
+     - the clock-tree target script on the tile and on flat cluster timing at SS and FF; not run yet, because no level has a clock tree
+   * - R7
+     - medium
+     - The 615 um trunk to ``u_tile5`` costs 270 to 285 ps, over a 265 ps share.
+     - Trunk share of 290 ps with 270 ps in the tile, and the tile's own trunk on double-width M5 and M6.
+     - the routed top with the tile abstract, insertion at the clock pin of ``u_tile5``; not run yet
+   * - S1
+     - medium
+     - An SB or SH in the last bundle of a kernel followed by a scratchpad access in the first bundle collides only when no empty bundle separates the iterations, so the result depends on the input timing.
+     - The interface manual leaves that outcome undefined, and the program checker rejects the kernel.
+     - model tests of the checker
+   * - S2
+     - medium
+     - The program checker cannot know statically whether an address reaches the scratchpad.
+     - A load or store whose base register is not x0 counts as a scratchpad access for the checker.
+     - model tests of the checker
+   * - S3
+     - medium
+     - At a line start the first group needs N_PE + 4 new columns while the last group of the previous line still holds the window. With only N_PE staging columns every line loses more than one iteration, and the throughput goal of two iterations a line is missed.
+     - The staging holds enough columns to build the first window of a line while the last one is in use.
+     - ``workload`` (the ``msample_per_s`` figure)
+   * - S4
+     - low
+     - The SRAM output is undefined in the cycle after a cycle without chip enable, so logic that expects it to hold reads garbage.
+     - Read data is used only in the cycle after its read.
+     - every data run (the simulation models return unknown values there)
+   * - S5
+     - medium
+     - A malformed frame passed on by one tile breaks the frame count of every tile after it in the chain.
+     - A tile always sends complete frames of WIDTH by HEIGHT pixels and repairs its input by fixed rules.
+     - ``errors`` (the malformed-frame case)
+   * - S6
+     - low
+     - A tile whose output no sink selects stalls once its FIFO is full, so a tile cannot run for statistics alone.
+     - A tile output that no sink selects is drained.
+     - ``switch``
+   * - S7
+     - low
+     - A configuration request held as a level across registered tile ports is seen twice.
+     - ``cfg_req`` and ``cfg_ack`` are one-cycle pulses, one answer for each request.
+     - every run that configures a tile

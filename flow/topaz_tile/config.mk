@@ -1,0 +1,41 @@
+export DESIGN_NAME = topaz_tile
+export DESIGN_NICKNAME = topaz_tile
+export PLATFORM = asap7
+SCRIPTS = $(DESIGN_DIR)/../scripts
+
+# libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(LIB_DIR)/$(sram).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+# the core of 22,126 um2 holds the SRAMs (7,022 um2) and about 4,930 um2 of routed cells
+# at 54%, and a die width in steps of 0.432 um keeps the pins on the top's tracks
+export DIE_AREA = 0 0 181.872 125.28
+export CORE_AREA = 1.08 1.08 180.792 124.2
+export FOOTPRINT_TCL = $(SCRIPTS)/tile_pins.tcl
+export POST_FLOORPLAN_TCL = $(SCRIPTS)/scan_swap.tcl
+
+# macros and their keep-outs
+export MACRO_PLACEMENT_TCL = $(SCRIPTS)/tile_macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# power grid
+export PDN_TCL = $(SCRIPTS)/tile_pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/place_checks.tcl
+export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/place_report.tcl

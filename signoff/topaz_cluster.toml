@@ -1,0 +1,70 @@
+include = "signoff/topaz_cluster.limits.toml"
+design = "designs/topaz_cluster.json"
+
+[files]
+synth = "build/synth/topaz_cluster/synth.v"
+def = "build/flow/topaz_cluster/final.def"
+gds = "build/flow/topaz_cluster/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/topaz_cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/topaz_cluster.shift.sdc"]
+
+# scan ports in functional mode, timed like the stream
+[[timing.port]]
+name = ["scan_en", "scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.50]
+
+# in scan shift every port keeps at least the stream's budget
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.50]
+
+[[macro]]
+name = "topaz_tile"
+lef = "build/flow/topaz_tile/abstract/topaz_tile.lef"
+gds = "build/flow/topaz_tile/final.gds"
+lib = { slow = "build/flow/topaz_tile/abstract/topaz_tile_slow.lib", typical = "build/flow/topaz_tile/abstract/topaz_tile_typical.lib", fast = "build/flow/topaz_tile/abstract/topaz_tile_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+reason = "asynchronous reset pins, each of which enters only its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cross_hclk.req*", "u_cross_clk.ack*", "u_status.irq_level*", "u_clk_reset.rst_n*", "u_hclk_reset.rst_n*"]
+reason = "request and acknowledge of the register crossing, the interrupt level, and the reset state of each domain as seen by the other"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cross_hclk.held_*"]
+reason = "address and data stay still on the hclk side while the request is high, and the clk side loads them only after it sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_loader.answer_*"]
+reason = "the answer of the clk side stays still until the next request, and the hclk side loads it only after it sees the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched in the layout database"

@@ -189,12 +189,39 @@ estimates.
 Sizing
 ------
 
-The plan estimates 27,000 cells for a tile at N_PE = 2 (about 10,500 for each
+The plan estimated 27,000 cells for a tile at N_PE = 2 (about 10,500 for each
 element and 6,000 for the controller, sequencer and serializer) and 18,000 for
-the top's own logic, 180,000 placed cells in all. N_PE is set from the first
+the top's own logic, 180,000 placed cells in all. N_PE was set from the first
 synthesis of both levels, within 1 to 3, to the value that comes nearest to
-180,000 placed cells. The count and the decision are recorded in the run
-records.
+180,000 placed cells (runs/cellcount.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - N_PE
+     - tile, synthesized
+     - tile, placed
+     - six tiles and top, placed
+   * - 1
+     - 15,383
+     - about 20,000
+     - about 137,000
+   * - 2
+     - 25,901
+     - about 33,700
+     - about 219,000
+   * - 3
+     - 36,705
+     - about 47,700
+     - about 303,000
+
+Placed counts are the synthesized counts times the growth measured in the first
+placements (1.30 for the tile and 1.40 for the top), which is mostly buffering
+added by timing-driven placement. N_PE = 2 comes nearest, 39,000 over, and it is
+also the only value that meets the throughput goal with 12-bundle kernels. The
+planned size is therefore corrected to about 33,700 placed cells a tile, 17,200
+for the top (12,224 synthesized) and 219,000 in all. An element costs about
+10,500 cells, as planned, and the rest of the tile about 4,900.
 
 Timing budgets
 --------------
@@ -280,12 +307,17 @@ Utilization is the area of the standard cells (fill and decap excluded) plus the
 macros, divided by the core area, on the routed tile. The target is 54%. At
 N_PE = 2 the macros of a tile take 7,022 um2 (4 x 1,404.5, 702.2 and
 2 x 351.1) and the cells about 3,900 um2 after scan, tree and repair, so the
-core is about (7,022 + 3,900) / 0.54 = 20,200 um2. The tile is about
-173 x 118 um.
+core was planned at (7,022 + 3,900) / 0.54 = 20,200 um2, about 173 x 118 um.
+The first placement measured 4,520 um2 of placed cells after the scan swap, and
+about 4,930 um2 once the tree and repair buffers are added, so the core is
+(7,022 + 4,930) / 0.54 = 22,126 um2 and the tile 181.872 x 125.28 um. The width
+is a multiple of 0.432 um, so the tile pins land on the top's tracks.
 
-Two rows of three tiles with channels of 12 um and a spine of 30 um give a
-cluster of 3 x 173 + 2 x 12 + 10 = 553 um by 2 x 118 + 30 + 10 = 276 um, about
-2:1 and 0.153 mm2, where the 10 um is the ring at the outline. The outline is
+Two rows of three tiles with channels of 12 um and a spine of 30 um gave a
+planned cluster of 3 x 173 + 2 x 12 + 10 = 553 um by 2 x 118 + 30 + 10 = 276 um,
+about 2:1 and 0.153 mm2, where the 10 um is the margin at the outline. With the
+measured tile, channels of 11.664 um, a spine of 28.08 um and margins of 4.752
+and 4.32 um, the cluster is 578.448 x 287.28 um (0.166 mm2). The outline is
 fixed at RTL freeze from the measured cell area.
 
 In the tile, drawn in R0 with the spine-facing edge at the north, the four line

@@ -60,6 +60,7 @@
   "bench": {
     "top": "topaz_cluster_tb",
     "files": [
+      "tb/topaz_bench_pkg.sv",
       "tb/topaz_cluster_tb.sv"
     ],
     "inc": [],
@@ -71,8 +72,10 @@
       "+test=workload",
       "+test=kernels",
       "+test=errors",
+      "+test=malformed",
       "+test=switch",
       "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=stop",
       "+test=core_reset",
       "+test=bus_reset",

@@ -23,8 +23,18 @@
     "rtl/topaz_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "topaz_cluster_tb",
     "instance": "dut.u_tile0",
@@ -39,17 +49,22 @@
       "rtl/topaz_loader.sv",
       "rtl/topaz_status.sv",
       "rtl/topaz_cluster.sv",
+      "tb/topaz_bench_pkg.sv",
       "tb/topaz_cluster_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=kernels",
       "+test=errors",
+      "+test=malformed",
       "+test=switch",
       "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=stop",
       "+test=core_reset",
       "+test=bus_reset",
@@ -58,9 +73,21 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/topaz_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/topaz_tile/config.mk", "sdc": ["constraints/topaz_tile.func.sdc"]},
+  "flow": {
+    "config": "flow/topaz_tile/config.mk",
+    "sdc": [
+      "constraints/topaz_tile.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -168,7 +168,7 @@ and has no side effect.
 
 Registers in the hclk domain answer with no wait state. Every access to the clk
 domain passes the crossing and holds ``hreadyout`` low until the clk domain has
-answered, typically for 8 to 12 hclk cycles.
+answered, for 6 to 9 hclk cycles at the nominal clocks.
 
 Cluster registers
 ~~~~~~~~~~~~~~~~~
@@ -719,7 +719,7 @@ of its clock, with the clock running.
    * - reset
      - effect
    * - ``rst_n`` alone
-     - every register of the clk domain returns to its reset value: tiles stop, routes are none, counters and IRQ_STATUS clear, the switch slices empty. ``s_axis_tready`` and ``m_axis_tvalid`` are low. Program memories, scratchpads and line buffers keep their contents. The hclk domain runs on. An access to the clk domain that is waiting when the clk domain enters reset, or that starts while it is in reset, ends with an ERROR response. CROSS_STATUS bit 0 is 1 while the clk domain is in reset. ``irq`` falls.
+     - every register of the clk domain returns to its reset value: tiles stop, routes are none, counters and IRQ_STATUS clear, the switch slices empty. ``s_axis_tready`` and ``m_axis_tvalid`` are low. Program memories, scratchpads and line buffers keep their contents. The hclk domain runs on. The clk domain enters reset when its synchronized reset takes effect, two to three clk cycles after ``rst_n`` falls. An access to the clk domain that is still waiting then, or that starts while the domain is in reset, ends with an ERROR response. An access answered before then ends with OKAY. CROSS_STATUS bit 0 is 1 while the clk domain is in reset. ``irq`` falls.
    * - ``hresetn`` alone
      - the AHB-Lite slave and the hclk side of the crossing return to their reset state, and ``irq`` is low until the interrupt level has passed the synchronizer again. The clk domain runs on, and the stream is not affected. An access in flight is abandoned. If the clk side had already taken it, it completes there, and its answer is discarded.
 

@@ -512,6 +512,18 @@ module topaz_nbr
     end
   end
 
+  // checks start after six cycles in reset, which only a real reset gives, since the
+  // reset pipeline is shorter than that and a random power-up state would fire them
+  logic [5:0] reset_history = '0;
+  logic       checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[4:0], !rst_n};
+    if (&reset_history) begin
+      checking <= 1'b1;
+    end
+  end
+
   // tin to window bound
   // a sample taken into an empty input queue is used within four cycles unless the
   // controller is held, and its column is written to staging in the next cycle, so
@@ -520,7 +532,7 @@ module topaz_nbr
   let hold = abort || state == FLUSH || state == DONE || (state == IDLE && !enable)
              || (state == LINE && (fill_line || fill_frame)) || (state != IDLE && row_active && !slot_free);
 
-  a_tin_to_window: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_tin_to_window: assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
     !($past(accept_clear, 6) && !$past(hold, 5) && !$past(hold, 4) && !$past(hold, 3) && !$past(hold, 2))
     || ($past(take, 5) && (!$past(column_valid, 5) || $past(stage_valid, 4)))
     || ($past(take, 4) && (!$past(column_valid, 4) || $past(stage_valid, 3)))

@@ -615,6 +615,18 @@ module topaz_pe
   assign err_busy = wb_error_busy;
   assign err_access = wb_error_access;
 
+  // checks start after six cycles in reset, which only a real reset gives, since the
+  // reset pipeline is shorter than that and a random power-up state would fire them
+  logic [5:0] reset_history = '0;
+  logic       checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[4:0], !rst_n};
+    if (&reset_history) begin
+      checking <= 1'b1;
+    end
+  end
+
   // forwarding checks
   // these prove the one-cycle ALU path and the load and MUL latency from the stage registers,
   // independently of the selects made in D
@@ -646,15 +658,15 @@ module topaz_pe
 
     for (genvar writer = 0; writer < 2; writer++) begin : g_writer
       always_ff @(posedge clk) begin
-        if (rst_n && ex_valid && memory_writer[writer] && mem_alu_write[writer]) begin
+        if (checking && rst_n && ex_valid && memory_writer[writer] && mem_alu_write[writer]) begin
           assert (value == $past(ex_alu_result[writer]))
           else $error("ALU result of slot %0d not forwarded to the next bundle", writer);
         end
-        if (rst_n && ex_valid && memory_writer[writer] && !mem_alu_write[writer]) begin
+        if (checking && rst_n && ex_valid && memory_writer[writer] && !mem_alu_write[writer]) begin
           assert (value == older_value)
           else $error("load or MUL result of slot %0d seen by the next bundle", writer);
         end
-        if (rst_n && ex_valid && memory_writer == 2'b00 && writeback_writer[writer] && !wb_alu_write[writer]) begin
+        if (checking && rst_n && ex_valid && memory_writer == 2'b00 && writeback_writer[writer] && !wb_alu_write[writer]) begin
           assert (value == wb_result[writer])
           else $error("load or MUL result of slot %0d not seen two bundles later", writer);
         end
@@ -664,7 +676,7 @@ module topaz_pe
 
   // scratchpad port use
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (!(mem_merge && ex_scratch_enable))
       else $error("scratchpad access in the cycle of an SB or SH write");
       assert (!(sp_cfg_req && busy))

@@ -1,0 +1,1679 @@
+/* verilator lint_off ZERODLY */
+module topaz_cluster_tb;
+
+  import topaz_bench_pkg::*;
+
+  // run options
+
+  string test_name = "workload";
+  string case_name = "";
+  int unsigned seed = 1;
+  real clk_period_ns = 1.25;
+  real hclk_period_ns = 2.5;
+
+  // clocks and resets
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  // ports
+
+  logic [15:0] s_axis_tdata = '0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tuser = 1'b0;
+  logic s_axis_tlast = 1'b0;
+  wire s_axis_tready;
+  wire [47:0] m_axis_tdata;
+  wire m_axis_tvalid;
+  logic m_axis_tready = 1'b1;
+  wire m_axis_tuser;
+  wire m_axis_tlast;
+  logic hsel = 1'b0;
+  logic [15:0] haddr = '0;
+  logic [1:0] htrans = 2'b00;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  logic hready;
+  wire [31:0] hrdata;
+  wire hreadyout;
+  wire hresp;
+  wire irq;
+  wire [31:0] scan_out;
+
+  topaz_cluster dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tlast(s_axis_tlast),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tlast(m_axis_tlast),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .irq(irq),
+    .scan_en(1'b0),
+    .scan_in(32'd0),
+    .scan_out(scan_out)
+  );
+
+  initial begin
+    #0.2ns;
+    forever #(clk_period_ns / 2.0 * 1ns) clk = ~clk;
+  end
+
+  // each hclk half period moves by up to 10 ps around its mean, so that the phase between the two
+  // clocks wanders and the crossings meet many alignments in one run
+  logic [31:0] hclk_jitter_state = 32'h5EED1234;
+
+  initial begin
+    real half;
+    #0.53ns;
+    forever begin
+      hclk_jitter_state = scramble(hclk_jitter_state);
+      half = hclk_period_ns / 2.0 + 0.01 * (real'(hclk_jitter_state % 3) - 1.0);
+      #(half * 1ns) hclk = ~hclk;
+    end
+  end
+
+  bit monitors_on = 1'b0;
+
+  // watchdog
+
+  longint clk_count = 0;
+  longint hclk_count = 0;
+  longint progress_mark = 0;
+  longint watchdog_cycles = 200000;
+  longint run_cycle_limit = 4000000;
+
+  function automatic void note_progress();
+    progress_mark = clk_count;
+  endfunction
+
+  always @(posedge clk) begin
+    clk_count = clk_count + 1;
+    if (clk_count - progress_mark > watchdog_cycles)
+      bench::fail($sformatf("watchdog: no bus or stream progress for %0d clk cycles, %0d of %0d input samples sent, %0d of %0d output transfers seen",
+                            watchdog_cycles, input_position, input_end, expect_position, frames::expect_end));
+    if (clk_count > run_cycle_limit)
+      bench::fail($sformatf("watchdog: run exceeded %0d clk cycles", run_cycle_limit));
+  end
+
+  // AHB-Lite master
+
+  typedef struct {
+    bit select;
+    bit [1:0] trans;
+    bit write;
+    bit [2:0] size;
+    bit [15:0] addr;
+    bit [31:0] wdata;
+    int other_wait;
+    bit cancel;
+    int tag;
+  } bus_beat_t;
+
+  localparam int TAGS = 1024;
+
+  bus_beat_t beat_queue[$];
+  bus_beat_t address_beat;
+  bus_beat_t data_beat;
+  bit address_busy = 1'b0;
+  bit data_busy = 1'b0;
+  int other_wait_left = 0;
+  bit error_first_seen = 1'b0;
+  bit preload_address = 1'b0;
+  int next_tag = 0;
+  longint bus_transfers = 0;
+  bit trace_bus = 1'b0;
+  logic [31:0] bus_random = 32'h1234567;
+
+  bit tag_done[TAGS];
+  bit tag_sampled[TAGS];
+  bit tag_error[TAGS];
+  bit tag_abandoned[TAGS];
+  bit tag_cancelled[TAGS];
+  logic [31:0] tag_rdata[TAGS];
+  int tag_waits[TAGS];
+
+  // the bus hready comes from the slave that owns the data phase, or from the default slave
+  always_comb begin
+    if (data_busy && data_beat.trans[1] && !data_beat.select)
+      hready = (other_wait_left == 0);
+    else if (data_busy && data_beat.select)
+      hready = hreadyout;
+    else
+      hready = 1'b1;
+  end
+
+  function automatic void finish_beat(bus_beat_t beat, bit error, logic [31:0] rdata);
+    tag_error[beat.tag] = error;
+    tag_rdata[beat.tag] = rdata;
+    tag_done[beat.tag] = 1'b1;
+    bus_transfers++;
+    note_progress();
+    if (trace_bus)
+      $display("%0.3f ns: hsel %0d htrans %0d hwrite %0d hsize %0d haddr 0x%04h data 0x%08h: hresp %0d after %0d wait states, abandoned %0d",
+               $realtime / 1ns, beat.select, beat.trans, beat.write, beat.size, beat.addr,
+               beat.write ? beat.wdata : rdata, error, tag_waits[beat.tag], tag_abandoned[beat.tag]);
+  endfunction
+
+  task automatic drive_address(bus_beat_t beat);
+    hsel <= beat.select;
+    htrans <= beat.trans;
+    hwrite <= beat.write;
+    hsize <= beat.size;
+    haddr <= beat.addr;
+  endtask
+
+  task automatic drive_idle();
+    bus_random = scramble(bus_random);
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    hwrite <= bus_random[0];
+    hsize <= 3'd2;
+    haddr <= bus_random[31:16];
+  endtask
+
+  always @(posedge hclk) begin
+    hclk_count = hclk_count + 1;
+    if (!hresetn) begin
+      if (data_busy) begin
+        tag_abandoned[data_beat.tag] = 1'b1;
+        finish_beat(data_beat, 1'b0, '0);
+      end
+      if (address_busy) begin
+        tag_abandoned[address_beat.tag] = 1'b1;
+        finish_beat(address_beat, 1'b0, '0);
+      end
+      data_busy = 1'b0;
+      address_busy = 1'b0;
+      error_first_seen = 1'b0;
+      if (preload_address && beat_queue.size() != 0) begin
+        address_beat = beat_queue.pop_front();
+        address_busy = 1'b1;
+        drive_address(address_beat);
+      end else begin
+        drive_idle();
+      end
+    end else begin
+
+      // two-cycle ERROR response and zero-wait OKAY for IDLE and BUSY
+      if (data_busy && data_beat.select) begin
+        if (!data_beat.trans[1] && (!hreadyout || hresp))
+          bench::error($sformatf("IDLE or BUSY transfer at 0x%04h answered with a wait state or ERROR", data_beat.addr));
+        if (hresp && !hreadyout) begin
+          if (error_first_seen)
+            bench::error($sformatf("first ERROR cycle repeated at 0x%04h", data_beat.addr));
+          error_first_seen = 1'b1;
+
+          // AHB-Lite lets the master turn the waiting transfer into IDLE in the first ERROR cycle
+          if (address_busy && address_beat.cancel) begin
+            tag_cancelled[address_beat.tag] = 1'b1;
+            finish_beat(address_beat, 1'b0, '0);
+            address_busy = 1'b0;
+            drive_idle();
+          end
+        end else if (hresp && hreadyout) begin
+          if (!error_first_seen)
+            bench::error($sformatf("ERROR response at 0x%04h without its first cycle", data_beat.addr));
+        end else if (error_first_seen) begin
+          bench::error($sformatf("first ERROR cycle at 0x%04h not followed by the second", data_beat.addr));
+        end
+      end
+
+      if (hready) begin
+        if (data_busy)
+          finish_beat(data_beat, data_beat.select && hresp, hrdata);
+        error_first_seen = 1'b0;
+        data_busy = address_busy;
+        data_beat = address_beat;
+        other_wait_left = address_busy ? address_beat.other_wait : 0;
+        bus_random = scramble(bus_random);
+        hwdata <= (address_busy && address_beat.write && address_beat.select) ? address_beat.wdata : bus_random;
+        if (address_busy)
+          tag_sampled[address_beat.tag] = 1'b1;
+        if (beat_queue.size() != 0) begin
+          address_beat = beat_queue.pop_front();
+          address_busy = 1'b1;
+          drive_address(address_beat);
+        end else begin
+          address_busy = 1'b0;
+          drive_idle();
+        end
+      end else if (data_busy) begin
+        tag_waits[data_beat.tag]++;
+        if (!data_beat.select && other_wait_left > 0)
+          other_wait_left--;
+      end
+    end
+  end
+
+  function automatic int bus_push(bit select, bit [1:0] trans, bit write, bit [2:0] size, logic [15:0] addr,
+                                  logic [31:0] wdata, int other_wait, bit cancel = 1'b0);
+    bus_beat_t beat;
+    int tag;
+    tag = next_tag;
+    next_tag = (next_tag + 1) % TAGS;
+    tag_done[tag] = 1'b0;
+    tag_sampled[tag] = 1'b0;
+    tag_error[tag] = 1'b0;
+    tag_abandoned[tag] = 1'b0;
+    tag_cancelled[tag] = 1'b0;
+    tag_waits[tag] = 0;
+    beat.select = select;
+    beat.trans = trans;
+    beat.write = write;
+    beat.size = size;
+    beat.addr = addr;
+    beat.wdata = wdata;
+    beat.other_wait = other_wait;
+    beat.cancel = cancel;
+    beat.tag = tag;
+    beat_queue.push_back(beat);
+    return tag;
+  endfunction
+
+  function automatic int push_write(logic [15:0] addr, logic [31:0] data);
+    return bus_push(1'b1, 2'b10, 1'b1, 3'd2, addr, data, 0);
+  endfunction
+
+  function automatic int push_read(logic [15:0] addr);
+    return bus_push(1'b1, 2'b10, 1'b0, 3'd2, addr, '0, 0);
+  endfunction
+
+  task automatic bus_wait(int tag);
+    longint start;
+    start = hclk_count;
+    while (!tag_done[tag]) begin
+      @(posedge hclk);
+      if (hclk_count - start > 4000)
+        bench::fail("AHB-Lite access did not end within 4,000 hclk cycles (bus hang)");
+    end
+  endtask
+
+  task automatic wait_hclk(int cycles);
+    repeat (cycles) @(posedge hclk);
+  endtask
+
+  task automatic wait_clk(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // bus steps
+
+  bit steps_requested = 1'b0;
+  logic [31:0] saved_data[64];
+  longint saved_clk[64];
+
+  task automatic bus_run();
+    steps_requested = 1'b1;
+    while (steps_requested)
+      @(posedge hclk);
+  endtask
+
+  function automatic void check_step(step_t step, int tag);
+    string what;
+    if (step.write)
+      what = $sformatf("write of 0x%04h", step.addr);
+    else
+      what = $sformatf("read of 0x%04h", step.addr);
+    if (tag_abandoned[tag]) begin
+      if (step.outcome != EXPECT_ANY)
+        bench::error({what, " abandoned"});
+      return;
+    end
+    if (step.cancel) begin
+      if (!tag_cancelled[tag])
+        bench::error({what, " was not cancelled, so the ERROR before it did not take two cycles"});
+      return;
+    end
+    if (step.select && step.trans[1]) begin
+      if (step.outcome == EXPECT_OKAY && tag_error[tag])
+        bench::error({what, " ended with ERROR"});
+      else if (step.outcome == EXPECT_ERROR && !tag_error[tag])
+        bench::error({what, " ended with OKAY, expected ERROR"});
+      else if (step.outcome == EXPECT_OKAY && !step.write && (tag_rdata[tag] & step.mask) !== (step.data & step.mask))
+        bench::error($sformatf("%s returned 0x%08h, expected 0x%08h under mask 0x%08h", what, tag_rdata[tag], step.data,
+                               step.mask));
+    end
+    if (step.waits == WAITS_NONE && tag_waits[tag] != 0)
+      bench::error($sformatf("%s took %0d wait states, expected none", what, tag_waits[tag]));
+    if (step.waits == WAITS_SOME && tag_waits[tag] == 0)
+      bench::error({what, " was answered without wait states"});
+    if (step.slot >= 0) begin
+      saved_data[step.slot] = tag_rdata[tag];
+      saved_clk[step.slot] = clk_count;
+    end
+  endfunction
+
+  // run tasks queue bus steps and this one process executes them, so that the simulator builds the
+  // access and check code once instead of at every call. Consecutive pipelined steps are issued back
+  // to back and checked once they have all been pushed.
+  initial begin
+    step_t step;
+    string note;
+    string caller_phase;
+    int tag;
+    longint start;
+    int pending_tags[$];
+    step_t pending_steps[$];
+    string pending_notes[$];
+    forever begin
+      @(posedge hclk);
+      if (steps_requested) begin
+        caller_phase = bench::phase;
+        while (bus::steps.size() != 0 || pending_tags.size() != 0) begin
+          if (bus::steps.size() != 0 && bus::steps[0].kind == STEP_BEAT && bus::steps[0].pipelined) begin
+            step = bus::steps.pop_front();
+            note = bus::notes.pop_front();
+            tag = bus_push(step.select, step.trans, step.write, step.size, step.addr, step.data, step.other_wait,
+                           step.cancel);
+            pending_tags.push_back(tag);
+            pending_steps.push_back(step);
+            pending_notes.push_back(note);
+          end else if (pending_tags.size() != 0) begin
+            tag = pending_tags.pop_front();
+            step = pending_steps.pop_front();
+            note = pending_notes.pop_front();
+            bench::phase = note;
+            bus_wait(tag);
+            check_step(step, tag);
+          end else begin
+            step = bus::steps.pop_front();
+            note = bus::notes.pop_front();
+            bench::phase = note;
+            case (step.kind)
+              STEP_BEAT: begin
+                tag = bus_push(step.select, step.trans, step.write, step.size, step.addr, step.data, step.other_wait);
+                bus_wait(tag);
+                check_step(step, tag);
+              end
+              STEP_POLL: begin
+                start = hclk_count;
+                forever begin
+                  tag = push_read(step.addr);
+                  bus_wait(tag);
+                  if (!tag_error[tag] && (tag_rdata[tag] & step.mask) == step.data)
+                    break;
+                  if (hclk_count - start > longint'(step.limit)) begin
+                    if (tag_error[tag])
+                      bench::error($sformatf("polling 0x%04h gave up after %0d hclk cycles, last read ended with ERROR",
+                                             step.addr, step.limit));
+                    else
+                      bench::error($sformatf("polling 0x%04h for 0x%08h under mask 0x%08h gave up after %0d hclk cycles, last read 0x%08h",
+                                             step.addr, step.data, step.mask, step.limit, tag_rdata[tag]));
+                    break;
+                  end
+                end
+              end
+              default: begin
+                repeat (step.limit) begin
+                  @(posedge clk);
+                  note_progress();
+                end
+              end
+            endcase
+          end
+        end
+        bench::phase = caller_phase;
+        steps_requested = 1'b0;
+      end
+    end
+  end
+
+  // stream input driver
+
+  int input_position = 0;
+  int input_end = 0;
+  bit input_stop = 1'b0;
+  bit input_random = 1'b0;
+  int input_gap_left = 0;
+  logic [31:0] input_random_state = 32'h0BADCAFE;
+  longint input_accepted = 0;
+  int input_frames = 0;
+  int input_line = 0;
+  bit input_line_open = 1'b0;
+  real line_start_time[64];
+  int lines_recorded = 0;
+  longint line_start_count[64];
+
+  always @(posedge clk) begin
+    bit taken;
+    logic [31:0] word;
+    taken = s_axis_tvalid && s_axis_tready;
+    if (taken) begin
+      input_accepted++;
+      if (s_axis_tuser) begin
+        input_frames++;
+        input_line = 0;
+        input_line_open = 1'b0;
+      end
+      if (!input_line_open && input_frames == 1 && input_line < 64) begin
+        line_start_time[input_line] = $realtime / 1ns;
+        line_start_count[input_line] = input_accepted - 1;
+        lines_recorded = input_line + 1;
+      end
+      input_line_open = 1'b1;
+      if (s_axis_tlast) begin
+        input_line++;
+        input_line_open = 1'b0;
+      end
+      input_position++;
+      note_progress();
+    end
+    if (input_stop) begin
+      s_axis_tvalid <= 1'b0;
+    end else if (s_axis_tvalid && !taken) begin
+      s_axis_tvalid <= 1'b1;
+    end else begin
+      if (input_random && input_gap_left == 0) begin
+        input_random_state = scramble(input_random_state);
+        if (input_random_state[3:0] < 4'd3)
+          input_gap_left = 1 + int'(input_random_state[15:8]) % 40;
+      end
+      if (input_gap_left > 0) begin
+        input_gap_left--;
+        s_axis_tvalid <= 1'b0;
+      end else if (input_position < input_end) begin
+        word = frames::input_words[input_position];
+        s_axis_tdata <= word[15:0];
+        s_axis_tuser <= word[16];
+        s_axis_tlast <= word[17];
+        s_axis_tvalid <= 1'b1;
+      end else begin
+        s_axis_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // stream output checker
+
+  int expect_position = 0;
+  bit output_random = 1'b0;
+  int ready_left = 0;
+  bit ready_level = 1'b1;
+  logic [31:0] output_random_state = 32'h600DF00D;
+  bit output_hold_pending = 1'b0;
+  logic [49:0] output_held;
+  longint output_transfers = 0;
+  int core_reset_cycles = 0;
+
+  always @(posedge clk) begin
+    logic [49:0] seen;
+    logic [49:0] wanted;
+    seen = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+    if (!rst_n)
+      core_reset_cycles++;
+    else
+      core_reset_cycles = 0;
+
+    if (monitors_on && m_axis_tvalid && m_axis_tready) begin
+      output_transfers++;
+      if (expect_position >= frames::expect_end) begin
+        bench::error($sformatf("unexpected output transfer: data 0x%012h user %0d last %0d", m_axis_tdata,
+                               m_axis_tuser, m_axis_tlast));
+      end else begin
+        wanted = {frames::expect_high[expect_position][17], frames::expect_high[expect_position][16],
+                  frames::expect_high[expect_position][15:0], frames::expect_low[expect_position]};
+        if (seen !== wanted)
+          bench::error($sformatf("output transfer %0d: data 0x%012h user %0d last %0d, expected data 0x%012h user %0d last %0d",
+                                 expect_position, seen[47:0], seen[48], seen[49], wanted[47:0], wanted[48],
+                                 wanted[49]));
+      end
+      expect_position++;
+      note_progress();
+    end
+
+    // valid and data hold until the transfer, except in reset
+    if (monitors_on && output_hold_pending && rst_n && seen !== output_held)
+      bench::error("m_axis changed or dropped m_axis_tvalid before its transfer");
+    output_hold_pending = m_axis_tvalid && !m_axis_tready && rst_n;
+    output_held = seen;
+
+    // the reset passes a two-stage synchronizer before the port registers clear
+    if (monitors_on && core_reset_cycles > 6) begin
+      if (m_axis_tvalid)
+        bench::error("m_axis_tvalid high while rst_n is asserted");
+      if (s_axis_tready)
+        bench::error("s_axis_tready high while rst_n is asserted");
+    end
+
+    if (output_random) begin
+      if (ready_left == 0) begin
+        output_random_state = scramble(output_random_state);
+        if (ready_level && output_random_state[2:0] < 3'd3) begin
+          ready_level = 1'b0;
+          if (output_random_state[7:4] == 4'd0)
+            ready_left = 500 + int'(output_random_state[31:16]) % 2500;
+          else
+            ready_left = 1 + int'(output_random_state[31:16]) % 120;
+        end else begin
+          ready_level = 1'b1;
+          ready_left = 1 + int'(output_random_state[31:16]) % 60;
+        end
+      end
+      ready_left--;
+      m_axis_tready <= ready_level;
+    end else begin
+      m_axis_tready <= 1'b1;
+    end
+  end
+
+  // stream bookkeeping
+
+  task automatic stream_clear();
+    @(negedge clk);
+    input_position = 0;
+    input_end = 0;
+    frames::input_queued_end = 0;
+    expect_position = 0;
+    frames::expect_end = 0;
+    input_frames = 0;
+    input_line = 0;
+    input_line_open = 1'b0;
+    input_gap_left = 0;
+    lines_recorded = 0;
+  endtask
+
+  function automatic void release_input(int limit);
+    if (limit < 0 || limit > frames::input_queued_end)
+      input_end = frames::input_queued_end;
+    else
+      input_end = limit;
+  endfunction
+
+  task automatic wait_stream_idle(int quiet_cycles);
+    while (input_position < input_end || expect_position < frames::expect_end)
+      @(posedge clk);
+    output_random = 1'b0;
+    wait_clk(quiet_cycles);
+  endtask
+
+  task automatic check_irq_pin(bit expected);
+    wait_hclk(8);
+    if (irq !== expected)
+      bench::error($sformatf("irq is %0d, expected %0d", irq, expected));
+  endtask
+
+  // both resets
+
+  task automatic reset_both();
+    bench::phase = {bench::phase, ", reset"};
+    input_stop = 1'b1;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_hclk(16);
+    stream_clear();
+    frames::clear();
+    #0.3ns;
+    hresetn = 1'b1;
+    wait_clk(3);
+    #0.1ns;
+    rst_n = 1'b1;
+    input_stop = 1'b0;
+    monitors_on = 1'b1;
+    bus::poll_until(ADDRESS_CROSS_STATUS, 1, 0, 200);
+    bus_run();
+  endtask
+
+  // data cases
+
+  logic [31:0] script_words[SCRIPT_WORDS];
+  logic [31:0] output_words[2 * OUTPUT_PAIRS];
+
+  task automatic run_script(string path);
+    logic [31:0] op;
+    logic [31:0] addr;
+    logic [31:0] data;
+    string saved_phase;
+    saved_phase = bench::phase;
+    for (int i = 0; i < SCRIPT_WORDS; i++)
+      script_words[i] = UNWRITTEN;
+    $readmemh(path, script_words);
+    for (int position = 0; position + 2 < SCRIPT_WORDS; position += 3) begin
+      op = script_words[position];
+      addr = script_words[position + 1];
+      data = script_words[position + 2];
+      bench::phase = $sformatf("%s entry %0d", path, position / 3);
+      if (op == 32'hFFFFFFFF)
+        break;
+      if (op == UNWRITTEN || addr == UNWRITTEN || data == UNWRITTEN)
+        bench::fail("file missing, truncated or unparsed");
+      else if (op != 6 && addr[31:16] != 0)
+        bench::fail("address above 16 bits");
+      case (op)
+        0: bus::write_ok(addr[15:0], data);
+        1: bus::read_check(addr[15:0], data);
+        2: bus::poll_until(addr[15:0], data, data, 100000);
+        3: bus::write_fails(addr[15:0], data);
+        4: bus::read_fails(addr[15:0]);
+        6: bus::pause_clk(data);
+        default: bench::fail($sformatf("unknown operation 0x%08h", op));
+      endcase
+      if (position + 5 >= SCRIPT_WORDS)
+        bench::fail("no end of script");
+    end
+    bench::phase = saved_phase;
+    bus_run();
+  endtask
+
+  task automatic load_case_stream(string name);
+    string path;
+    int count;
+    logic [31:0] high;
+
+    path = {"tests/cases/", name, "/input.hex"};
+    for (int i = 0; i < INPUT_WORDS; i++)
+      frames::input_words[i] = UNWRITTEN;
+    $readmemh(path, frames::input_words);
+    count = -1;
+    for (int i = 0; i < INPUT_WORDS && count < 0 && !bench::stopping; i++) begin
+      if (frames::input_words[i] == 32'hFFFFFFFF)
+        count = i;
+      else if (frames::input_words[i] == UNWRITTEN || frames::input_words[i][31:18] != 0)
+        bench::fail($sformatf("%s word %0d: file missing, truncated or unparsed", path, i));
+    end
+    if (count < 0)
+      bench::fail({path, ": no end marker"});
+    if (bench::stopping)
+      return;
+    frames::input_queued_end = count;
+
+    path = {"tests/cases/", name, "/output.hex"};
+    for (int i = 0; i < 2 * OUTPUT_PAIRS; i++)
+      output_words[i] = UNWRITTEN;
+    $readmemh(path, output_words);
+    count = -1;
+    for (int i = 0; i < OUTPUT_PAIRS && count < 0 && !bench::stopping; i++) begin
+      high = output_words[2 * i];
+      if (high == 32'hFFFFFFFF && output_words[2 * i + 1] == 32'hFFFFFFFF) begin
+        count = i;
+      end else if (high == UNWRITTEN || output_words[2 * i + 1] == UNWRITTEN || high[31:18] != 0) begin
+        bench::fail($sformatf("%s pair %0d: file missing, truncated or unparsed", path, i));
+      end else begin
+        frames::expect_high[i] = high[17:0];
+        frames::expect_low[i] = output_words[2 * i + 1];
+      end
+    end
+    if (count < 0)
+      bench::fail({path, ": no end marker"});
+    frames::expect_end = count;
+  endtask
+
+  task automatic run_case(string name, bit random_flow, bit measure);
+    longint start_clk;
+    bench::phase = {"case ", name};
+    reset_both();
+    load_case_stream(name);
+    if (bench::stopping)
+      return;
+    bench::phase = {"case ", name, ", setup.hex"};
+    run_script({"tests/cases/", name, "/setup.hex"});
+    bench::phase = {"case ", name, ", stream"};
+    start_clk = clk_count;
+    input_random = random_flow;
+    output_random = random_flow;
+
+    // random flow opens with a long output stall, so that every such run fills the chain
+    if (random_flow) begin
+      ready_level = 1'b0;
+      ready_left = 1500;
+    end
+    release_input(-1);
+    wait_stream_idle(2000);
+    input_random = 1'b0;
+    bench::say($sformatf("case %s: %0d input samples, %0d output transfers, stream done in %0d clk cycles", name, input_end,
+                  frames::expect_end, clk_count - start_clk));
+    if (measure)
+      report_throughput();
+    bench::phase = {"case ", name, ", final.hex"};
+    run_script({"tests/cases/", name, "/final.hex"});
+  endtask
+
+  task automatic run_cases(string names[$], bit random_flow);
+    foreach (names[index])
+      run_case(names[index], random_flow, 1'b0);
+  endtask
+
+  function automatic void report_throughput();
+    int first;
+    real samples;
+    real span;
+    if (lines_recorded < 4) begin
+      bench::error($sformatf("throughput needs at least four lines in the first frame, saw %0d", lines_recorded));
+      return;
+    end
+    first = lines_recorded / 2 - 1;
+    samples = real'(line_start_count[first + 2] - line_start_count[first]);
+    span = line_start_time[first + 2] - line_start_time[first];
+    bench::say($sformatf("throughput: lines %0d and %0d, %0d samples in %0.3f ns at a clk period of %0.3f ns", first,
+                  first + 1, longint'(samples), span, clk_period_ns));
+    bench::say($sformatf("FIGURE msample_per_s %0.2f", samples / span * 1000.0));
+  endfunction
+
+  // stop, abort, reconfigure and histogram read-back
+
+  task automatic run_stop();
+    longint elapsed;
+    longint counted;
+    int paused_at;
+
+    bench::phase = "stop: setup";
+    reset_both();
+    frames::load_program(0);
+    frames::load_program(1);
+    frames::configure_tile(0, KIND_PLUS_ONE, 1'b0, 16, 4);
+    frames::configure_tile(1, KIND_HISTOGRAM, 1'b1, 16, 4);
+    frames::clear_histogram(1);
+    frames::set_route(0, 1);
+    frames::set_route(1, tile_source(0, 0));
+    frames::set_route(6, tile_source(1, 0));
+    frames::set_route(7, tile_source(1, 1));
+    frames::set_route(8, tile_source(1, 2));
+    bus::write_ok(ADDRESS_IRQ_MASK, 32'h003F3F3F);
+    bus::read_check(ADDRESS_IRQ_MASK, 32'h003F3F3F);
+    frames::start_tile(1);
+    frames::start_tile(0);
+    bus_run();
+
+    bench::phase = "stop: frame boundary";
+    frames::queue_frame(16, 4, 1);
+    release_input(-1);
+    wait_stream_idle(200);
+    bus::poll_until(ADDRESS_IRQ_STATUS, 32'h3, 32'h3, 400);
+    bus_run();
+    check_irq_pin(1'b1);
+    bus::write_ok(ADDRESS_IRQ_STATUS, 32'hFFFFFFFF);
+    bus::read_check(ADDRESS_IRQ_STATUS, 0);
+    bus_run();
+    check_irq_pin(1'b0);
+    frames::check_reg(0, REG_STATUS, 0);
+    frames::stop_tile(0);
+    frames::stop_tile(1);
+    frames::wait_stopped(0, 100);
+    frames::wait_stopped(1, 100);
+    bus::read_check(ADDRESS_IRQ_STATUS, 32'h00030000);
+    bus_run();
+    check_irq_pin(1'b1);
+    bus::write_ok(ADDRESS_IRQ_STATUS, 32'h00030000);
+    bus::read_check(ADDRESS_IRQ_STATUS, 0);
+
+    bench::phase = "stop: histogram read-back";
+    frames::check_histogram(1);
+    frames::clear_histogram(1);
+    bus::read_check(count_address(0, COUNT_IN), 64);
+    bus::read_check(count_address(0, COUNT_OUT), 64);
+    bus::read_check(count_address(1, COUNT_IN), 64);
+    bus::read_check(count_address(1, COUNT_OUT), 64);
+    bus::read_check(count_address(0, COUNT_FRAMES), 1);
+    bus::read_check(count_address(1, COUNT_FRAMES), 1);
+    bus::read_check(count_address(0, COUNT_ERRORS), 0);
+    bus::read_check(count_address(1, COUNT_ERRORS), 0);
+    frames::check_reg(0, REG_ERROR, 0);
+    frames::check_reg(1, REG_ERROR, 0);
+    frames::start_tile(1);
+    frames::start_tile(0);
+    bus_run();
+
+    // clearing ENABLE in mid-frame lets the frame complete
+    bench::phase = "stop: mid-frame";
+    paused_at = frames::input_queued_end + 32;
+    frames::queue_frame(16, 4, 2);
+    release_input(paused_at);
+    while (input_position < paused_at)
+      @(posedge clk);
+    wait_clk(60);
+    frames::stop_tile(0);
+    frames::stop_tile(1);
+    frames::check_reg(0, REG_STATUS, 0);
+    frames::check_reg(1, REG_STATUS, 0);
+    frames::check_reg(0, REG_CTRL, 0);
+    bus_run();
+    release_input(-1);
+    wait_stream_idle(100);
+    frames::wait_stopped(0, 400);
+    frames::wait_stopped(1, 400);
+    bus::read_check(ADDRESS_IRQ_STATUS, 32'h00030003);
+    bus::write_ok(ADDRESS_IRQ_STATUS, 32'h00030003);
+    frames::check_histogram(1);
+    bus::read_check(count_address(0, COUNT_IN), 128);
+    bus::read_check(count_address(1, COUNT_OUT), 128);
+    bus::read_check(count_address(1, COUNT_FRAMES), 2);
+    bus_run();
+
+    bench::phase = "stop: stopped tile with input offered";
+    frames::queue_input(16, 4, 3);
+    release_input(-1);
+    wait_clk(400);
+    bus::read_check(count_address(0, COUNT_IN), 128);
+    bus::read_save(count_address(0, COUNT_IN_STALL), 0);
+    bus::pause_clk(200);
+    bus::read_save(count_address(0, COUNT_IN_STALL), 1);
+    bus_run();
+    if (!(saved_data[1] > saved_data[0] && saved_data[0] > 0))
+      bench::error($sformatf("input stall counter of a stopped tile with input offered: %0d then %0d", saved_data[0],
+                             saved_data[1]));
+    if (output_transfers != 128)
+      bench::error("a stopped tile sent output");
+
+    // the frame already waiting at the input runs through the new configuration
+    bench::phase = "stop: reconfigure";
+    frames::configure_tile(0, KIND_PLUS_THREE, 1'b1, 16, 4);
+    frames::configure_tile(1, KIND_PLUS_ONE, 1'b0, 16, 4);
+    frames::set_route(6, tile_source(1, 2));
+    frames::set_route(7, tile_source(1, 0));
+    frames::set_route(8, 0);
+    frames::queue_expected(16, 4, 3);
+    frames::start_tile(1);
+    frames::start_tile(0);
+    bus_run();
+    wait_stream_idle(100);
+    frames::stop_tile(0);
+    frames::stop_tile(1);
+    frames::wait_stopped(0, 400);
+    frames::wait_stopped(1, 400);
+
+    // tile 0 feeds tile 1 and output plane 0 directly, so the fork and the join wait on each other
+    bench::phase = "stop: deadlocked fork";
+    frames::set_route(6, tile_source(0, 0));
+    frames::set_route(7, tile_source(1, 0));
+    frames::start_tile(1);
+    frames::start_tile(0);
+    bus_run();
+    frames::queue_input(16, 4, 4);
+    release_input(-1);
+    wait_clk(3000);
+    if (expect_position != frames::expect_end)
+      bench::error("output left the cluster through a deadlocked fork");
+    bus::read_save(count_address(0, COUNT_OUT_STALL), 0);
+    bus::pause_clk(1000);
+    bus::read_save(count_address(0, COUNT_OUT_STALL), 1);
+    frames::check_reg(0, REG_STATUS, 0);
+    bus_run();
+    elapsed = saved_clk[1] - saved_clk[0];
+    counted = longint'(saved_data[1]) - longint'(saved_data[0]);
+    if (saved_data[0] == 0 || counted < elapsed - 40 || counted > elapsed + 40)
+      bench::error($sformatf("output stall counter of the forking tile: %0d then %0d over %0d clk cycles",
+                             saved_data[0], saved_data[1], elapsed));
+    bus::write_ok(tile_address(0, REG_CTRL), 2);
+    bus::write_ok(tile_address(1, REG_CTRL), 2);
+    frames::wait_stopped(0, 100);
+    frames::wait_stopped(1, 100);
+    frames::check_reg(0, REG_CTRL, 0);
+    frames::check_reg(1, REG_CTRL, 0);
+    bus::read_save(count_address(0, COUNT_OUT_STALL), 0);
+    bus::pause_clk(500);
+    bus::read_save(count_address(0, COUNT_OUT_STALL), 1);
+    bus_run();
+    if (saved_data[0] != saved_data[1])
+      bench::error($sformatf("output stall counter still counts after the abort: %0d then %0d", saved_data[0],
+                             saved_data[1]));
+    bus::write_ok(count_address(0, COUNT_OUT_STALL), 32'h55);
+    bus::read_check(count_address(0, COUNT_OUT_STALL), 0);
+    frames::check_reg(0, REG_ERROR, 0);
+    frames::check_reg(1, REG_ERROR, 0);
+
+    // the rest of the aborted frame reaches tile 0 without a start of frame and is dropped
+    bench::phase = "stop: restart after the abort";
+    frames::set_route(6, tile_source(1, 0));
+    frames::set_route(7, tile_source(1, 1));
+    frames::set_route(8, tile_source(1, 2));
+    frames::start_tile(1);
+    frames::start_tile(0);
+    bus_run();
+    frames::queue_frame(16, 4, 5);
+    release_input(-1);
+    wait_stream_idle(100);
+    frames::stop_tile(0);
+    frames::stop_tile(1);
+    frames::wait_stopped(0, 400);
+    frames::wait_stopped(1, 400);
+    frames::check_reg(0, REG_ERROR, 32'h80);
+    frames::check_reg(1, REG_ERROR, 0);
+    bus::write_ok(tile_address(0, REG_ERROR), 32'hFFFFFFFF);
+    frames::check_reg(0, REG_ERROR, 0);
+
+    // JAL in slot 1 of the second bundle executes as a NOP and sets ILLEGAL once in every iteration
+    bench::phase = "stop: error counter";
+    frames::load_program(2);
+    bus::write_ok(tile_address(2, 'h202), frames::program_bundles[1][31:0]);
+    bus::write_ok(tile_address(2, 'h203), 32'h0000006F);
+    frames::configure_tile(2, KIND_PLUS_ONE, 1'b0, 16, 4);
+    frames::set_route(0, 0);
+    frames::set_route(2, 1);
+    frames::set_route(6, tile_source(2, 0));
+    frames::set_route(7, tile_source(2, 1));
+    frames::set_route(8, tile_source(2, 2));
+    bus::write_ok(ADDRESS_IRQ_STATUS, 32'hFFFFFFFF);
+    frames::start_tile(2);
+    bus_run();
+    frames::queue_frame(16, 4, 6);
+    release_input(-1);
+    wait_stream_idle(100);
+    frames::stop_tile(2);
+    frames::wait_stopped(2, 400);
+    frames::check_reg(2, REG_ERROR, 32'h01);
+    bus::read_check(count_address(2, COUNT_ERRORS), (16 + ELEMENTS - 1) / ELEMENTS * 4);
+    bus::read_check(count_address(2, COUNT_FRAMES), 1);
+    bus::read_check(ADDRESS_IRQ_STATUS, 32'h00040404);
+    bus::write_ok(tile_address(2, REG_ERROR), 32'h01);
+    frames::check_reg(2, REG_ERROR, 0);
+    bus::write_ok(count_address(2, COUNT_ERRORS), 0);
+    bus::read_check(count_address(2, COUNT_ERRORS), 0);
+    bus_run();
+  endtask
+
+  // rst_n alone
+
+  function automatic void setup_core_chain();
+    frames::configure_tile(0, KIND_PLUS_ONE, 1'b0, 13, 5);
+    frames::configure_tile(1, KIND_PLUS_THREE, 1'b1, 13, 5);
+    frames::set_route(0, 1);
+    frames::set_route(1, tile_source(0, 0));
+    frames::set_route(6, tile_source(1, 0));
+    frames::set_route(7, tile_source(1, 1));
+    frames::set_route(8, tile_source(1, 2));
+    bus::write_ok(ADDRESS_IRQ_MASK, 32'h003F3F3F);
+    frames::start_tile(1);
+    frames::start_tile(0);
+  endfunction
+
+  function automatic void check_core_reset_state();
+    for (int sink = 0; sink < 9; sink++)
+      bus::read_check(route_address(sink), 0);
+    for (int tile = 0; tile < 3; tile++) begin
+      frames::check_reg(tile, REG_CTRL, 0);
+      frames::check_reg(tile, REG_STATUS, 1);
+      frames::check_reg(tile, REG_ERROR, 0);
+      frames::check_reg(tile, REG_MODE, 0);
+      frames::check_reg(tile, REG_WIDTH, 3);
+      frames::check_reg(tile, REG_HEIGHT, 3);
+      frames::check_reg(tile, REG_PIXEL_START, 0);
+      frames::check_reg(tile, REG_PIXEL_LENGTH, 4);
+    end
+    bus::read_check(ADDRESS_IRQ_STATUS, 0);
+    bus::read_check(ADDRESS_IRQ_MASK, 0);
+    bus::read_check(count_address(0, COUNT_IN), 0);
+    bus::read_check(count_address(1, COUNT_OUT), 0);
+    bus::read_check(count_address(1, COUNT_FRAMES), 0);
+  endfunction
+
+  task automatic run_core_reset();
+    int phases[12] = '{-1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 12};
+    int frame;
+    int tag;
+    int target;
+    int cross_tag;
+    int after_tag;
+    int late_tag;
+    logic [31:0] written;
+    bit saw_clear;
+
+    bench::phase = "core reset: setup";
+    reset_both();
+    frames::load_program(0);
+    frames::load_program(1);
+    setup_core_chain();
+    bus_run();
+    frames::queue_frame(13, 5, 0);
+    release_input(-1);
+    wait_stream_idle(100);
+    check_irq_pin(1'b1);
+    frame = 1;
+
+    foreach (phases[index]) begin
+      int lag;
+      lag = phases[index];
+      bench::phase = $sformatf("core reset at phase %0d", lag);
+      if (index > 0) begin
+        setup_core_chain();
+        bus_run();
+      end
+      frames::queue_frame(13, 5, frame);
+      frames::queue_frame(13, 5, frame + 1);
+      frame += 2;
+      release_input(-1);
+      while (input_position < 30 + 65 * (index % 2))
+        @(posedge clk);
+
+      // rst_n falls a number of hclk cycles after the address phase of a clk domain access
+      target = index % 4;
+      written = 32'd40 + lag;
+      if (lag < 0) begin
+        #0.17ns;
+        rst_n = 1'b0;
+        input_stop = 1'b1;
+        wait_hclk(6);
+        bus::read_check(ADDRESS_CROSS_STATUS, 1);
+        bus::read_fails(route_address(0));
+        bus::write_fails(tile_address(2, REG_WIDTH), written);
+        bus::read_fails(count_address(0, COUNT_IN));
+        bus_run();
+      end else begin
+        case (target)
+          0: tag = push_write(tile_address(2, REG_WIDTH), written);
+          1: tag = push_read(count_address(0, COUNT_IN));
+          2: tag = push_write(ADDRESS_IRQ_MASK, 32'h00000101);
+          default: tag = push_read(ADDRESS_IRQ_MASK);
+        endcase
+        while (!tag_sampled[tag])
+          @(posedge hclk);
+        wait_hclk(lag);
+        #((0.11 + 0.21 * index) * 1ns);
+        rst_n = 1'b0;
+        input_stop = 1'b1;
+        bus_wait(tag);
+        if (tag_abandoned[tag])
+          bench::error("access abandoned though hresetn stayed high");
+        if (!tag_error[tag] && target == 3 && tag_rdata[tag] != 32'h003F3F3F)
+          bench::error($sformatf("IRQ_MASK read 0x%08h during the reset, expected 0x003F3F3F", tag_rdata[tag]));
+        if (tag_error[tag])
+          bench::say($sformatf("rst_n %0d hclk cycles after the address phase: ERROR after %0d wait states", lag,
+                               tag_waits[tag]));
+        else
+          bench::say($sformatf("rst_n %0d hclk cycles after the address phase: OKAY after %0d wait states", lag,
+                               tag_waits[tag]));
+        wait_hclk(6);
+        bus::read_check(ADDRESS_CROSS_STATUS, 1);
+        bus::read_fails(route_address(7));
+        bus_run();
+      end
+      check_irq_pin(1'b0);
+      wait_clk(24);
+
+      // a clk domain access right after rst_n rises may end with ERROR only while CROSS_STATUS bit 0 is 1
+      @(negedge hclk);
+      #((0.05 + 0.05 * index) * 1ns);
+      rst_n = 1'b1;
+      cross_tag = push_read(ADDRESS_CROSS_STATUS);
+      tag = push_write(tile_address(2, REG_HEIGHT), 9);
+      after_tag = push_read(ADDRESS_CROSS_STATUS);
+      bus_wait(after_tag);
+      if (tag_error[cross_tag] || tag_error[after_tag])
+        bench::error("CROSS_STATUS read ended with ERROR");
+      if (tag_error[tag] && tag_rdata[cross_tag][0] == 1'b0 && tag_rdata[after_tag][0] == 1'b0)
+        bench::error("first access after rst_n ended with ERROR while CROSS_STATUS bit 0 read 0");
+      saw_clear = 1'b0;
+      for (int attempt = 0; attempt < 100 && !saw_clear; attempt++) begin
+        cross_tag = push_read(ADDRESS_CROSS_STATUS);
+        late_tag = push_read(route_address(0));
+        bus_wait(late_tag);
+        saw_clear = !tag_error[cross_tag] && tag_rdata[cross_tag][0] == 1'b0;
+        if (tag_error[late_tag] && saw_clear)
+          bench::error("access after CROSS_STATUS bit 0 read 0 ended with ERROR");
+        if (!tag_error[late_tag] && tag_rdata[late_tag] != 0)
+          bench::error($sformatf("ROUTE[0] read 0x%08h after rst_n", tag_rdata[late_tag]));
+      end
+      if (!saw_clear)
+        bench::error("CROSS_STATUS bit 0 stayed 1 after rst_n rose");
+      stream_clear();
+      input_stop = 1'b0;
+      if (s_axis_tready)
+        bench::error("s_axis_tready high after rst_n with no route to the stream input");
+
+      bench::phase = $sformatf("core reset at phase %0d, state after the reset", lag);
+      frames::check_reg(2, REG_HEIGHT, tag_error[tag] ? 3 : 9);
+      bus::write_ok(tile_address(2, REG_HEIGHT), 3);
+      check_core_reset_state();
+      bus::write_ok(tile_address(2, REG_WIDTH), 5);
+      frames::check_reg(2, REG_WIDTH, 5);
+      bus::write_ok(tile_address(2, REG_WIDTH), 3);
+      bus_run();
+    end
+
+    // program memories keep their contents through rst_n
+    bench::phase = "core reset: frame after the resets";
+    setup_core_chain();
+    bus_run();
+    frames::queue_frame(13, 5, frame);
+    release_input(-1);
+    wait_stream_idle(200);
+  endtask
+
+  // hresetn alone
+
+  logic [15:0] snapshot_address[40];
+  logic [31:0] snapshot_value[40];
+  int snapshot_count = 0;
+
+  task automatic take_snapshot();
+    snapshot_count = 0;
+    for (int sink = 0; sink < 9; sink++)
+      snapshot_address[snapshot_count++] = route_address(sink);
+    snapshot_address[snapshot_count++] = ADDRESS_IRQ_MASK;
+    for (int tile = 0; tile < 3; tile++)
+      for (int word = REG_CTRL; word <= REG_FRAME_LENGTH; word++)
+        if (word != REG_STATUS && word != REG_ERROR && !(tile == 2 && word == REG_HEIGHT))
+          snapshot_address[snapshot_count++] = tile_address(tile, word);
+    snapshot_address[snapshot_count++] = tile_address(2, 'h200);
+    snapshot_address[snapshot_count++] = tile_address(2, 'h201);
+    snapshot_address[snapshot_count++] = tile_address(2, 'h400);
+    snapshot_address[snapshot_count++] = tile_address(2, 'h400 + 'h100 * (ELEMENTS - 1) + 1);
+    for (int i = 0; i < snapshot_count; i++)
+      bus::read_save(snapshot_address[i], i);
+    bus_run();
+    for (int i = 0; i < snapshot_count; i++)
+      snapshot_value[i] = saved_data[i];
+  endtask
+
+  function automatic void compare_snapshot();
+    for (int i = 0; i < snapshot_count; i++)
+      bus::read_check(snapshot_address[i], snapshot_value[i]);
+  endfunction
+
+  // start cycle 1 drives the first queued transfer in the last reset cycle, so that the first hclk edge
+  // after hresetn rises samples its address phase
+  task automatic release_bus_reset(int start_cycle);
+    @(negedge hclk);
+    preload_address = start_cycle == 1;
+    @(posedge hclk);
+    #0.2ns;
+    hresetn = 1'b1;
+    preload_address = 1'b0;
+  endtask
+
+  task automatic run_bus_reset();
+    int phases[12] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12};
+    int frame;
+    int tag;
+    int first_tag;
+    int second_tag;
+    int third_tag;
+    int target;
+    int start_cycle;
+    int written;
+
+    bench::phase = "bus reset: setup";
+    reset_both();
+    frames::load_program(0);
+    frames::load_program(1);
+    frames::configure_tile(0, KIND_PLUS_ONE, 1'b0, 16, 4);
+    frames::configure_tile(1, KIND_PLUS_THREE, 1'b1, 16, 4);
+    bus::write_ok(tile_address(2, REG_WIDTH), 50);
+    bus::write_ok(tile_address(2, REG_HEIGHT), 40);
+    bus::write_ok(tile_address(2, REG_MODE), 1);
+    bus::write_ok(tile_address(2, 'h200), 32'h01234567);
+    bus::write_ok(tile_address(2, 'h201), 32'h89ABCDEF);
+    bus::write_ok(tile_address(2, 'h400), 32'hCAFE0001);
+    bus::write_ok(tile_address(2, 'h400 + 'h100 * (ELEMENTS - 1) + 1), 32'hCAFE0002);
+    frames::set_route(0, 1);
+    frames::set_route(1, tile_source(0, 0));
+    frames::set_route(6, tile_source(1, 0));
+    frames::set_route(7, tile_source(1, 1));
+    frames::set_route(8, tile_source(1, 2));
+    bus::write_ok(ADDRESS_IRQ_MASK, 32'h00000002);
+    frames::start_tile(1);
+    frames::start_tile(0);
+    bus_run();
+    take_snapshot();
+    frame = 0;
+    while (frame < 16) begin
+      frames::queue_frame(16, 4, frame);
+      frame++;
+    end
+    release_input(-1);
+    bus::poll_until(ADDRESS_IRQ_STATUS, 32'h2, 32'h2, 2000);
+    bus_run();
+    check_irq_pin(1'b1);
+
+    foreach (phases[index]) begin
+      int lag;
+      lag = phases[index];
+      bench::phase = $sformatf("bus reset at phase %0d", lag);
+      while (frames::input_queued_end - input_position < 1000) begin
+        frames::queue_frame(16, 4, frame);
+        frame++;
+      end
+      release_input(-1);
+
+      // hresetn falls a number of hclk cycles after the address phase of a clk domain access
+      bus::read_save(tile_address(2, REG_HEIGHT), 0);
+      bus_run();
+      target = index % 4;
+      written = target == 0 ? 100 + lag : 200 + lag;
+      case (target)
+        0, 2: tag = push_write(tile_address(2, REG_HEIGHT), written);
+        1: tag = push_read(count_address(0, COUNT_IN));
+        default: tag = push_read(tile_address(0, REG_CTRL));
+      endcase
+      while (!tag_sampled[tag])
+        @(posedge hclk);
+      wait_hclk(lag);
+      #((0.13 + 0.19 * index) * 1ns);
+      hresetn = 1'b0;
+      wait_hclk(11);
+      if (irq !== 1'b0)
+        bench::error("irq high while hresetn is asserted");
+
+      // a write then a read in the first or second hclk cycle after hresetn rises
+      start_cycle = 1 + index % 2;
+      if (index % 3 == 2)
+        first_tag = push_read(ADDRESS_ID);
+      else
+        first_tag = push_write(tile_address(3, REG_WIDTH), 300 + lag);
+      second_tag = push_write(tile_address(3, REG_WIDTH), 300 + lag);
+      third_tag = push_read(tile_address(3, REG_WIDTH));
+      release_bus_reset(start_cycle);
+      bus_wait(third_tag);
+      if (tag_abandoned[first_tag] || tag_error[first_tag] || tag_error[second_tag] || tag_error[third_tag])
+        bench::error($sformatf("access right after hresetn rose did not end with OKAY (start cycle %0d)", start_cycle));
+      if (index % 3 == 2 && tag_rdata[first_tag] !== ID_VALUE)
+        bench::error($sformatf("ID read right after hresetn rose returned 0x%08h", tag_rdata[first_tag]));
+      if (tag_rdata[third_tag] !== 300 + lag)
+        bench::error($sformatf("WIDTH of tile 3 read 0x%08h right after hresetn rose, expected %0d", tag_rdata[third_tag],
+                               300 + lag));
+      check_irq_pin(1'b1);
+
+      // an access in flight may complete in the clk domain, and nothing else changes
+      bench::phase = $sformatf("bus reset at phase %0d, clk domain state", lag);
+      bus::read_check(ADDRESS_CROSS_STATUS, 0);
+      bus::read_save(tile_address(2, REG_HEIGHT), 1);
+      compare_snapshot();
+      bus_run();
+      if (target == 0 || target == 2) begin
+        if (saved_data[1] != saved_data[0] && saved_data[1] != 32'(written))
+          bench::error($sformatf("HEIGHT of tile 2 reads %0d after hresetn during its write, expected %0d or %0d",
+                                 saved_data[1], saved_data[0], written));
+      end else if (saved_data[1] != saved_data[0]) begin
+        bench::error($sformatf("HEIGHT of tile 2 changed to %0d by hresetn during a read", saved_data[1]));
+      end
+      if (input_position >= frames::input_queued_end)
+        bench::error("stream ran dry during the hresetn test, so it no longer shows the stream undisturbed");
+    end
+
+    bench::phase = "bus reset: end of stream";
+    wait_stream_idle(100);
+    bus::read_check(count_address(1, COUNT_FRAMES), frame);
+    bus::read_check(count_address(0, COUNT_IN), 64 * frame);
+    bus::read_check(count_address(1, COUNT_OUT), 64 * frame);
+    frames::check_reg(0, REG_ERROR, 0);
+    frames::check_reg(1, REG_ERROR, 0);
+    bus_run();
+  endtask
+
+  // AHB-Lite protocol
+
+  task automatic run_ahb();
+    logic [31:0] mask_copy;
+    int route_copy;
+    int value;
+
+    bench::phase = "ahb: reset values";
+    reset_both();
+    bus::read_check(ADDRESS_ID, ID_VALUE);
+    bus::read_check(ADDRESS_CROSS_STATUS, 0);
+    for (int sink = 0; sink < 9; sink++)
+      bus::read_check(route_address(sink), 0);
+    bus::read_check(ADDRESS_IRQ_STATUS, 0);
+    bus::read_check(ADDRESS_IRQ_MASK, 0);
+    for (int tile = 0; tile < 6; tile++)
+      for (int counter = 0; counter < 6; counter++)
+        bus::read_check(count_address(tile, counter), 0);
+    for (int tile = 0; tile < 6; tile++) begin
+      frames::check_reg(tile, REG_CTRL, 0);
+      frames::check_reg(tile, REG_STATUS, 1);
+      frames::check_reg(tile, REG_ERROR, 0);
+      frames::check_reg(tile, REG_MODE, 0);
+      frames::check_reg(tile, REG_WIDTH, 3);
+      frames::check_reg(tile, REG_HEIGHT, 3);
+      frames::check_reg(tile, REG_PIXEL_START, 0);
+      frames::check_reg(tile, REG_PIXEL_LENGTH, 4);
+      frames::check_reg(tile, REG_FRAME_START, 0);
+      frames::check_reg(tile, REG_FRAME_LENGTH, 0);
+      frames::check_reg(tile, REG_INFO, ELEMENTS);
+    end
+    bus_run();
+    if (irq !== 1'b0)
+      bench::error("irq high after reset");
+
+    bench::phase = "ahb: wait states";
+    bus::pipe_read(ADDRESS_ID, ID_VALUE, EXPECT_OKAY, WAITS_NONE);
+    bus_run();
+    bus::pipe_read(ADDRESS_CROSS_STATUS, 0, EXPECT_OKAY, WAITS_NONE);
+    bus_run();
+    bus::pipe_read(ADDRESS_IRQ_MASK, 0, EXPECT_OKAY, WAITS_SOME);
+    bus_run();
+    bus::pipelined(1'b1, 2'b10, 1'b1, 3'd2, tile_address(5, REG_WIDTH), 77, '0, 0, EXPECT_OKAY, WAITS_SOME);
+    bus_run();
+
+    bench::phase = "ahb: unmapped";
+    bus::read_fails(16'h0008);
+    bus::read_fails(16'h00FC);
+    bus::read_fails(16'h0124);
+    bus::read_fails(16'h0148);
+    bus::read_fails(16'h0218);
+    bus::read_fails(16'h021C);
+    bus::read_fails(16'h02B8);
+    bus::read_fails(16'h1000);
+    bus::read_fails(16'h3FFC);
+    bus::read_fails(tile_address(0, 'h00B));
+    bus::read_fails(tile_address(1, 'h1FF));
+    bus::read_fails(tile_address(2, 'h400 + 'h100 * ELEMENTS));
+    bus::read_fails(tile_address(5, 'h7FF));
+    bus::write_fails(16'h0148, 32'hFFFFFFFF);
+    bus::write_fails(tile_address(3, 'h00B), 32'hFFFFFFFF);
+
+    bench::phase = "ahb: transfer size and alignment";
+    bus::write_ok(ADDRESS_IRQ_MASK, 32'h00000505);
+    bus::pipe_sized(1'b0, 3'd0, ADDRESS_ID, 0, EXPECT_ERROR);
+    bus::pipe_sized(1'b0, 3'd1, ADDRESS_ID, 0, EXPECT_ERROR);
+    bus::pipe_sized(1'b0, 3'd3, ADDRESS_ID, 0, EXPECT_ERROR);
+    bus::pipe_sized(1'b1, 3'd0, ADDRESS_IRQ_MASK, 32'h00000001, EXPECT_ERROR);
+    bus::pipe_sized(1'b1, 3'd1, ADDRESS_IRQ_MASK + 2, 32'h00010000, EXPECT_ERROR);
+    bus::pipe_sized(1'b0, 3'd1, route_address(1), 0, EXPECT_ERROR);
+    bus::read_fails(16'h0002);
+    bus::read_fails(16'h0101);
+    bus::write_fails(ADDRESS_IRQ_MASK + 2, 32'hFFFFFFFF);
+    bus::write_fails(tile_address(0, REG_WIDTH) + 1, 32'd100);
+    bus::read_check(ADDRESS_IRQ_MASK, 32'h00000505);
+    frames::check_reg(0, REG_WIDTH, 3);
+
+    bench::phase = "ahb: read-only registers";
+    bus::write_fails(ADDRESS_ID, 0);
+    bus::write_fails(ADDRESS_CROSS_STATUS, 1);
+    bus::write_fails(tile_address(0, REG_STATUS), 0);
+    bus::write_fails(tile_address(4, REG_INFO), 0);
+    bus::read_check(ADDRESS_ID, ID_VALUE);
+    frames::check_reg(0, REG_STATUS, 1);
+    frames::check_reg(4, REG_INFO, ELEMENTS);
+
+    bench::phase = "ahb: ranges";
+    bus::write_ok(route_address(2), 19);
+    bus::write_fails(route_address(2), 20);
+    bus::write_fails(route_address(2), 31);
+    bus::write_fails(route_address(2), 32'h00000021);
+    bus::write_fails(route_address(2), 32'hFFFFFFE3);
+    bus::read_check(route_address(2), 19);
+    bus::write_ok(route_address(2), 0);
+    bus::write_fails(tile_address(1, REG_WIDTH), 2);
+    bus::write_fails(tile_address(1, REG_WIDTH), 2561);
+    bus::write_fails(tile_address(1, REG_WIDTH), 32'h00001003);
+    bus::write_fails(tile_address(1, REG_WIDTH), 32'h80000010);
+    frames::check_reg(1, REG_WIDTH, 3);
+    bus::write_ok(tile_address(1, REG_WIDTH), 2560);
+    frames::check_reg(1, REG_WIDTH, 2560);
+    bus::write_fails(tile_address(1, REG_HEIGHT), 2);
+    bus::write_fails(tile_address(1, REG_HEIGHT), 65536);
+    bus::write_ok(tile_address(1, REG_HEIGHT), 65535);
+    frames::check_reg(1, REG_HEIGHT, 65535);
+    bus::write_fails(tile_address(1, REG_MODE), 2);
+    bus::write_ok(tile_address(1, REG_MODE), 1);
+    frames::check_reg(1, REG_MODE, 1);
+    bus::write_fails(tile_address(1, REG_PIXEL_START), 256);
+    bus::write_ok(tile_address(1, REG_PIXEL_START), 255);
+    frames::check_reg(1, REG_PIXEL_START, 255);
+    bus::write_fails(tile_address(1, REG_PIXEL_LENGTH), 3);
+    bus::write_fails(tile_address(1, REG_PIXEL_LENGTH), 257);
+    bus::write_ok(tile_address(1, REG_PIXEL_LENGTH), 256);
+    frames::check_reg(1, REG_PIXEL_LENGTH, 256);
+    bus::write_fails(tile_address(1, REG_FRAME_START), 256);
+    bus::write_ok(tile_address(1, REG_FRAME_START), 200);
+    frames::check_reg(1, REG_FRAME_START, 200);
+    bus::write_fails(tile_address(1, REG_FRAME_LENGTH), 1);
+    bus::write_fails(tile_address(1, REG_FRAME_LENGTH), 2);
+    bus::write_fails(tile_address(1, REG_FRAME_LENGTH), 3);
+    bus::write_fails(tile_address(1, REG_FRAME_LENGTH), 257);
+    bus::write_ok(tile_address(1, REG_FRAME_LENGTH), 4);
+    frames::check_reg(1, REG_FRAME_LENGTH, 4);
+    bus::write_ok(tile_address(1, REG_FRAME_LENGTH), 0);
+    frames::check_reg(1, REG_FRAME_LENGTH, 0);
+
+    bench::phase = "ahb: bits that are not listed";
+    bus::write_ok(ADDRESS_IRQ_MASK, 32'hFFFFFFFF);
+    bus::read_check(ADDRESS_IRQ_MASK, 32'h003F3F3F);
+    bus::write_ok(ADDRESS_IRQ_MASK, 0);
+    bus::write_ok(tile_address(2, REG_ERROR), 32'hFFFFFFFF);
+    frames::check_reg(2, REG_ERROR, 0);
+    bus::write_ok(count_address(3, COUNT_IN_STALL), 32'h12345678);
+    bus::read_check(count_address(3, COUNT_IN_STALL), 0);
+
+    bench::phase = "ahb: memories";
+    bus::write_ok(tile_address(3, 'h200 + 2 * 17), 32'h11223344);
+    bus::write_ok(tile_address(3, 'h201 + 2 * 17), 32'h55667788);
+    bus::read_check(tile_address(3, 'h200 + 2 * 17), 32'h11223344);
+    bus::read_check(tile_address(3, 'h201 + 2 * 17), 32'h55667788);
+    for (int element = 0; element < ELEMENTS; element++) begin
+      bus::write_ok(tile_address(3, 'h400 + 'h100 * element + 'hFF), 32'hA5000000 + element);
+      bus::write_ok(tile_address(3, 'h400 + 'h100 * element + 'h3), 32'h5A000000 + element);
+    end
+    for (int element = 0; element < ELEMENTS; element++) begin
+      bus::read_check(tile_address(3, 'h400 + 'h100 * element + 'hFF), 32'hA5000000 + element);
+      bus::read_check(tile_address(3, 'h400 + 'h100 * element + 'h3), 32'h5A000000 + element);
+    end
+
+    // a running tile refuses stopped-only registers, its memories and its routes
+    bench::phase = "ahb: running tile";
+    bus::write_ok(tile_address(0, REG_CTRL), 32'hFFFFFFFD);
+    bus::poll_until(tile_address(0, REG_STATUS), 1, 0, 400);
+    frames::check_reg(0, REG_CTRL, 1);
+    bus::write_fails(tile_address(0, REG_WIDTH), 100);
+    bus::write_fails(tile_address(0, REG_MODE), 1);
+    bus::write_fails(tile_address(0, REG_PIXEL_LENGTH), 8);
+    bus::write_fails(tile_address(0, 'h200), 32'h00000013);
+    bus::read_fails(tile_address(0, 'h201));
+    bus::read_fails(tile_address(0, 'h400));
+    bus::write_fails(tile_address(0, 'h400), 32'h1);
+    bus::write_fails(route_address(0), 1);
+    bus::write_fails(route_address(6), 2);
+    bus::write_fails(route_address(8), 0);
+    bus::write_ok(route_address(1), 1);
+    bus::read_check(route_address(1), 1);
+    bus::write_ok(route_address(1), 0);
+    frames::check_reg(0, REG_WIDTH, 3);
+    frames::check_reg(0, REG_MODE, 0);
+    frames::check_reg(0, REG_PIXEL_LENGTH, 4);
+    bus::read_check(route_address(0), 0);
+    bus::read_check(route_address(6), 0);
+    bus::write_ok(tile_address(0, REG_ERROR), 32'hFF);
+    bus::write_ok(ADDRESS_IRQ_MASK, 32'h00010000);
+    bus::write_ok(tile_address(0, REG_CTRL), 0);
+    frames::wait_stopped(0, 100);
+    bus::read_check(ADDRESS_IRQ_STATUS, 32'h00010000);
+    bus_run();
+    check_irq_pin(1'b1);
+    bus::write_ok(ADDRESS_IRQ_STATUS, 32'h00010000);
+    bus::read_check(ADDRESS_IRQ_STATUS, 0);
+    bus_run();
+    check_irq_pin(1'b0);
+    bus::write_ok(tile_address(0, REG_WIDTH), 100);
+    frames::check_reg(0, REG_WIDTH, 100);
+
+    bench::phase = "ahb: back-to-back";
+    bus::pipe_write(ADDRESS_IRQ_MASK, 32'h00000303, EXPECT_OKAY);
+    bus::pipe_read(ADDRESS_IRQ_MASK, 32'h00000303, EXPECT_OKAY, WAITS_ANY);
+    bus::pipe_read(ADDRESS_ID, ID_VALUE, EXPECT_OKAY, WAITS_NONE);
+    bus::pipe_write(route_address(3), 7, EXPECT_OKAY);
+    bus::pipe_read(route_address(3), 7, EXPECT_OKAY, WAITS_ANY);
+    bus::pipe_read(ADDRESS_CROSS_STATUS, 0, EXPECT_OKAY, WAITS_NONE);
+    bus::pipe_read(16'h0008, 0, EXPECT_ERROR, WAITS_ANY);
+    bus::pipe_read(ADDRESS_ID, ID_VALUE, EXPECT_OKAY, WAITS_NONE);
+    bus::pipe_write(route_address(3), 25, EXPECT_ERROR);
+    bus::pipe_read(route_address(3), 7, EXPECT_OKAY, WAITS_ANY);
+    bus::pipe_read(16'h0148, 0, EXPECT_ERROR, WAITS_ANY);
+    bus::pipe_write(ADDRESS_IRQ_MASK, 32'h00000A0A, EXPECT_OKAY);
+
+    bench::phase = "ahb: IDLE and BUSY";
+    bus::pipe_idle(2'b00, 1'b1, 3'd2, ADDRESS_IRQ_MASK, 32'h0000FFFF);
+    bus::pipe_idle(2'b01, 1'b1, 3'd2, ADDRESS_IRQ_MASK, 32'h0000FFFF);
+    bus::pipe_idle(2'b00, 1'b1, 3'd2, route_address(3), 32'h00000005);
+    bus::pipe_read(ADDRESS_IRQ_MASK, 32'h00000A0A, EXPECT_OKAY, WAITS_ANY);
+    bus::pipe_idle(2'b01, 1'b0, 3'd2, 16'h0008, 0);
+    bus::pipe_idle(2'b00, 1'b1, 3'd0, 16'h0003, 0);
+    bus::pipe_read(route_address(3), 7, EXPECT_OKAY, WAITS_ANY);
+
+    bench::phase = "ahb: transfers to other slaves";
+    bus::pipe_other(1'b1, ADDRESS_IRQ_MASK, 32'h00000001, 0);
+    bus::pipe_other(1'b1, route_address(3), 32'h00000009, 3);
+    bus::pipe_read(ADDRESS_IRQ_MASK, 32'h00000A0A, EXPECT_OKAY, WAITS_ANY);
+    bus::pipe_other(1'b0, ADDRESS_ID, 0, 5);
+    bus::pipe_write(ADDRESS_IRQ_MASK, 32'h00000C0C, EXPECT_OKAY);
+    bus::pipe_other(1'b1, ADDRESS_IRQ_MASK, 32'h00000003, 4);
+    bus::pipe_read(ADDRESS_IRQ_MASK, 32'h00000C0C, EXPECT_OKAY, WAITS_ANY);
+    bus::pipe_other(1'b0, ADDRESS_ID, 0, 7);
+    bus::pipe_read(ADDRESS_ID, ID_VALUE, EXPECT_OKAY, WAITS_NONE);
+    bus::pipe_other(1'b1, route_address(3), 32'h00000001, 2);
+    bus::pipe_read(route_address(3), 7, EXPECT_OKAY, WAITS_ANY);
+
+    bench::phase = "ahb: transfer cancelled in the first ERROR cycle";
+    bus::pipe_read(16'h0008, 0, EXPECT_ERROR, WAITS_ANY);
+    bus::pipe_cancelled(ADDRESS_IRQ_MASK, 32'h00000001);
+    bus::pipe_write(route_address(3), 25, EXPECT_ERROR);
+    bus::pipe_cancelled(route_address(3), 5);
+    bus::pipe_sized(1'b0, 3'd0, ADDRESS_ID, 0, EXPECT_ERROR);
+    bus::pipe_cancelled(ADDRESS_IRQ_MASK, 32'h00000002);
+    bus::read_check(ADDRESS_IRQ_MASK, 32'h00000C0C);
+    bus::read_check(route_address(3), 7);
+    bus_run();
+
+    // random mix of all of the above against a copy of two registers
+    bench::phase = "ahb: random mix";
+    mask_copy = 32'h00000C0C;
+    route_copy = 7;
+    for (int step = 0; step < 400; step++) begin
+      case (bench::pick(10))
+        0: begin
+          value = bench::pick(32'h7FFFFFFF);
+          bus::pipe_write(ADDRESS_IRQ_MASK, value, EXPECT_OKAY);
+          mask_copy = value & 32'h003F3F3F;
+        end
+        1: bus::pipe_read(ADDRESS_IRQ_MASK, mask_copy, EXPECT_OKAY, WAITS_ANY);
+        2: begin
+          value = bench::pick(40);
+          bus::pipe_write(route_address(3), value, value < 20 ? EXPECT_OKAY : EXPECT_ERROR);
+          if (value < 20)
+            route_copy = value;
+        end
+        3: bus::pipe_read(route_address(3), route_copy, EXPECT_OKAY, WAITS_ANY);
+        4: bus::pipe_read(ADDRESS_ID, ID_VALUE, EXPECT_OKAY, WAITS_NONE);
+        5: bus::pipe_idle(2'(bench::pick(2)), 1'(bench::pick(2)), 3'd2, ADDRESS_IRQ_MASK, 32'hFFFFFFFF);
+        6: bus::pipe_other(1'(bench::pick(2)), route_address(3), 32'h00000011, bench::pick(6));
+        7: bus::pipe_read(16'(32'h0124 + 4 * bench::pick(7)), 0, EXPECT_ERROR, WAITS_ANY);
+        8: bus::pipe_read(ADDRESS_CROSS_STATUS, 0, EXPECT_OKAY, WAITS_NONE);
+        default: bus::pipe_sized(1'b1, 3'(bench::pick(2)), route_address(3), 32'h00000002, EXPECT_ERROR);
+      endcase
+      if (bench::pick(4) == 0)
+        bus::pause_clk(bench::pick(20));
+    end
+    bus_run();
+  endtask
+
+  // output planes 1 and 2 without plane 0, then no output plane at all
+
+  task automatic run_switch_direct();
+    bench::phase = "switch: planes 1 and 2 only";
+    reset_both();
+    frames::load_program(0);
+    frames::configure_tile(0, KIND_PLUS_THREE, 1'b1, 9, 3);
+    frames::set_route(0, 1);
+    frames::set_route(7, tile_source(0, 0));
+    frames::set_route(8, tile_source(0, 1));
+    frames::start_tile(0);
+    bus_run();
+    frames::queue_frame(9, 3, 1);
+    release_input(-1);
+    wait_stream_idle(100);
+
+    bench::phase = "switch: no output plane routed";
+    frames::stop_tile(0);
+    frames::wait_stopped(0, 400);
+    frames::set_route(7, 0);
+    frames::set_route(8, 0);
+    frames::start_tile(0);
+    bus_run();
+    frames::queue_frame(9, 3, 2);
+    release_input(-1);
+    wait_stream_idle(1000);
+    bus::poll_until(count_address(0, COUNT_FRAMES), 32'hFFFFFFFF, 2, 400);
+    bus::read_check(count_address(0, COUNT_OUT), 54);
+    bus_run();
+  endtask
+
+  // run selection
+
+  function automatic void finish_run();
+    if (bench::stopping)
+      return;
+    $display("run %s: %0d bus transfers, %0d output transfers checked, %0d clk cycles, %0d errors", test_name,
+             bus_transfers, output_transfers, clk_count, bench::error_count);
+    if (bench::error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  initial begin
+    string names[$];
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    void'($value$plusargs("hclk_period_ns=%f", hclk_period_ns));
+    trace_bus = $test$plusargs("trace_bus") != 0;
+    bench::random_state = scramble(32'h2545F491 ^ (seed * 32'h9E3779B9));
+    input_random_state = scramble(32'h0BADCAFE ^ (seed * 32'h85EBCA6B));
+    output_random_state = scramble(32'h600DF00D ^ (seed * 32'hC2B2AE35));
+    hclk_jitter_state = scramble(32'h5EED1234 ^ (seed * 32'h27D4EB2F));
+    bench::say($sformatf("run %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, seed, clk_period_ns, hclk_period_ns));
+    if (clk_period_ns <= 0.0 || hclk_period_ns <= 0.0)
+      bench::fail("clock periods must be positive");
+    frames::build_program();
+
+    case (test_name)
+      "workload": begin
+        run_case("workload", 1'b0, 1'b1);
+      end
+      "kernels": begin
+        names = '{"kernels", "kernels_w3", "kernels_w5", "kernels_w7", "kernels_w33", "kernels_w2560"};
+        run_cases(names, 1'b0);
+      end
+      "errors": begin
+        names = '{"errors", "errors_access"};
+        run_cases(names, 1'b0);
+      end
+      "malformed": begin
+        names = '{"malformed", "malformed_long", "malformed_short", "malformed_early_sof", "malformed_no_sof"};
+        run_cases(names, 1'b0);
+      end
+      "switch": begin
+        names = '{"switch", "switch_reset", "switch_none", "switch_plane0", "switch_plane1", "switch_plane2"};
+        run_cases(names, 1'b0);
+        run_switch_direct();
+      end
+      "backpressure": begin
+        names = '{"backpressure", "malformed", "switch", "kernels_w7", "errors"};
+        run_cases(names, 1'b1);
+      end
+      "case": begin
+        if (case_name == "")
+          bench::fail("+test=case needs +case=NAME");
+        run_case(case_name, $test$plusargs("random_flow") != 0, 1'b0);
+      end
+      "stop": run_stop();
+      "core_reset": run_core_reset();
+      "bus_reset": run_bus_reset();
+      "ahb": run_ahb();
+      default: bench::fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule

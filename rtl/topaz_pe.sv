@@ -473,11 +473,14 @@ module topaz_pe
   logic [31:0] merged_word;
 
   always_comb begin
-    merged_word = scratch_rdata;
-    if (mem_size[0] == 2'd0) begin
-      merged_word[8*mem_byte_offset[0] +: 8] = mem_data[0][7:0];
-    end else begin
-      merged_word[16*mem_byte_offset[0][1] +: 16] = mem_data[0][15:0];
+    for (int lane = 0; lane < 4; lane++) begin
+      if (mem_size[0] == 2'd0 && mem_byte_offset[0] == 2'(lane)) begin
+        merged_word[8*lane +: 8] = mem_data[0][7:0];
+      end else if (mem_size[0] != 2'd0 && mem_byte_offset[0][1] == lane[1]) begin
+        merged_word[8*lane +: 8] = mem_data[0][8*lane[0] +: 8];
+      end else begin
+        merged_word[8*lane +: 8] = scratch_rdata[8*lane +: 8];
+      end
     end
   end
 

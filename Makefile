@@ -6,6 +6,8 @@ NETLIST_topaz_tile ?= build/synth/topaz_tile/synth.v
 SDC_topaz_tile ?= constraints/topaz_tile.func.sdc
 NETLIST_topaz_cluster ?= build/synth/topaz_cluster/synth.v
 SDC_topaz_cluster ?= constraints/topaz_cluster.func.sdc
+SHIFT_SDC_topaz_tile ?= constraints/topaz_tile.shift.sdc
+SHIFT_SDC_topaz_cluster ?= constraints/topaz_cluster.shift.sdc
 
 # the platform sets its own list, so this one goes on the flow's command line
 # DFFHQx4 has no scan twin, and the clock gates come from the RTL
@@ -15,34 +17,75 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 FLOORPLAN_INPUTS_topaz_tile := flow/scripts/tile_pins.tcl flow/scripts/scan_swap.tcl
 MACRO_INPUTS_topaz_tile := flow/scripts/tile_macros.tcl
 PDN_INPUTS_topaz_tile := flow/scripts/tile_pdn.tcl
-PLACE_INPUTS_topaz_tile := flow/scripts/place_checks.tcl
+PLACE_INPUTS_topaz_tile := flow/scripts/global_place_done.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl
 REPORT_INPUTS_topaz_tile := flow/scripts/place_report.tcl
+ROUTE_INPUTS_topaz_tile := flow/scripts/route_done.tcl $(SDC_topaz_tile) $(SHIFT_SDC_topaz_tile)
+CTS_INPUTS_topaz_tile := flow/scripts/tile_clock.tcl flow/scripts/clock_util.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_done.tcl flow/scripts/clock_report.tcl
 
 FLOORPLAN_INPUTS_topaz_cluster := flow/scripts/cluster_pins.tcl flow/scripts/scan_swap.tcl
 MACRO_INPUTS_topaz_cluster := flow/scripts/cluster_tiles.tcl
 PDN_INPUTS_topaz_cluster := flow/scripts/cluster_pdn.tcl
-PLACE_INPUTS_topaz_cluster := flow/scripts/place_checks.tcl
+PLACE_INPUTS_topaz_cluster := flow/scripts/global_place_done.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl
 REPORT_INPUTS_topaz_cluster := flow/scripts/place_report.tcl
+GRT_INPUTS_topaz_cluster := flow/scripts/cluster_route_layers.tcl
+ROUTE_INPUTS_topaz_cluster := flow/scripts/route_done.tcl $(SDC_topaz_cluster) $(SHIFT_SDC_topaz_cluster)
+CTS_INPUTS_topaz_cluster := flow/scripts/cluster_clock.tcl flow/scripts/clock_util.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_done.tcl flow/scripts/clock_report.tcl
 
 include tools/flow.mk
 
-# the top is synthesized and placed against the placed tile's abstract
+# the top is synthesized and laid out against the routed tile's views
 TILE_LIB := $(TILE_ABSTRACT)/topaz_tile_slow.lib
 include tools/synth.mk
+include tools/scan.mk
 
-TILE_VIEWS := $(TILE_ABSTRACT)/topaz_tile.lef $(TILE_ABSTRACT)/topaz_tile_slow.lib $(TILE_ABSTRACT)/topaz_tile_fast.lib
-FLOW_ARGS_topaz_cluster = TILE_ABSTRACT=$(TILE_ABSTRACT)
+TILE_VIEWS := $(TILE_ABSTRACT)/topaz_tile.lef $(foreach corner,slow fast typical,$(TILE_ABSTRACT)/topaz_tile_$(corner).lib)
+TILE_GDS := $(FLOW_WORK)/topaz_tile/final.gds
+FLAT_DIR := $(FLOW_WORK)/topaz_cluster/flat
+FLOW_ARGS_topaz_cluster = TILE_ABSTRACT=$(TILE_ABSTRACT) TILE_GDS=$(TILE_GDS)
+GDS_INPUTS_topaz_cluster := $(TILE_GDS)
 $(call flow_stamps,topaz_cluster)/1_synth.sha: $(TILE_VIEWS)
 
 $(eval $(call flow_level,topaz_tile))
 $(eval $(call flow_level,topaz_cluster))
 
 .PHONY: place-tile place-cluster global-place-tile abstract-tile early check-floorplan check-floorplan-bad pictures clean clean-flow
+.PHONY: route-tile route-cluster views-tile gds-tile gds-cluster report-tile report-cluster report-flat routed-pictures
+.PHONY: scan-shift scan-shift-selftest layout
 
 place-tile: $(FLOW_WORK)/topaz_tile/placed.def
 global-place-tile: $(call flow_results,topaz_tile)/3_3_place_gp.odb
 place-cluster: $(FLOW_WORK)/topaz_cluster/placed.def
 abstract-tile: $(TILE_VIEWS)
+
+# routed levels, hand-off views of the tile, GDS and reports
+route-tile: $(FLOW_WORK)/topaz_tile/final.def
+route-cluster: $(FLOW_WORK)/topaz_cluster/final.def
+views-tile: $(TILE_VIEWS)
+gds-tile: $(FLOW_WORK)/topaz_tile/final.gds
+gds-cluster: $(FLOW_WORK)/topaz_cluster/final.gds
+report-tile: $(FLOW_WORK)/topaz_tile/report/topaz_tile.rpt
+report-cluster: $(FLOW_WORK)/topaz_cluster/report/topaz_cluster.rpt
+report-flat: $(FLAT_DIR)/topaz_cluster_flat.rpt
+layout: gds-tile views-tile report-tile gds-cluster report-cluster report-flat routed-pictures scan-shift
+
+# flat timing of the routed top with the routed tile in each of its places: clock arrival over the
+# registers of both levels, and slack, at both corners
+FLAT_SLOW_LIBS := $(SYNTH_LIBS) $(MACRO_LIBS)
+FLAT_FAST_LIBS := $(subst _SS_,_FF_,$(SYNTH_LIBS)) $(MACRO_LIBS)
+$(FLAT_DIR)/topaz_cluster_flat.rpt: $(FLOW_WORK)/topaz_cluster/report/topaz_cluster.rpt $(FLOW_WORK)/topaz_tile/report/topaz_tile.rpt \
+  $(FLOW_WORK)/topaz_cluster/final.def $(FLOW_WORK)/topaz_tile/final.def flow/scripts/flat_clock.tcl $(SDC_topaz_cluster)
+	@mkdir -p $(@D)
+	rm -f $(@D)/topaz_cluster_flat_paths.rpt
+	FLAT_DIR=$(@D) FLAT_SLOW_LIBS="$(FLAT_SLOW_LIBS)" FLAT_FAST_LIBS="$(FLAT_FAST_LIBS)" FLAT_SDC=$(SDC_topaz_cluster) \
+	  FLAT_TILE_NETLIST=$(FLOW_WORK)/topaz_tile/final.v FLAT_TOP_NETLIST=$(FLOW_WORK)/topaz_cluster/final.v \
+	  FLAT_TILE_SPEF=$(FLOW_WORK)/topaz_tile/report/topaz_tile.spef FLAT_TOP_SPEF=$(FLOW_WORK)/topaz_cluster/report/topaz_cluster.spef \
+	  sta -no_splash -exit flow/scripts/flat_clock.tcl > $(@D)/flat_clock.log 2>&1 || { tail -20 $(@D)/flat_clock.log; exit 1; }
+
+# every chain of both routed levels shifts a pattern through, and a cut chain is caught
+scan-shift: $(SCAN_WORK)/topaz_tile.log $(SCAN_WORK)/topaz_cluster.log
+	@grep -h "^scan shift:" $^
+scan-shift-selftest: $(SCAN_WORK)/broken_tile.log
+	@echo "scan-shift-selftest: the cut chain is caught"
 
 # constraints and taps of each placed level
 early: place-tile place-cluster
@@ -75,6 +118,17 @@ $(FLOW_WORK)/topaz_cluster/placed.png: $(FLOW_WORK)/topaz_cluster/placed.def flo
 	PICTURE_LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) $(TILE_ABSTRACT)/topaz_tile.lef" \
 	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=3600 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/picture.tcl > $@.log 2>&1
 
+# routed pictures
+routed-pictures: $(FLOW_WORK)/topaz_tile/routed.png $(FLOW_WORK)/topaz_cluster/routed.png
+
+$(FLOW_WORK)/topaz_tile/routed.png: $(FLOW_WORK)/topaz_tile/final.def flow/scripts/picture.tcl
+	PICTURE_LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(LEF_DIR)/fakeram*.lef)" \
+	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/picture.tcl > $@.log 2>&1
+
+$(FLOW_WORK)/topaz_cluster/routed.png: $(FLOW_WORK)/topaz_cluster/final.def flow/scripts/picture.tcl
+	PICTURE_LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) $(TILE_ABSTRACT)/topaz_tile.lef" \
+	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=3600 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/picture.tcl > $@.log 2>&1
+
 clean: clean-flow
 clean-flow:
-	rm -rf $(FLOW_WORK) build/check
+	rm -rf $(FLOW_WORK) build/check $(SCAN_WORK)

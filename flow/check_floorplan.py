@@ -10,6 +10,7 @@ TILE_UTILIZATION = 0.54
 TILE_CHANNEL_MAX = 12.0
 SPINE_MAX = 30.0
 CHAINS = {"topaz_tile": 4, "topaz_cluster": 32}
+BLOCK_CHAINS = {"topaz_cluster": ("topaz_tile", 4)}
 
 # tolerances of the placed floorplan
 # the clock tree and the repairs after placement add up to five points of utilization
@@ -305,12 +306,15 @@ def scan(design, level, check):
     outputs = [name for name in design["pins"] if name.startswith("scan_out")]
     check.expect(len(inputs) == chains and len(outputs) == chains, f"{chains} chain inputs and outputs",
                  f"{len(inputs)} chain inputs and {len(outputs)} outputs, not {chains}")
+    blocks = {name: component for name, component in components.items()
+              if component["master"] == BLOCK_CHAINS.get(level, (None,))[0]}
     pin_net = {}
     drivers = {}
     for net, connections in design["nets"].items():
         for instance, pin in connections:
             pin_net[(instance, pin)] = net
-            if pin in OUTPUT_PINS or (instance == "PIN" and pin.startswith("scan_in")):
+            if (pin in OUTPUT_PINS or (instance == "PIN" and pin.startswith("scan_in"))
+                    or (instance in blocks and pin.startswith("scan_out"))):
                 drivers[net] = (instance, pin)
 
     def source(net):
@@ -318,7 +322,7 @@ def scan(design, level, check):
         while net is not None and net not in visited:
             visited.add(net)
             instance, pin = drivers.get(net, (None, None))
-            if instance is None or instance == "PIN" or instance in flops:
+            if instance is None or instance == "PIN" or instance in flops or instance in blocks:
                 return instance, pin
             net = pin_net.get((instance, "A"))
         return None, None
@@ -332,16 +336,40 @@ def scan(design, level, check):
     for name, (instance, pin) in shift_sources.items():
         key = pin if instance == "PIN" else instance
         next_of.setdefault(key, []).append(name)
+
+    # chains through a hardened block: block b chain c is chain N * b + c
+    through = {}
+    if blocks:
+        per_block = BLOCK_CHAINS[level][1]
+        for name in sorted(blocks):
+            number = int(re.search(r"(\d+)$", name).group(1))
+            for local in range(per_block):
+                through[f"scan_in[{per_block * number + local}]"] = (name, local)
+
     lengths = []
-    for scan_input in sorted(inputs):
+    broken = []
+    for scan_input in sorted(inputs, key=lambda pin: int(re.search(r"(\d+)", pin).group(1))):
+        scan_output = scan_input.replace("scan_in", "scan_out")
+        if scan_input in through:
+            block, local = through[scan_input]
+            entry = source(pin_net.get((block, f"scan_in[{local}]")))
+            exit_ = source(pin_net.get(("PIN", scan_output)))
+            if entry != ("PIN", scan_input) or exit_ != (block, f"scan_out[{local}]"):
+                broken.append(f"{scan_input} through {block}")
+            lengths.append(0)
+            continue
         length = 0
         current = scan_input
         while len(next_of.get(current, [])) == 1 and length <= len(flops):
             current = next_of[current][0]
             length += 1
+        if not length or source(pin_net.get(("PIN", scan_output))) != (current, "QN"):
+            broken.append(scan_input)
         lengths.append(length)
-    check.expect(sum(lengths) == len(flops) and all(lengths), f"{chains} chains of {min(lengths)} to {max(lengths)} flip-flops",
-                 f"chains reach {sum(lengths)} of {len(flops)} flip-flops, lengths {lengths}")
+    counted = [length for length in lengths if length]
+    check.expect(sum(lengths) == len(flops) and not broken,
+                 f"{chains} chains, {len(through)} through blocks and {len(counted)} of {min(counted)} to {max(counted)} flip-flops",
+                 f"chains reach {sum(lengths)} of {len(flops)} flip-flops, lengths {lengths}, broken {broken[:4]}")
 
 
 def layers(design, settings, limits, level, check):

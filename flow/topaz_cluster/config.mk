@@ -3,7 +3,7 @@ export DESIGN_NICKNAME = topaz_cluster
 export PLATFORM = asap7
 SCRIPTS = $(DESIGN_DIR)/../scripts
 
-# libraries and corners, with the placed tile's abstract
+# libraries and corners, with the routed tile's views
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -25,7 +25,8 @@ export POST_FLOORPLAN_TCL = $(SCRIPTS)/scan_swap.tcl
 # tiles and their keep-outs
 export MACRO_PLACEMENT_TCL = $(SCRIPTS)/cluster_tiles.tcl
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
+# two rows kept free along the tiles leave their pins room to escape into the spine
+export MACRO_ROWS_HALO_Y = 2.16
 
 # power grid
 export PDN_TCL = $(SCRIPTS)/cluster_pdn.tcl
@@ -33,14 +34,40 @@ export PDN_TCL = $(SCRIPTS)/cluster_pdn.tcl
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M4
+# clock nets that reach no register stay on the trunk's layers
+export MIN_CLK_ROUTING_LAYER = M6
+export FASTROUTE_TCL = $(SCRIPTS)/cluster_route_layers.tcl
 
 # placement
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/place_checks.tcl
+export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/place_report.tcl
 
-# final report
+# scan chains, stitched by location after global placement
+export SCAN_CHAINS = clk:24-29 hclk:30-31
+export SCAN_BLOCK_CHAINS = topaz_tile:4
+export SCAN_BAND = 4.32
+export SCAN_END_EXCLUDE = *stage1* u_clk_reset.* u_hclk_reset.*
+
+# clock trunk to the tile columns, then repair at both corners against the built tree
+export PRE_CTS_TCL = $(SCRIPTS)/cluster_clock.tcl
+export POST_CTS_TCL = $(SCRIPTS)/clock_done.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_HOLD_MARGIN = 0
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+export CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CLOCK_REPEATER_STEP = 150
+export TILE_CLOCK_VIEW = $(TILE_ABSTRACT)/topaz_tile_slow.lib
+
+# routing: setup alone at global route, whose estimates move the clock by tens of picoseconds,
+# and hold with its margin on the extracted wires after detailed routing
+export HOLD_SLACK_MARGIN = -1000
+export POST_DETAIL_ROUTE_TCL = $(SCRIPTS)/route_done.tcl
+export ROUTE_HOLD_MARGIN = 10
+
+# final report and GDS, with the routed tile's own GDS merged in
 export PRE_FINAL_REPORT_TCL = $(SCRIPTS)/upper_layer_rc.tcl
+export ADDITIONAL_GDS = $(TILE_GDS)

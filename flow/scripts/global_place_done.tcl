@@ -1,0 +1,3 @@
+set hooks [file dirname [info script]]
+source $hooks/scan_stitch.tcl
+source $hooks/place_checks.tcl

@@ -1,0 +1,16 @@
+`timescale 1ns/1ps
+
+// behavioural clock gate for simulation: the enable is latched while the clock is low
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+endmodule

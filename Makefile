@@ -132,3 +132,4 @@ $(FLOW_WORK)/topaz_cluster/routed.png: $(FLOW_WORK)/topaz_cluster/final.def flow
 clean: clean-flow
 clean-flow:
 	rm -rf $(FLOW_WORK) build/check $(SCAN_WORK)
+include ci.mk

@@ -68,3 +68,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched in the layout database"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]",
+         "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]",
+         "m_axis_tdata[44]", "m_axis_tdata[45]", "m_axis_tdata[46]", "m_axis_tdata[47]"]
+reason = "each 12-bit output plane sits in a 16-bit lane whose upper four bits are 0 by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "htrans[0]"]
+reason = "samples use s_axis_tdata[11:0] and bits 15:12 are ignored; the slave treats SEQ like NONSEQ, since it has no burst state, so only htrans[1] tells a transfer from IDLE or BUSY"

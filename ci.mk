@@ -1,0 +1,27 @@
+# checks of every landing, in the order of their cost
+CI_OUT := build/ci
+
+.PHONY: ci ci-model ci-bench ci-flow ci-eqcheck ci-early ci-floorplan
+
+ci: ci-model ci-bench ci-flow ci-eqcheck ci-early ci-floorplan
+	@echo "ci: every step passed"
+
+ci-model:
+	python3 -m pytest -q tests/model
+
+ci-bench:
+	signoff run signoff/topaz_cluster.toml --only lock,design,bench --out $(CI_OUT)/topaz_cluster-bench
+	signoff run signoff/topaz_tile.toml --only lock,design,bench --out $(CI_OUT)/topaz_tile-bench
+
+# the tile through placement, which stops on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply, then the top against the placed tile's views
+ci-flow: place-tile place-cluster
+
+ci-eqcheck: ci-flow
+	$(MAKE) --no-print-directory eqcheck-tile
+
+ci-early: ci-flow
+	signoff run signoff/topaz_tile.toml --early $(FLOW_WORK)/topaz_tile/placed.def --out $(CI_OUT)/topaz_tile-early
+	signoff run signoff/topaz_cluster.toml --early $(FLOW_WORK)/topaz_cluster/placed.def --out $(CI_OUT)/topaz_cluster-early
+
+ci-floorplan: ci-flow check-floorplan check-floorplan-bad

@@ -132,4 +132,6 @@ $(FLOW_WORK)/topaz_cluster/routed.png: $(FLOW_WORK)/topaz_cluster/final.def flow
 clean: clean-flow
 clean-flow:
 	rm -rf $(FLOW_WORK) build/check $(SCAN_WORK)
+include checks/checks.mk
+include tools/xprop.mk
 include ci.mk

@@ -1,9 +1,9 @@
 # checks of every landing, in the order of their cost
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-bench ci-flow ci-eqcheck ci-early ci-floorplan
+.PHONY: ci ci-model ci-bench ci-flow ci-eqcheck ci-early ci-floorplan ci-checks
 
-ci: ci-model ci-bench ci-flow ci-eqcheck ci-early ci-floorplan
+ci: ci-model ci-bench ci-flow ci-eqcheck ci-early ci-floorplan ci-checks
 	@echo "ci: every step passed"
 
 ci-model:
@@ -25,3 +25,6 @@ ci-early: ci-flow
 	signoff run signoff/topaz_cluster.toml --early $(FLOW_WORK)/topaz_cluster/placed.def --out $(CI_OUT)/topaz_cluster-early
 
 ci-floorplan: ci-flow check-floorplan check-floorplan-bad
+
+# the project's own sign-off scripts, each on its bad input
+ci-checks: own-checks-selftest

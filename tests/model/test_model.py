@@ -644,6 +644,11 @@ def read_words(path):
 CASES = REPOSITORY / "tests" / "cases"
 
 
+# folders of testbench data cases; tests/cases also holds hand-written bad inputs of other checks
+def data_cases():
+    return sorted(path.name for path in CASES.iterdir() if (path / "setup.hex").is_file())
+
+
 def test_generated_cases_are_current():
     with tempfile.TemporaryDirectory() as folder:
         result = subprocess.run([sys.executable, REPOSITORY / "model" / "gen_cases.py",
@@ -655,14 +660,14 @@ def test_generated_cases_are_current():
             assert (f"   * - ``{name}``" in documented
                     and f"     - {inputs}\n     - {outputs}\n     - {cycles}\n" in documented), name
         names = sorted(path.name for path in Path(folder).iterdir())
-        assert names == sorted(path.name for path in CASES.iterdir() if path.is_dir())
+        assert names == data_cases()
         for name in names:
             for file in ("setup.hex", "input.hex", "output.hex", "final.hex"):
                 fresh = Path(folder, name, file).read_text()
                 assert fresh == (CASES / name / file).read_text(), f"{name}/{file}"
 
 
-@pytest.mark.parametrize("name", sorted(path.name for path in CASES.iterdir() if path.is_dir()))
+@pytest.mark.parametrize("name", data_cases())
 def test_case_files_are_well_formed(name):
     folder = CASES / name
     for script in ("setup.hex", "final.hex"):

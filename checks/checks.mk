@@ -1,0 +1,121 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+CHECKS_WORK := build/checks
+CHECK_THREADS ?= 2
+# final for the routed levels, placed for the placed ones (layout checks only)
+CHECK_STAGE ?= final
+
+# kit views
+CHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_SRAMS := fakeram_256x128 fakeram_256x64 fakeram7_256x32
+check_libs = $(foreach vt,LVT RVT SLVT,$(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(foreach sram,$(CHECK_SRAMS),$(CHECK_LIB_DIR)/$(sram).lib)
+CHECK_CELL_LEFS := $(foreach vt,L R SL,--lef $(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_LEFS = $(CHECK_CELL_LEFS) $(foreach sram,$(CHECK_SRAMS),--lef $(CHECK_LEF_DIR)/$(sram).lef) --lef $(CHECK_TILE_LEF)
+
+# inputs of each level
+CHECK_TILE_DEF ?= $(FLOW_WORK)/topaz_tile/$(CHECK_STAGE).def
+CHECK_CLUSTER_DEF ?= $(FLOW_WORK)/topaz_cluster/$(CHECK_STAGE).def
+CHECK_TILE_LEF ?= $(FLOW_WORK)/topaz_tile/abstract/topaz_tile.lef
+CHECK_TILE_REPORT ?= $(FLOW_WORK)/topaz_tile/report
+CHECK_CLUSTER_REPORT ?= $(FLOW_WORK)/topaz_cluster/report
+
+# each dump names its design, netlists, parasitics and modes, and the parasitics of each topaz_tile
+timing_dump = @mkdir -p $(@D); DUMP_OUT=$@ DUMP_DESIGN=$(dump_design) DUMP_NETLISTS="$(dump_netlists)" \
+  DUMP_SPEF="$(dump_spef)" DUMP_MODES="$(dump_modes)" DUMP_CLOCK_MODE=func DUMP_BLOCK="$(if $(dump_block_spef),topaz_tile)" \
+  DUMP_BLOCK_SPEF="$(dump_block_spef)" DUMP_BLOCK_CLOCK_PIN=clk DUMP_TYPICAL_ONLY="$(CHECK_SRAMS)" \
+  DUMP_SLOW_LIBS="$(call check_libs,SS)" DUMP_FAST_LIBS="$(call check_libs,FF)" \
+  sta -no_splash -threads $(CHECK_THREADS) -exit checks/timing_dump.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# clock arrivals, clock transitions and slack of the routed tile alone and of the flat cluster
+$(CHECKS_WORK)/topaz_tile.dump: dump_design := topaz_tile
+$(CHECKS_WORK)/topaz_tile.dump: dump_netlists := $(FLOW_WORK)/topaz_tile/final.v
+$(CHECKS_WORK)/topaz_tile.dump: dump_spef := $(CHECK_TILE_REPORT)/topaz_tile.spef
+$(CHECKS_WORK)/topaz_tile.dump: dump_modes := func=constraints/topaz_tile.func.sdc shift=constraints/topaz_tile.shift.sdc
+$(CHECKS_WORK)/topaz_tile.dump: $(FLOW_WORK)/topaz_tile/final.def $(CHECK_TILE_REPORT)/topaz_tile.rpt \
+  constraints/topaz_tile.func.sdc constraints/topaz_tile.shift.sdc checks/timing_dump.tcl
+	$(timing_dump)
+
+$(CHECKS_WORK)/topaz_cluster_flat.dump: dump_design := topaz_cluster
+$(CHECKS_WORK)/topaz_cluster_flat.dump: dump_netlists := $(FLOW_WORK)/topaz_tile/final.v $(FLOW_WORK)/topaz_cluster/final.v
+$(CHECKS_WORK)/topaz_cluster_flat.dump: dump_spef := $(CHECK_CLUSTER_REPORT)/topaz_cluster.spef
+$(CHECKS_WORK)/topaz_cluster_flat.dump: dump_block_spef := $(CHECK_TILE_REPORT)/topaz_tile.spef
+$(CHECKS_WORK)/topaz_cluster_flat.dump: dump_modes := func=constraints/topaz_cluster.func.sdc shift=constraints/topaz_cluster.shift.sdc
+$(CHECKS_WORK)/topaz_cluster_flat.dump: $(FLOW_WORK)/topaz_tile/final.def $(FLOW_WORK)/topaz_cluster/final.def \
+  $(CHECK_TILE_REPORT)/topaz_tile.rpt $(CHECK_CLUSTER_REPORT)/topaz_cluster.rpt \
+  constraints/topaz_cluster.func.sdc constraints/topaz_cluster.shift.sdc checks/timing_dump.tcl
+	$(timing_dump)
+
+.PHONY: own-checks own-checks-selftest check-flat-timing check-clock-tree check-clock-transition
+.PHONY: check-utilization check-hold-buffers check-slvt-share check-placed-cells
+
+# each check keeps its output in build/checks/NAME.log and fails on a miss, and make -k runs the rest
+check_run = @mkdir -p $(CHECKS_WORK); status=0; $(2) > $(CHECKS_WORK)/$(1).log 2>&1 || status=$$?; \
+  cat $(CHECKS_WORK)/$(1).log; exit $$status
+
+own-checks: check-flat-timing check-clock-tree check-clock-transition check-utilization check-hold-buffers \
+  check-slvt-share check-placed-cells check-xprop-reset scan-shift
+
+check-flat-timing: $(CHECKS_WORK)/topaz_tile.dump $(CHECKS_WORK)/topaz_cluster_flat.dump
+	$(call check_run,flat_timing,python3 checks/flat_timing.py --tile-dump $< --cluster-dump $(word 2,$^))
+
+check-clock-tree: $(CHECKS_WORK)/topaz_tile.dump $(CHECKS_WORK)/topaz_cluster_flat.dump
+	$(call check_run,clock_tree,python3 checks/clock_tree.py --tile-dump $< --cluster-dump $(word 2,$^) --tiles 6)
+
+check-clock-transition: $(CHECKS_WORK)/topaz_tile.dump $(CHECKS_WORK)/topaz_cluster_flat.dump
+	$(call check_run,clock_transition,python3 checks/clock_transition.py --tile-dump $< --cluster-dump $(word 2,$^))
+
+check-utilization: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF)
+	$(call check_run,utilization,python3 checks/utilization.py --tile-def $< --cluster-def $(word 2,$^) --block topaz_tile $(CHECK_LEFS))
+
+check-hold-buffers: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF)
+	$(call check_run,hold_buffers,python3 checks/hold_buffers.py --def topaz_tile=$< --def topaz_cluster=$(word 2,$^) $(CHECK_LEFS))
+
+check-slvt-share: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF)
+	$(call check_run,slvt_share,python3 checks/slvt_share.py --def topaz_tile=$< --def topaz_cluster=$(word 2,$^) $(CHECK_LEFS))
+
+check-placed-cells: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF)
+	$(call check_run,placed_cells,python3 checks/placed_cells.py --tile-def $< --cluster-def $(word 2,$^) --block topaz_tile $(CHECK_LEFS))
+
+# every check on its bad input: a miss must end with exit code 1 and an input that can't be read with 2,
+# each with the line that tells why
+CHECK_CASES := tests/cases/checks
+CHECK_SELFTEST_WORK := $(CHECKS_WORK)/selftest
+CHECK_CASE_LEFS := $(CHECK_CELL_LEFS) --lef $(CHECK_CASES)/layout/topaz_tile.lef
+expect_exit = @mkdir -p $(CHECK_SELFTEST_WORK); status=0; $(3) > $(CHECK_SELFTEST_WORK)/$(2).log 2>&1 || status=$$?; cat $(CHECK_SELFTEST_WORK)/$(2).log; \
+  test $$status -eq $(1) || { echo "$(2): expected exit code $(1), got $$status"; exit 1; }; \
+  grep -q -- '$(4)' $(CHECK_SELFTEST_WORK)/$(2).log || { echo "$(2): no line matches $(4)"; exit 1; }
+
+CHECK_CASE_TIMING := $(CHECK_CASES)/timing
+$(CHECK_SELFTEST_WORK)/%.dump: dump_modes := func=$(CHECK_CASE_TIMING)/constraints.sdc
+$(CHECK_SELFTEST_WORK)/%.dump: dump_spef := $(CHECK_CASE_TIMING)/cluster.spef
+$(CHECK_SELFTEST_WORK)/%.dump: dump_netlists := $(CHECK_CASE_TIMING)/tile.v $(CHECK_CASE_TIMING)/cluster.v
+$(CHECK_SELFTEST_WORK)/%.dump: dump_design := topaz_cluster
+$(CHECK_SELFTEST_WORK)/topaz_tile.dump: dump_design := topaz_tile
+$(CHECK_SELFTEST_WORK)/topaz_tile.dump: dump_netlists := $(CHECK_CASE_TIMING)/tile.v
+$(CHECK_SELFTEST_WORK)/topaz_tile.dump: dump_spef := $(CHECK_CASE_TIMING)/tile.spef
+$(CHECK_SELFTEST_WORK)/topaz_cluster_flat.dump: dump_block_spef := $(CHECK_CASE_TIMING)/tile.spef
+# the flat run given a tile file that lacks a net that the tile alone was timed with
+$(CHECK_SELFTEST_WORK)/lost_parasitics.dump: dump_block_spef := $(CHECK_CASE_TIMING)/tile_partial.spef
+$(CHECK_SELFTEST_WORK)/%.dump: $(wildcard $(CHECK_CASE_TIMING)/*) checks/timing_dump.tcl
+	$(timing_dump)
+
+CHECK_CASE_DUMPS := --tile-dump $(CHECK_SELFTEST_WORK)/topaz_tile.dump --cluster-dump $(CHECK_SELFTEST_WORK)/topaz_cluster_flat.dump
+CHECK_CASE_LAYOUT := $(CHECK_CASES)/layout
+
+own-checks-selftest: $(CHECK_SELFTEST_WORK)/topaz_tile.dump $(CHECK_SELFTEST_WORK)/topaz_cluster_flat.dump $(CHECK_SELFTEST_WORK)/lost_parasitics.dump \
+  selftest-xprop-reset
+	$(call expect_exit,1,flat_timing,python3 checks/flat_timing.py $(CHECK_CASE_DUMPS),hold slack .*: MISS$$)
+	$(call expect_exit,1,flat_timing_lost,python3 checks/flat_timing.py $(subst topaz_cluster_flat,lost_parasitics,$(CHECK_CASE_DUMPS)),lost the parasitics .*: MISS$$)
+	$(call expect_exit,1,clock_tree,python3 checks/clock_tree.py $(CHECK_CASE_DUMPS) --tiles 6,tile pin spread .*: MISS$$)
+	$(call expect_exit,1,clock_transition,python3 checks/clock_transition.py $(CHECK_CASE_DUMPS),clock transition .*: MISS$$)
+	head -n -1 $(CHECK_SELFTEST_WORK)/topaz_tile.dump > $(CHECK_SELFTEST_WORK)/unfinished.dump
+	$(call expect_exit,2,unfinished,python3 checks/clock_transition.py --tile-dump $(CHECK_SELFTEST_WORK)/unfinished.dump,did not finish)
+	$(call expect_exit,1,utilization,python3 checks/utilization.py --tile-def $(CHECK_CASE_LAYOUT)/tile.def --cluster-def $(CHECK_CASE_LAYOUT)/cluster.def --block topaz_tile $(CHECK_CASE_LEFS),channel u_tile1 to u_tile2 .*: MISS$$)
+	$(call expect_exit,1,hold_buffers,python3 checks/hold_buffers.py --def topaz_tile=$(CHECK_CASE_LAYOUT)/tile.def --def topaz_cluster=$(CHECK_CASE_LAYOUT)/cluster.def $(CHECK_CASE_LEFS),topaz_tile hold buffers .*: MISS$$)
+	$(call expect_exit,1,slvt_share,python3 checks/slvt_share.py --def topaz_tile=$(CHECK_CASE_LAYOUT)/tile.def $(CHECK_CASE_LEFS),SLVT .*: MISS$$)
+	$(call expect_exit,2,placed_cells,python3 checks/placed_cells.py --tile-def $(CHECK_CASE_LAYOUT)/short.def --cluster-def $(CHECK_CASE_LAYOUT)/cluster.def --block topaz_tile $(CHECK_CASE_LEFS),COMPONENTS declares)
+	@echo "own-checks-selftest: every check fails on its bad input"

@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+import argparse
+
+from common import CannotRun, classify, read_def, read_lef, run
+
+PLANNED = 180000
+CORRECTED = 219000
+CORRECTED_TILE = 33700
+CORRECTED_TOP = 17200
+
+
+def deviation(count, plan):
+    return f"{count - plan:+,} ({100.0 * (count - plan) / plan:+.1f}%) on {plan:,}"
+
+
+def main(report):
+    parser = argparse.ArgumentParser(description="Placed standard cells of six tiles and the top.")
+    parser.add_argument("--tile-def", required=True)
+    parser.add_argument("--cluster-def", required=True)
+    parser.add_argument("--block", required=True, help="master of the tile in the cluster")
+    parser.add_argument("--lef", action="append", required=True)
+    args = parser.parse_args()
+    masters, _ = read_lef(args.lef)
+
+    # standard cells without fill, decap and taps
+    tile = len(classify(read_def(args.tile_def), masters)["cell"])
+    cluster = read_def(args.cluster_def)
+    top = len(classify(cluster, masters)["cell"])
+    tiles = sum(component["master"] == args.block for component in cluster["components"])
+    if not tile or not top or not tiles:
+        raise CannotRun(f"counted {tile} cells a tile, {top} at the top and {tiles} tiles")
+    total = tiles * tile + top
+    report.say(f"tile {tile:,} cells, {deviation(tile, CORRECTED_TILE)} ({args.tile_def})")
+    report.say(f"top {top:,} cells, {deviation(top, CORRECTED_TOP)} ({args.cluster_def})")
+    report.say(f"{tiles} tiles and the top {total:,} cells, {deviation(total, PLANNED)} planned")
+    report.judge(f"{tiles} tiles and the top {total:,} cells, {deviation(total, CORRECTED)} of the corrected plan, "
+                 "counted", True)
+    return report.finish()
+
+
+if __name__ == "__main__":
+    run("placed_cells", main)

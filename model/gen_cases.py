@@ -13,8 +13,8 @@ from topaz_checker import check_kernel, check_transition  # noqa: E402
 from topaz_model import (  # noqa: E402
     CROSS_STATUS_ADDRESS, CTRL, ERROR, FRAME_LENGTH, FRAME_START, HEIGHT, ID_ADDRESS, INFO,
     IRQ_MASK_ADDRESS, IRQ_STATUS_ADDRESS, MASK32, MODE, N_PE_DEFAULT, PIXEL_LENGTH, PIXEL_START,
-    STATUS, WIDTH, Cluster, count_address, program_address, route_address, scratch_address,
-    tile_address)
+    STATUS, WIDTH, Cluster, count_address, decode_bundle, program_address, route_address,
+    scratch_address, tile_address)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -599,6 +599,259 @@ nop
 """
 
 
+# random kernels
+
+RANDOM_REGISTER_OPS = ("add", "sub", "xor", "add", "sub", "xor", "sll", "slt", "sltu", "srl", "sra",
+                       "or", "and")
+RANDOM_IMMEDIATE_OPS = ("addi", "xori", "ori", "andi", "slti", "sltiu")
+RANDOM_SHIFTS = ("slli", "srli", "srai")
+LOAD_SIZES = (("lw", 4), ("lh", 2), ("lhu", 2), ("lb", 1), ("lbu", 1))
+STORE_SIZES = (("sw", 4), ("sh", 2), ("sb", 1))
+
+# the pixel kernels load and store words 16 to 31, the frame kernel stores x1 to x15 in 0 to 14
+RANDOM_SCRATCH = range(16, 32)
+
+
+class RandomSources:
+    """Source registers for random bundles: MUL and the mixing writes read registers that hold
+    random 32-bit values, and registers whose last write is still unread are preferred."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.latest = {}
+        self.read = set()
+        self.random = set(range(1, 16))
+        self.index = 0
+        self.avoid = ()
+
+    def waiting(self, register):
+        return register in self.latest and self.latest[register] not in self.read
+
+    def ready(self, register):
+        return self.waiting(register) and self.index - self.latest[register][1] >= 3
+
+    def pick(self, random_value=False):
+        rng = self.rng
+        allowed = [register for register in range(1, 16) if register not in self.avoid]
+        if random_value:
+            allowed = [register for register in allowed if register in self.random] or allowed
+        waiting = [register for register in allowed if self.ready(register)]
+        if waiting and rng.random() < 0.6:
+            register = rng.choice(waiting)
+        elif random_value or rng.random() > 0.04:
+            register = rng.choice(allowed)
+        else:
+            register = 0
+        if self.ready(register):
+            self.read.add(self.latest[register])
+        return register
+
+    def wrote(self, slot, register, random_value):
+        self.latest[register] = (slot, self.index)
+        if random_value:
+            self.random.add(register)
+        else:
+            self.random.discard(register)
+
+
+def random_address(rng, area, size):
+    if area == "window":
+        word = 0x400 + 4 * rng.randrange(25)
+    elif area == "pixel":
+        word = PIX_X + 4 * rng.randrange(5)
+    else:
+        word = 4 * rng.choice(RANDOM_SCRATCH)
+    return word + size * rng.randrange(4 // size)
+
+
+def random_write(rng, sources, slot, destination, scratch_ok, mix=False):
+    """Return a random instruction that writes destination, and whether its result is random."""
+    # a product gathers the trailing zeros of both operands and a chain of them goes to zero, so
+    # products and loads are mixed into random registers by add, sub and xor before MUL uses them
+    pick = rng.random()
+    if mix or len(sources.random) < 6 or pick < 0.30:
+        if mix and sources.ready(destination):
+            sources.read.add(sources.latest[destination])
+        operation = rng.choice(("add", "sub", "xor", "xor"))
+        other = sources.pick(True)
+        while other == destination:
+            other = sources.pick(True)
+        if operation == "sub" and rng.random() < 0.5:
+            return f"sub x{destination}, x{other}, x{destination}", True
+        return f"{operation} x{destination}, x{destination}, x{other}", True
+    if pick < 0.62:
+        return f"mul x{destination}, x{sources.pick(True)}, x{sources.pick(True)}", False
+    if pick < 0.70:
+        operation = rng.choice(("srli", "srai"))
+        return f"{operation} x{destination}, x{sources.pick(True)}, {rng.randrange(8, 25)}", False
+    if pick < 0.75:
+        operation = rng.choice(RANDOM_REGISTER_OPS)
+        return f"{operation} x{destination}, x{sources.pick()}, x{sources.pick()}", False
+    if pick < 0.82:
+        operation = rng.choice(RANDOM_IMMEDIATE_OPS)
+        value = rng.randrange(-2048, 2048)
+        if operation in ("addi", "xori"):
+            return (f"{operation} x{destination}, x{destination}, {value}",
+                    destination in sources.random)
+        return f"{operation} x{destination}, x{sources.pick()}, {value}", False
+    if pick < 0.85:
+        return f"{rng.choice(('lui', 'auipc'))} x{destination}, {rng.randrange(1 << 20):#x}", True
+    areas = ["window", "window", "pixel"]
+    if slot == 0 and scratch_ok:
+        areas += ["scratch", "scratch"]
+    mnemonic, size = rng.choice(LOAD_SIZES)
+    address = random_address(rng, rng.choice(areas), size)
+    return f"{mnemonic} x{destination}, {address:#x}(x0)", False
+
+
+def random_store(rng, sources, slot, scratch_ok):
+    """Return the store and whether it is an SB or SH to the scratchpad."""
+    source = sources.pick()
+    if slot == 0 and scratch_ok and rng.random() < 0.7:
+        mnemonic, size = rng.choice(STORE_SIZES)
+        return f"{mnemonic} x{source}, {random_address(rng, 'scratch', size):#x}(x0)", size < 4
+    return f"sw x{source}, {rng.choice((OUT1, OUT2)):#x}(x0)", False
+
+
+def random_half(rng, sources, length, sets, fold_bundle, mixed, first_avoid=()):
+    """Random bundles in which slot s writes the registers of sets[s] alone, each at least once
+    and the last time three or more bundles before the fold that follows reads it."""
+    orders = [rng.sample(sorted(sets[0]), len(sets[0])), rng.sample(sorted(sets[1]), len(sets[1]))]
+    lines = []
+    merged = False
+    for index in range(length):
+        sources.avoid = first_avoid if index == 0 else ()
+        slots = []
+        writes = []
+        merging = False
+        for slot in range(2):
+            allowed = [register for register in sets[slot] if register not in sources.avoid
+                       and length - index + fold_bundle[register] >= 3]
+            waiting = [register for register in orders[slot] if register in allowed]
+            if not allowed or (not waiting and rng.random() < 0.12):
+                text, merge = random_store(rng, sources, slot, not merged)
+                merging = merging or (slot == 0 and merge)
+            else:
+                destination = waiting[0] if waiting else rng.choice(allowed)
+                if destination in orders[slot]:
+                    orders[slot].remove(destination)
+                text, random_value = random_write(rng, sources, slot, destination, not merged,
+                                                  destination in mixed)
+                writes.append((slot, destination, random_value))
+            slots.append(text)
+        for slot, destination, random_value in writes:
+            sources.wrote(slot, destination, random_value)
+        sources.index += 1
+        lines.append(" | ".join(slots))
+        merged = merging
+    sources.avoid = ()
+    return lines, not orders[0] and not orders[1]
+
+
+def fold_bundles(rng, first, second):
+    """Bundles that xor every register into first (slot 0) and second (slot 1), and the index of
+    the bundle that reads each register."""
+    others = [register for register in range(1, 16) if register not in (first, second)]
+    rng.shuffle(others)
+    lines = []
+    reads = {first: 0, second: 0}
+    for index in range(0, len(others), 2):
+        pair = others[index:index + 2]
+        reads.update({register: index // 2 for register in pair})
+        extra = f"xor x{second}, x{second}, x{pair[1]}" if len(pair) == 2 else "nop"
+        lines.append(f"xor x{first}, x{first}, x{pair[0]} | {extra}")
+    return lines, reads
+
+
+def folded_writes(bundles, start, folds):
+    """(slot, register) pairs with a write that a fold bundle reads from the register file: three
+    or more bundles later and before any other write of the register."""
+    decoded = [decode_bundle(bundle, start + index) for index, bundle in enumerate(bundles)]
+    length = len(decoded)
+    found = set()
+    for index, slots in enumerate(decoded):
+        for slot, instruction in enumerate(slots):
+            register = instruction.writes
+            if not register or (slot == 0 and slots[1].writes == register):
+                continue
+            for distance in range(1, length + 1):
+                later = (index + distance) % length
+                if (distance >= 3 and later in folds
+                        and any(register in other.reads for other in decoded[later])):
+                    found.add((slot, register))
+                    break
+                if any(other.writes == register for other in decoded[later]):
+                    break
+    return found
+
+
+def random_kernels(rng, start, frame_start, half_length):
+    """A random pixel kernel and a frame kernel that stores x1 to x15 in scratchpad words 0 to 14.
+
+    Each half of the pixel kernel is followed by an xor of all registers into first and second.
+    The slots swap their sets of destinations between the halves, so that the last write of
+    every register by either slot reaches an xor. OUT0 is the result folded to 12 bits and xored
+    with the centre sample, which carries the result of the tile before along a chain."""
+    everything = {(slot, register) for slot in (0, 1) for register in range(1, 16)}
+    while True:
+        first, second, centre, spare = rng.sample(range(1, 16), 4)
+        mixed = {first, second}
+        half = set(rng.sample(range(1, 16), 8))
+        other = set(range(1, 16)) - half
+        sources = RandomSources(rng)
+        middle, middle_reads = fold_bundles(rng, first, second)
+        ending, ending_reads = fold_bundles(rng, first, second)
+        body, complete = random_half(rng, sources, half_length, (half, other), middle_reads,
+                                     mixed, mixed)
+        later, complete_later = random_half(rng, sources, half_length, (other, half),
+                                            ending_reads, mixed)
+        if not (complete and complete_later):
+            continue
+        extra = [random_write(rng, sources, 1, register, True)[0]
+                 for register in rng.sample(sorted(set(range(1, 16)) - {first, second, centre,
+                                                                          spare}), 3)]
+        ending += [
+            f"xor x{first}, x{first}, x{second} | lw x{centre}, {w(0, 0)}(x0)",
+            f"srli x{second}, x{first}, 12 | srli x{spare}, x{first}, 24",
+            f"xor x{first}, x{first}, x{second} | {extra[0]}",
+            f"xor x{first}, x{first}, x{spare} | {extra[1]}",
+            f"xor x{first}, x{first}, x{centre} | {extra[2]}",
+            f"sw x{first}, {OUT0:#x}(x0)",
+        ]
+        # the last bundle reads its own window while the next group's window is loaded
+        window = 0x400 + 4 * rng.randrange(25)
+        pixel = rng.choice((PIX_X, PIX_X, PIX_Y))
+        last = f"lw x{first}, {window:#x}(x0) | lw x{second}, {pixel:#x}(x0)"
+        lines = body + middle + later + ending + [last]
+        folds = set(range(half_length, half_length + len(middle)))
+        folds |= set(range(2 * half_length + len(middle), 2 * half_length + 2 * len(middle)))
+        pixel_kernel = "\n".join(lines)
+
+        dump = ["nop"]
+        for register in range(1, 16):
+            if register > 1 and rng.random() < 0.7:
+                target = rng.randrange(1, register)
+                value = rng.randrange(-2048, 2048)
+                change = f"{rng.choice(RANDOM_IMMEDIATE_OPS[:3])} x{target}, x{target}, {value}"
+            else:
+                change = "nop"
+            dump.append(f"sw x{register}, {4 * (register - 1)}(x0) | {change}")
+        frame_kernel = "\n".join(dump)
+
+        bundles = assemble(pixel_kernel)
+        if check_kernel(bundles, start) or folded_writes(bundles, start, folds) != everything:
+            continue
+        products = [sum(1 for line in body + later if line.split(" | ")[slot].startswith("mul"))
+                    for slot in (0, 1)]
+        if min(products) < 5:
+            continue
+        frame_bundles = assemble(frame_kernel)
+        if (check_transition(bundles, frame_bundles, start, frame_start)
+                or check_transition(frame_bundles, bundles, frame_start, start)):
+            continue
+        return pixel_kernel, frame_kernel
+
+
 # cases
 
 def case_workload(n_pe):
@@ -636,6 +889,32 @@ def case_kernels(n_pe):
         case.add_frame(random_image(case.rng, width, height))
     case.run()
     case.finish(scratch=[(0, element, 0, 256) for element in range(n_pe)])
+    return case
+
+
+def case_random(n_pe, name, modes, width=11, height=5, frames=2):
+    case = Case(name, n_pe)
+    for tile, window5 in enumerate(modes):
+        # each tile is faster than the one before, so that every tile has room for its results
+        # and runs the last rows of a frame in back-to-back iterations
+        half_length = 14 - tile
+        start = case.rng.randrange(256)
+        frame_start = (start + 2 * half_length + 24 + case.rng.randrange(16)) & 0xFF
+        pixel, frame = random_kernels(case.rng, start, frame_start, half_length)
+        case.kernel(tile, window5, width, height, pixel, frame, start=start,
+                    frame_start=frame_start)
+        for element in range(n_pe):
+            case.fill_scratch(tile, element, RANDOM_SCRATCH[0],
+                              [case.rng.randrange(1 << 32) for _ in RANDOM_SCRATCH])
+    routes = [(0, 1)] + [(tile, source_of(tile - 1, 0)) for tile in range(1, 6)]
+    routes += [(6 + plane, source_of(5, plane)) for plane in range(3)]
+    for sink, value in routes:
+        case.route(sink, value)
+    case.enable(*range(6))
+    for _ in range(frames):
+        case.add_frame(random_image(case.rng, width, height))
+    case.run()
+    case.finish(scratch=[(tile, element, 0, 32) for tile in range(6) for element in range(n_pe)])
     return case
 
 
@@ -793,8 +1072,9 @@ def error_kernels_b():
     return kernels
 
 
-def error_case(case, kernels, legal, after_enable=None):
-    for tile, ((pixel, frame), (pixel_legal, frame_legal)) in enumerate(zip(kernels, legal)):
+def error_case(case, kernels, legal, after_enable=None, shift=0):
+    for index, ((pixel, frame), (pixel_legal, frame_legal)) in enumerate(zip(kernels, legal)):
+        tile = (index + shift) % 6
         case.kernel(tile, pixel=pixel, frame=frame, legal=pixel_legal, frame_legal=frame_legal,
                     **ERROR_FRAME)
         for element in range(case.n_pe):
@@ -810,67 +1090,71 @@ def error_case(case, kernels, legal, after_enable=None):
     case.run()
 
 
-def register_checks(case):
+def register_checks(case, tile=0):
     setup = case.setup
+    other = (tile + 5) % 6
     for address, value in ((route_address(0), 20), (route_address(8), 0xFFFFFFFF),
-                           (tile_address(0, MODE), 2), (tile_address(0, WIDTH), 2),
-                           (tile_address(0, WIDTH), 2561), (tile_address(0, HEIGHT), 2),
-                           (tile_address(0, HEIGHT), 0x10000), (tile_address(0, PIXEL_START), 256),
-                           (tile_address(0, PIXEL_LENGTH), 3), (tile_address(0, PIXEL_LENGTH), 257),
-                           (tile_address(0, FRAME_LENGTH), 1), (tile_address(0, FRAME_LENGTH), 3),
-                           (tile_address(0, STATUS), 0), (tile_address(0, INFO), 3),
-                           (ID_ADDRESS, 0), (tile_address(0, 0x00B), 0)):
+                           (tile_address(tile, MODE), 2), (tile_address(tile, WIDTH), 2),
+                           (tile_address(tile, WIDTH), 2561), (tile_address(tile, HEIGHT), 2),
+                           (tile_address(tile, HEIGHT), 0x10000),
+                           (tile_address(tile, PIXEL_START), 256),
+                           (tile_address(tile, PIXEL_LENGTH), 3),
+                           (tile_address(tile, PIXEL_LENGTH), 257),
+                           (tile_address(tile, FRAME_LENGTH), 1),
+                           (tile_address(tile, FRAME_LENGTH), 3),
+                           (tile_address(tile, STATUS), 0), (tile_address(tile, INFO), 3),
+                           (ID_ADDRESS, 0), (tile_address(tile, 0x00B), 0)):
         setup.write(address, value, error=True)
-    for address in (tile_address(0, 0x00B), tile_address(0, 0x1FF),
-                    scratch_address(0, case.n_pe, 0), 0x0124, 0x0218, 0x0008, 0x0300):
+    for address in (tile_address(tile, 0x00B), tile_address(tile, 0x1FF),
+                    scratch_address(tile, case.n_pe, 0), 0x0124, 0x0218, 0x0008, 0x0300):
         setup.read(address, error=True)
     for word in (CTRL, STATUS, ERROR, MODE, WIDTH, HEIGHT, PIXEL_START, PIXEL_LENGTH,
                  FRAME_START, FRAME_LENGTH, INFO):
-        setup.read(tile_address(5, word))
+        setup.read(tile_address(other, word))
     setup.write(IRQ_MASK_ADDRESS, 0xFFFFFFFF)
     setup.read(IRQ_MASK_ADDRESS)
     setup.write(IRQ_MASK_ADDRESS, 0)
     setup.read(IRQ_MASK_ADDRESS)
-    setup.write(program_address(5, 255, False), 0x11111111)
-    setup.write(program_address(5, 255, True), 0x22222222)
-    setup.write(program_address(5, 255, False), 0x33333333)
-    setup.read(program_address(5, 255, False))
-    setup.read(program_address(5, 255, True))
-    setup.write(program_address(5, 255, True), 0x44444444)
-    setup.read(program_address(5, 255, False))
-    setup.read(program_address(5, 255, True))
+    setup.write(program_address(other, 255, False), 0x11111111)
+    setup.write(program_address(other, 255, True), 0x22222222)
+    setup.write(program_address(other, 255, False), 0x33333333)
+    setup.read(program_address(other, 255, False))
+    setup.read(program_address(other, 255, True))
+    setup.write(program_address(other, 255, True), 0x44444444)
+    setup.read(program_address(other, 255, False))
+    setup.read(program_address(other, 255, True))
 
 
-def running_checks(case):
+def running_checks(case, shift=0):
     setup = case.setup
-    setup.write(tile_address(0, MODE), 0, error=True)
-    setup.write(tile_address(1, WIDTH), 6, error=True)
-    setup.read(program_address(2, 0, False), error=True)
-    setup.write(scratch_address(3, 0, 0), 0, error=True)
-    setup.read(scratch_address(4, 0, 0), error=True)
-    setup.write(route_address(0), 1, error=True)
+    setup.write(tile_address(shift, MODE), 0, error=True)
+    setup.write(tile_address((shift + 1) % 6, WIDTH), 6, error=True)
+    setup.read(program_address((shift + 2) % 6, 0, False), error=True)
+    setup.write(scratch_address((shift + 3) % 6, 0, 0), 0, error=True)
+    setup.read(scratch_address((shift + 4) % 6, 0, 0), error=True)
+    setup.write(route_address(shift), 1, error=True)
     setup.write(route_address(7), 0, error=True)
     setup.read(route_address(7))
 
 
-def case_errors(n_pe):
-    case = Case("errors", n_pe)
-    register_checks(case)
+def case_errors(n_pe, shift=0):
+    case = Case(f"errors_{shift}" if shift else "errors", n_pe)
+    register_checks(case, shift)
     kernels = [(kernel, None) for kernel in error_kernels_a()]
     legal = [(False, True)] * 3 + [(True, True)] * 3
-    error_case(case, kernels, legal, after_enable=running_checks)
+    error_case(case, kernels, legal, lambda case: running_checks(case, shift), shift)
     case.finish(scratch=[(tile, element, 0, 32) for tile in range(6) for element in range(n_pe)],
                 error_clear=[(tile, False) for tile in range(6)])
     return case
 
 
-def case_errors_access(n_pe):
-    case = Case("errors_access", n_pe)
+def case_errors_access(n_pe, shift=0):
+    case = Case(f"errors_access_{shift}" if shift else "errors_access", n_pe)
     legal = [(True, True), (True, True), (False, True), (False, True), (True, True),
              (True, False)]
-    error_case(case, error_kernels_b(), legal)
+    error_case(case, error_kernels_b(), legal, shift=shift)
     case.finish(scratch=[(tile, element, 0, 32) for tile in range(6) for element in range(n_pe)],
-                error_clear=[(tile, tile in (2, 3)) for tile in range(6)])
+                error_clear=[(tile, (tile - shift) % 6 in (2, 3)) for tile in range(6)])
     return case
 
 
@@ -1062,10 +1346,16 @@ SUMMARIES = {
     "kernels_w7": "every window position in 5x5 (output) and 3x3 (scratchpad log), 7 x 5",
     "kernels_w33": "every window position in 5x5 (output) and 3x3 (scratchpad log), 33 x 3",
     "kernels_w2560": "one frame of 2,560 x 3 with taps at both edges",
+    "kernels_random": "six chained tiles, each with its own random kernel of ALU, MUL, load and "
+                      "store instructions in both slots, 11 x 5, two frames",
     "errors": "ILLEGAL, SLOT1_SCRATCH, SCRATCH_BUSY and BAD_ACCESS for unaligned, unmapped and "
               "read-only addresses, one tile each",
     "errors_access": "BAD_ACCESS for loads from OUT and SB/SH to OUT, flags that combine, a "
                      "clean tile and an error in the frame kernel",
+    **{f"errors_{shift}": f"as errors, with the kernels rotated by {shift} tile"
+       + "s" * (shift > 1) for shift in range(1, 6)},
+    **{f"errors_access_{shift}": f"as errors_access, with the kernels rotated by {shift} tile"
+       + "s" * (shift > 1) for shift in range(1, 6)},
     "malformed": "the four malformed-frame streams below, one after the other",
     "malformed_long": "long lines, dropping ended by TLAST and by TUSER",
     "malformed_short": "short lines, one-sample lines with TUSER and TLAST",
@@ -1092,8 +1382,13 @@ def all_cases(n_pe):
         "kernels_w7": lambda: case_window(n_pe, "kernels_w7", 7, 5, 1),
         "kernels_w33": lambda: case_window(n_pe, "kernels_w33", 33, 3, 1),
         "kernels_w2560": lambda: case_wide(n_pe),
+        "kernels_random": lambda: case_random(n_pe, "kernels_random", [True] * 6),
         "errors": lambda: case_errors(n_pe),
         "errors_access": lambda: case_errors_access(n_pe),
+        **{f"errors_{shift}": (lambda shift=shift: case_errors(n_pe, shift))
+           for shift in range(1, 6)},
+        **{f"errors_access_{shift}": (lambda shift=shift: case_errors_access(n_pe, shift))
+           for shift in range(1, 6)},
         "malformed": lambda: malformed_case("malformed", n_pe, build_all),
         "malformed_long": lambda: malformed_case("malformed_long", n_pe, build_long),
         "malformed_short": lambda: malformed_case("malformed_short", n_pe, build_short),

@@ -320,8 +320,8 @@ module topaz_cluster_tb;
   // bus steps
 
   bit steps_requested = 1'b0;
-  logic [31:0] saved_data[64];
-  longint saved_clk[64];
+  logic [31:0] saved_data[128];
+  longint saved_clk[128];
 
   task automatic bus_run();
     steps_requested = 1'b1;
@@ -508,6 +508,7 @@ module topaz_cluster_tb;
 
   int expect_position = 0;
   bit output_random = 1'b0;
+  bit output_hold = 1'b0;
   int ready_left = 0;
   bit ready_level = 1'b1;
   logic [31:0] output_random_state = 32'h600DF00D;
@@ -573,7 +574,7 @@ module topaz_cluster_tb;
       ready_left--;
       m_axis_tready <= ready_level;
     end else begin
-      m_axis_tready <= 1'b1;
+      m_axis_tready <= !output_hold;
     end
   end
 
@@ -774,7 +775,9 @@ module topaz_cluster_tb;
   task automatic run_stop();
     longint elapsed;
     longint counted;
+    longint start;
     int paused_at;
+    bit cleared[6][6];
 
     bench::phase = "stop: setup";
     reset_both();
@@ -978,6 +981,85 @@ module topaz_cluster_tb;
     frames::check_reg(2, REG_ERROR, 0);
     bus::write_ok(count_address(2, COUNT_ERRORS), 0);
     bus::read_check(count_address(2, COUNT_ERRORS), 0);
+    bus_run();
+
+    // six chained tiles with an illegal slot, and the output held until the stream input stalls,
+    // so that every counter of every tile counts
+    bench::phase = "stop: every counter";
+    for (int tile = 0; tile < 6; tile++) begin
+      frames::load_program(tile);
+      bus::write_ok(tile_address(tile, 'h202), frames::program_bundles[1][31:0]);
+      bus::write_ok(tile_address(tile, 'h203), 32'h0000006F);
+      frames::configure_tile(tile, KIND_PLUS_ONE, 1'(tile % 2), 32, 4);
+      frames::set_route(tile, tile == 0 ? 1 : tile_source(tile - 1, 0));
+    end
+    for (int plane = 0; plane < 3; plane++)
+      frames::set_route(6 + plane, tile_source(5, plane));
+    for (int tile = 0; tile < 6; tile++)
+      for (int counter = 0; counter < 6; counter++)
+        bus::read_save(count_address(tile, counter), 64 + 6 * tile + counter);
+    for (int tile = 5; tile >= 0; tile--)
+      frames::start_tile(tile);
+    bus_run();
+    output_hold = 1'b1;
+    for (int frame = 0; frame < 12; frame++)
+      frames::queue_frame(32, 4, 10 + frame);
+    release_input(-1);
+    start = clk_count;
+    do begin
+      paused_at = input_position;
+      wait_clk(300);
+    end while (input_position != paused_at && clk_count - start < 30000);
+    if (input_position >= input_end)
+      bench::error("the held output did not stall the stream input");
+    output_hold = 1'b0;
+    wait_stream_idle(200);
+    for (int tile = 0; tile < 6; tile++)
+      frames::stop_tile(tile);
+    for (int tile = 0; tile < 6; tile++)
+      frames::wait_stopped(tile, 400);
+    for (int tile = 0; tile < 6; tile++)
+      for (int counter = 0; counter < 6; counter++)
+        bus::read_save(count_address(tile, counter), 6 * tile + counter);
+    bus_run();
+    for (int tile = 0; tile < 6; tile++) begin
+      for (int counter = 0; counter < 6; counter++) begin
+        logic [31:0] added;
+        added = saved_data[6 * tile + counter] - saved_data[64 + 6 * tile + counter];
+        if ((counter == COUNT_IN || counter == COUNT_OUT) && added != 12 * 128
+            || counter == COUNT_FRAMES && added != 12
+            || counter == COUNT_ERRORS && added != (32 + ELEMENTS - 1) / ELEMENTS * 4 * 12
+            || (counter == COUNT_IN_STALL || counter == COUNT_OUT_STALL) && added == 0)
+          bench::error($sformatf("counter %0d of tile %0d went from %0d to %0d", counter, tile,
+                                 saved_data[64 + 6 * tile + counter], saved_data[6 * tile + counter]));
+      end
+    end
+
+    // writes elsewhere in the status block and reads leave the counters alone
+    bus::write_ok(ADDRESS_IRQ_STATUS, 32'hFFFFFFFF);
+    bus::write_ok(ADDRESS_IRQ_MASK, 32'h003F3F3F);
+    for (int tile = 0; tile < 6; tile++)
+      for (int counter = 0; counter < 6; counter++)
+        bus::read_check(count_address(tile, counter), saved_data[6 * tile + counter]);
+
+    // a write clears its own counter alone. Tile t clears counter (t + round) % 6 in each round,
+    // so that every tile and every counter is cleared first by a different write.
+    for (int tile = 0; tile < 6; tile++)
+      for (int counter = 0; counter < 6; counter++)
+        cleared[tile][counter] = 1'b0;
+    for (int round = 0; round < 6; round++)
+      for (int tile = 0; tile < 6; tile++) begin
+        int counter;
+        counter = (tile + round) % 6;
+        bus::write_ok(count_address(tile, counter), 32'hFFFF0000 + 6 * tile + counter);
+        cleared[tile][counter] = 1'b1;
+        for (int other = 0; other < 6; other++)
+          bus::read_check(count_address(tile, other), cleared[tile][other] ? 0 : saved_data[6 * tile + other]);
+        for (int other = 0; other < 6; other++)
+          if (other != tile)
+            bus::read_check(count_address(other, counter),
+                            cleared[other][counter] ? 0 : saved_data[6 * other + counter]);
+      end
     bus_run();
   endtask
 
@@ -1395,6 +1477,33 @@ module topaz_cluster_tb;
     frames::check_reg(0, REG_STATUS, 1);
     frames::check_reg(4, REG_INFO, ELEMENTS);
 
+    bench::phase = "ahb: every tile";
+    for (int tile = 0; tile < 6; tile++) begin
+      bus::write_fails(tile_address(tile, REG_STATUS), 0);
+      bus::write_fails(tile_address(tile, REG_INFO), ELEMENTS);
+      bus::write_fails(tile_address(tile, REG_MODE), 2);
+      bus::write_fails(tile_address(tile, REG_WIDTH), 2);
+      bus::write_fails(tile_address(tile, REG_WIDTH), 2561);
+      bus::write_fails(tile_address(tile, REG_HEIGHT), 2);
+      bus::write_fails(tile_address(tile, REG_HEIGHT), 65536);
+      bus::write_fails(tile_address(tile, REG_PIXEL_START), 256);
+      bus::write_fails(tile_address(tile, REG_PIXEL_LENGTH), 3);
+      bus::write_fails(tile_address(tile, REG_PIXEL_LENGTH), 257);
+      bus::write_fails(tile_address(tile, REG_FRAME_START), 256);
+      bus::write_fails(tile_address(tile, REG_FRAME_LENGTH), 3);
+      bus::write_fails(tile_address(tile, REG_FRAME_LENGTH), 257);
+      bus::write_fails(tile_address(tile, 'h00B), 0);
+      frames::check_reg(tile, REG_STATUS, 1);
+      frames::check_reg(tile, REG_INFO, ELEMENTS);
+      frames::check_reg(tile, REG_MODE, 0);
+      frames::check_reg(tile, REG_WIDTH, tile == 5 ? 77 : 3);
+      frames::check_reg(tile, REG_HEIGHT, 3);
+      frames::check_reg(tile, REG_PIXEL_START, 0);
+      frames::check_reg(tile, REG_PIXEL_LENGTH, 4);
+      frames::check_reg(tile, REG_FRAME_START, 0);
+      frames::check_reg(tile, REG_FRAME_LENGTH, 0);
+    end
+
     bench::phase = "ahb: ranges";
     bus::write_ok(route_address(2), 19);
     bus::write_fails(route_address(2), 20);
@@ -1495,6 +1604,54 @@ module topaz_cluster_tb;
     check_irq_pin(1'b0);
     bus::write_ok(tile_address(0, REG_WIDTH), 100);
     frames::check_reg(0, REG_WIDTH, 100);
+
+    bench::phase = "ahb: every running tile";
+    for (int tile = 0; tile < 6; tile++) begin
+      bus::write_ok(tile_address(tile, REG_MODE), tile % 2);
+      bus::write_ok(tile_address(tile, REG_WIDTH), 10 + tile);
+      bus::write_ok(tile_address(tile, REG_HEIGHT), 20 + tile);
+      bus::write_ok(tile_address(tile, REG_PIXEL_START), 30 + tile);
+      bus::write_ok(tile_address(tile, REG_PIXEL_LENGTH), 40 + tile);
+      bus::write_ok(tile_address(tile, REG_FRAME_START), 50 + tile);
+      bus::write_ok(tile_address(tile, REG_FRAME_LENGTH), 60 + tile);
+      bus::write_ok(tile_address(tile, REG_CTRL), 1);
+    end
+    for (int tile = 0; tile < 6; tile++)
+      bus::poll_until(tile_address(tile, REG_STATUS), 1, 0, 400);
+    for (int tile = 0; tile < 6; tile++) begin
+      bus::write_fails(tile_address(tile, REG_MODE), 1 - tile % 2);
+      bus::write_fails(tile_address(tile, REG_WIDTH), 100);
+      bus::write_fails(tile_address(tile, REG_HEIGHT), 100);
+      bus::write_fails(tile_address(tile, REG_PIXEL_START), 100);
+      bus::write_fails(tile_address(tile, REG_PIXEL_LENGTH), 100);
+      bus::write_fails(tile_address(tile, REG_FRAME_START), 100);
+      bus::write_fails(tile_address(tile, REG_FRAME_LENGTH), 100);
+      bus::write_fails(tile_address(tile, REG_STATUS), 0);
+      bus::write_fails(tile_address(tile, REG_INFO), 0);
+      bus::write_fails(tile_address(tile, 'h200 + 2 * tile), 32'h00000013);
+      bus::write_fails(tile_address(tile, 'h201 + 2 * tile), 32'h00000013);
+      bus::read_fails(tile_address(tile, 'h200 + 2 * tile));
+      bus::write_fails(tile_address(tile, 'h400 + 'h100 * (ELEMENTS - 1) + tile), 32'h1);
+      bus::read_fails(tile_address(tile, 'h400 + tile));
+      bus::write_fails(route_address(tile), 1);
+      frames::check_reg(tile, REG_CTRL, 1);
+      frames::check_reg(tile, REG_STATUS, 0);
+      frames::check_reg(tile, REG_MODE, tile % 2);
+      frames::check_reg(tile, REG_WIDTH, 10 + tile);
+      frames::check_reg(tile, REG_HEIGHT, 20 + tile);
+      frames::check_reg(tile, REG_PIXEL_START, 30 + tile);
+      frames::check_reg(tile, REG_PIXEL_LENGTH, 40 + tile);
+      frames::check_reg(tile, REG_FRAME_START, 50 + tile);
+      frames::check_reg(tile, REG_FRAME_LENGTH, 60 + tile);
+      bus::read_check(route_address(tile), 0);
+    end
+    for (int tile = 0; tile < 6; tile++)
+      frames::stop_tile(tile);
+    for (int tile = 0; tile < 6; tile++)
+      frames::wait_stopped(tile, 100);
+    bus::read_check(ADDRESS_IRQ_STATUS, 32'h003F0000);
+    bus::write_ok(ADDRESS_IRQ_STATUS, 32'h003F0000);
+    bus::read_check(ADDRESS_IRQ_STATUS, 0);
 
     bench::phase = "ahb: back-to-back";
     bus::pipe_write(ADDRESS_IRQ_MASK, 32'h00000303, EXPECT_OKAY);
@@ -1642,11 +1799,16 @@ module topaz_cluster_tb;
         run_case("workload", 1'b0, 1'b1);
       end
       "kernels": begin
-        names = '{"kernels", "kernels_w3", "kernels_w5", "kernels_w7", "kernels_w33", "kernels_w2560"};
+        names = '{"kernels", "kernels_random", "kernels_w3", "kernels_w5", "kernels_w7", "kernels_w33",
+                  "kernels_w2560"};
         run_cases(names, 1'b0);
       end
       "errors": begin
         names = '{"errors", "errors_access"};
+        for (int shift = 1; shift < 6; shift++) begin
+          names.push_back($sformatf("errors_%0d", shift));
+          names.push_back($sformatf("errors_access_%0d", shift));
+        end
         run_cases(names, 1'b0);
       end
       "malformed": begin

@@ -1,4 +1,4 @@
-include = "signoff/topaz_cluster.limits.toml"
+include = ["signoff/topaz_cluster.limits.toml", "signoff/topaz_cluster.power.toml"]
 design = "designs/topaz_cluster.json"
 
 [files]

@@ -9,8 +9,9 @@ ci: ci-model ci-bench ci-flow ci-eqcheck ci-early ci-floorplan ci-checks
 ci-model:
 	python3 -m pytest -q tests/model
 
+# coverage and mutants run at the cluster, whose RTL holds every module of both levels
 ci-bench:
-	signoff run signoff/topaz_cluster.toml --only lock,design,bench --out $(CI_OUT)/topaz_cluster-bench
+	signoff run -j 8 signoff/topaz_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/topaz_cluster-bench
 	signoff run signoff/topaz_tile.toml --only lock,design,bench --out $(CI_OUT)/topaz_tile-bench
 
 # the tile through placement, which stops on an unconstrained endpoint, a constraint that matches

@@ -135,3 +135,9 @@ clean-flow:
 include checks/checks.mk
 include tools/xprop.mk
 include ci.mk
+
+# every level from the netlist to GDS, the sign-off of each level and the project's own checks
+.PHONY: signoff
+signoff: layout own-checks
+	signoff run signoff/topaz_tile.toml
+	signoff run signoff/topaz_cluster.toml

@@ -59,7 +59,7 @@ export CTS_HOLD_MARGIN = 0
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_SL
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export CLOCK_REPEATER_STEP = 150
+export CLOCK_REPEATER_STEP = 100
 export TILE_CLOCK_VIEW = $(TILE_ABSTRACT)/topaz_tile_slow.lib
 
 # routing: setup alone at global route, whose estimates move the clock by tens of picoseconds,

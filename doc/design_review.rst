@@ -45,12 +45,12 @@ covers it. A row whose run has not been made yet says so.
      - medium
      - A tile at 78 ps skew and 340 ps insertion passes alone, but with tile pins spread by 30 ps and a 265 ps trunk the cluster shows 108 ps skew and 605 ps insertion.
      - Split of the plan: tile skew 65 ps, tile pin spread 30 ps, 290 ps from the cluster pin to the tile pins, 270 ps inside a tile, 35 ps reserve.
-     - the clock-tree target script on the tile and on flat cluster timing at SS and FF; not run yet, because no level has a clock tree
+     - the clock-tree check (checks/clock_tree.py) on the tile and on flat cluster timing at SS and FF, run route-1: tile skew 29.6 ps, tile-pin spread 7.9 ps, flat skew 45.4 ps
    * - R7
      - medium
      - The 615 um trunk to ``u_tile5`` costs 270 to 285 ps, over a 265 ps share.
      - Trunk share of 290 ps with 270 ps in the tile, and the tile's own trunk on double-width M5 and M6.
-     - the routed top with the tile abstract, insertion at the clock pin of ``u_tile5``; not run yet
+     - the routed top with the routed tile's views, run route-1: 222.6 to 230.9 ps at the six tile clock pins (share 290 ps), 480.8 ps flat to the latest register (limit 595 ps)
    * - S1
      - medium
      - An SB or SH in the last bundle of a kernel followed by a scratchpad access in the first bundle collides only when no empty bundle separates the iterations, so the result depends on the input timing.

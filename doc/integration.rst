@@ -54,7 +54,7 @@ combinational path through it.
 Pins and outline
 ----------------
 
-The outline is about 2:1 (planned 553 x 276 um, fixed at RTL freeze). The clock
+The outline is 578.448 x 287.28 um (0.166 mm2), about 2:1. The clock
 pin sits at the southwest corner. The stream input is on the west edge at the
 spine and the output on the east edge at the spine. AHB-Lite, ``irq``, the
 resets and the scan pins are on the south edge near the clock corner. The LEF

@@ -281,9 +281,12 @@ The insertion budget of 595 ps is split as follows.
 
 The repeated wire of the 615 um trunk costs about 229 ps, and each of two
 splits and the input stage about 13 ps, which gives 270 to 285 ps and needs the
-290 ps share. The top's trunk uses double width and spacing on M6 and M7 with
-large buffers about every 180 um. The tile's own trunk from its pin to the
-clock gates uses double width on M5 and M6.
+290 ps share. The top's trunk runs on M6 and M7 with large buffers at most
+100 um apart, and the tile's own trunk from its pin to the clock gates runs on
+M5 and M6. The ASAP7 width tables hold no double width on M5 to M7, so the
+trunks take the next width they list (0.12 um on M5, 0.16 um on M6 and M7)
+with double spacing. The first routed run put the tile clock pins at 222.6 to
+230.9 ps from the cluster pin and the latest register at 480.8 ps.
 
 Skew is held to 80 ps inside a tile and 100 ps over the cluster in flat timing.
 Because the tile pins may spread by up to 30 ps, the tile is held to 65 ps and
@@ -344,7 +347,11 @@ Power and IR drop
 -----------------
 
 The supply enters at bumps on a 50 um pitch for each rail, each feeding the M9
-straps under a 16 um pad. The 2.5% static drop limit is shared between the
+straps under a 16 um pad. The sign-off's drop analysis is given those feed
+points. The top's M8 and M9 straps of each net repeat every 12.5 um, so a strap
+of each net lies under every bump, and its M7 straps come in VDD and VSS pairs on
+a 5.376 um pitch, a 36th of the tile column pitch, so a pair lies over the
+middle of every tile. The 2.5% static drop limit is shared between the
 levels, because their drops add: 0.8% inside a tile from its M6 pins, and 1.7%
 from the bumps to the tile pins and the spine cells. SRAM power for IR analysis
 is 3.0 mW for each 256x128, 2.0 mW for each 256x64 and 1.2 mW for each 256x32.

@@ -1,0 +1,110 @@
+Run records
+===========
+
+Each row is a run that decided something. Slack figures are the worst of the
+level's setup and hold slack at the slow (setup) and fast (hold) corner, in ps;
+a positive figure means no violation, so TNS is 0. Figures from placement are
+with ideal clocks. The records below the table give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synth-1
+     - 96a0b88
+     - tile, top
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 25,901 and 12,224 cells
+     - cellcount.rst
+   * - place-1
+     - e8e25ee
+     - tile
+     - detailed placement
+     - +45.2
+     - 0
+     - 
+     - 
+     - 
+     - core 22,126 um2, 52.6%
+     - place-1.rst
+   * - place-1
+     - e8e25ee
+     - cluster
+     - detailed placement
+     - +47.5
+     - 0
+     - 
+     - 
+     - 
+     - die 578.448 x 287.28 um
+     - place-1.rst
+   * - bench-1, mutants-1
+     - 0f1f371
+     - cluster
+     - testbench, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-1.rst
+   * - route-1
+     - 9a0bfb0
+     - tile
+     - GDS
+     - +32.1
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 33,592 cells, 53.4%
+     - route-1.rst
+   * - route-1
+     - 9a0bfb0
+     - cluster
+     - GDS
+     - +127.3
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 17,573 cells
+     - route-1.rst
+   * - signoff-1
+     - 43f51c1
+     - tile
+     - GDS, full sign-off
+     - +35.1
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - die 22,785 um2, 53.4%
+     - signoff-1.rst
+   * - signoff-1
+     - 43f51c1
+     - cluster
+     - GDS, full sign-off
+     - +141.5
+     - 0
+     - +17.6
+     - 0
+     - 0
+     - die 166,177 um2
+     - signoff-1.rst

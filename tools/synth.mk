@@ -72,3 +72,7 @@ eqcheck-selftest: build/synth/topaz_tile/synth.v
 	@$(PROVE) --top topaz_tile --netlist build/eqcheck/broken_tile.v --stages build/synth/topaz_tile/stages \
 	  --out build/eqcheck/topaz_tile_broken --clock clk --remove-port scan_out $(RTL_FILES); \
 	  test $$? -eq 1
+
+# the name that files outside tools/ use
+.PHONY: equivalence-tile
+equivalence-tile: eqcheck-tile

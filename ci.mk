@@ -1,9 +1,9 @@
 # checks of every landing, in the order of their cost
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-bench ci-flow ci-eqcheck ci-early ci-floorplan ci-checks
+.PHONY: ci ci-model ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-checks
 
-ci: ci-model ci-bench ci-flow ci-eqcheck ci-early ci-floorplan ci-checks
+ci: ci-model ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-checks
 	@echo "ci: every step passed"
 
 ci-model:
@@ -18,8 +18,8 @@ ci-bench:
 # nothing, an illegal macro or an unconnected supply, then the top against the placed tile's views
 ci-flow: place-tile place-cluster
 
-ci-eqcheck: ci-flow
-	$(MAKE) --no-print-directory eqcheck-tile
+ci-equivalence: ci-flow
+	$(MAKE) --no-print-directory equivalence-tile
 
 ci-early: ci-flow
 	signoff run signoff/topaz_tile.toml --early $(FLOW_WORK)/topaz_tile/placed.def --out $(CI_OUT)/topaz_tile-early

@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the customer's requirements before design work,
 by working concrete cases through it. The findings R1 to R7 were fixed in the
-plan. S1 to S7 were found while the interface manual was written. Each row names
+plan. S1 to S7 were found while the interface manual was written, and T1 to T5 in a
+second reading of the plan against the requirements after the first full
+pass. Each row names
 the testbench run (``+test=NAME`` of the cluster testbench) or the flow run that
 covers it. A row whose run has not been made yet says so.
 
@@ -86,3 +88,28 @@ covers it. A row whose run has not been made yet says so.
      - A configuration request held as a level across registered tile ports is seen twice.
      - ``cfg_req`` and ``cfg_ack`` are one-cycle pulses, one answer for each request.
      - every run that configures a tile
+   * - T1
+     - high
+     - A fork feeds two tiles whose outputs join. Clearing one tile's ENABLE near a frame boundary lets the fork put the next frame's first samples into both sinks. The stopped tile's sink fills and blocks the fork, and the other tile can never finish that frame, so it never stops and the restart hangs.
+     - The sink of a tile with ENABLE clear takes no start of frame, and a stopped tile's sink takes no sample, so the fork holds the start of frame for every branch. A stopping tile still runs a frame whose start its sink took.
+     - ``streams`` (fork stop at several points of the frame, then restart), assertion ``a_no_stale_sof`` in every run
+   * - T2
+     - high
+     - With an odd width the dummy pixel of the last group runs the kernel, so histograms and register sums count 720 extra pixels a frame at 1,279 x 720.
+     - An element whose pixel is a dummy runs the iteration as NOPs. The reference model follows the same rule.
+     - ``streams`` (histogram, register sum and a dummy-only access fault at widths 7 and 33), model tests of dummy pixels, regenerated ``kernels`` cases
+   * - T3
+     - medium
+     - An abort that empties every slice on the tile's path withdraws a valid ``m_axis`` beat and drops a forked sample from the other branch.
+     - Already met by the design: an abort empties only the tile's own input and output slices. The stream input and output slices keep their samples.
+     - ``streams`` (abort with ``m_axis_tready`` low, abort of one fork branch), assertion ``a_output_held`` in every run
+   * - T4
+     - medium
+     - A stopped tile's sink keeps the next start of frame. After rerouting, the new first tile misses it and the old one reads a stale sample.
+     - Fixed with T1: a stopped tile's sink holds no sample, so the start of frame waits at the source and follows the new route.
+     - ``streams`` (reroute with a frame waiting at the input)
+   * - T5
+     - low
+     - A source with no sink is not defined: counted as accepted it loses camera samples after reset, counted as refused it hangs a statistics tile and its fork.
+     - Already met by the design: a tile output with no sink is always accepted and dropped, and ``s_axis_tready`` stays low while no sink selects the stream input.
+     - ``streams`` (statistics tile without a sink, input held after reset), ``switch``

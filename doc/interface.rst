@@ -238,13 +238,17 @@ selects the source plane of sink k:
      - reserved: the write ends with an ERROR response and has no effect
 
 A tile's plane p is bits 12p+11:12p of its output. A source that feeds several
-sinks advances only when every one of them accepts (fork). The output transfer
+sinks advances only when every one of them accepts, and until then delivers to
+none of them (fork). The sink of a tile whose ENABLE is 0 takes no start of
+frame, and the sink of a stopped tile takes no sample (see `Running and
+stopping a tile`_). The output transfer
 is valid only when at least one output plane is routed and every routed plane
 has data (join). It takes TUSER and TLAST from the lowest-numbered routed plane.
 With no output plane routed, no transfer leaves the cluster.
 
-A tile output that no sink selects is drained: its pixels are taken and
-dropped, so that a tile can run for its statistics alone. The stream input is
+A tile output that no sink selects is always accepted and dropped, so that a
+tile can run for its statistics alone and a fork that feeds it never waits for
+its output. The stream input is
 not drained: ``s_axis_tready`` is low while no sink selects the stream input.
 
 Branches that a fork splits and the output joins must have equal latency, for
@@ -302,7 +306,7 @@ event occurs, wrap at 2^32, and are cleared by a write of any value.
      - pixels sent from the tile's output, drained ones included
    * - 2
      - 0x08
-     - input stall cycles: the tile is offered a sample and does not take it
+     - input stall cycles: the tile is offered a sample and does not take it, at its port or at its switch sink
    * - 3
      - 0x0C
      - output stall cycles: the tile offers a pixel and it is not taken
@@ -458,20 +462,34 @@ After reset a tile is stopped. Software loads the program and the tables, sets
 MODE, WIDTH, HEIGHT and the kernels, sets the routes and writes ENABLE = 1. The
 tile then clears STOPPED and waits for a start of frame.
 
-Clearing ENABLE requests a stop at the next frame boundary. A tile that is
-waiting for a start of frame stops at once. A tile inside a frame completes the
-frame, its last output rows, its frame kernel and the drain of its output FIFO,
-and then stops. STOPPED rises when the tile has stopped, and sets the stopped
+Clearing ENABLE requests a stop at the next frame boundary. The frame boundary
+is taken at the tile's switch sink: from the write on, the sink takes no sample
+with TUSER for the tile, so the next start of frame waits in the source's slice
+and a fork that also feeds other tiles delivers it to none of them. The tile
+completes every frame whose start of frame its sink took before the write, its
+last output rows, its frame kernel and the drain of its output FIFO, and then
+stops. A tile that is waiting for a start of frame, with none taken by its sink,
+stops at once. STOPPED rises when the tile has stopped, and sets the stopped
 event in IRQ_STATUS. Reset leaves the tile stopped without that event.
 
 Writing ABORT = 1 stops the tile at once. The tile issues no further bundle,
 drops the partial frame, empties its line state and output FIFO, clears ENABLE
-and sets STOPPED within 16 cycles. The register slices of the switch at the
-tile's input and output are emptied when the write takes effect. Bundles that
-were already issued complete, so the scratchpad holds the effect of every bundle
-issued before the abort. The results of the aborted iteration are dropped.
+and sets STOPPED within 16 cycles. The two register slices of the switch that
+serve the tile alone, at its input and at its output, are emptied when the write
+takes effect. The slice of the stream input and the slice of the stream output
+are never emptied by an abort, so a sample that a fork has delivered to other
+tiles is kept for them, and a transfer that is valid on ``m_axis`` stays valid
+with the same data until ``m_axis_tready`` takes it. Bundles that were already
+issued complete, so the scratchpad holds the effect of every bundle issued
+before the abort. The results of the aborted iteration are dropped.
 
-A stopped tile takes no input (its input stalls) and sends no output.
+A stopped tile takes no input: its switch sink takes no sample, so its source
+and a fork that feeds it wait. It sends no output. Because a stopped tile's sink
+holds no start of frame, ROUTE[0] to ROUTE[5] can be rewritten while samples
+wait at the source, and the next start of frame goes to the new route. A sample
+without TUSER that follows the last frame of a stopping tile, which only a
+malformed input sends, may wait at the sink and is dropped with NO_SOF when the
+tile runs again.
 
 Processing
 ----------
@@ -487,8 +505,11 @@ Pixel groups
 The N_PE elements execute the same bundle in lockstep on N_PE adjacent pixels.
 Pixel group g of line y holds the pixels x = N_PE g + e, for e = 0 to N_PE - 1.
 A line has ceil(WIDTH / N_PE) groups. A pixel with x >= WIDTH in the last group
-is a dummy: it is computed, its scratchpad stores and error flags take effect,
-and its result is dropped.
+is a dummy. In a pixel kernel iteration, an element whose pixel is a dummy
+executes every bundle as two NOPs: its registers, scratchpad, result registers
+and error flags do not change, and no result is sent for it. Histograms and
+sums kept by a kernel therefore count every pixel of the frame exactly once,
+for any WIDTH. The frame kernel runs on every element.
 
 Output row y is computed once input line y + 2 (5x5) or y + 1 (3x3) has arrived.
 The last two rows (5x5) or the last row (3x3) of a frame are computed from the
@@ -607,9 +628,8 @@ words with |dx| = 2 or |dy| = 2 read 0.
 
 At the frame edges the window mirrors without repeating the edge sample. A
 column x' < 0 reads column -x', and a column x' >= WIDTH reads column
-2 (WIDTH - 1) - x'. Rows are mirrored in the same way with HEIGHT. A column
-x' > WIDTH + 1, which only a dummy pixel reaches, reads 0. Every load of an
-iteration sees the window of that iteration's group.
+2 (WIDTH - 1) - x'. Rows are mirrored in the same way with HEIGHT. Every load
+of an iteration sees the window of that iteration's group.
 
 In the frame kernel the window reads 0.
 
@@ -639,7 +659,7 @@ OUT0, OUT1 and OUT2 are at 0x4C0, 0x4C4 and 0x4C8. SW stores bits 11:0 of its
 data. The three registers read as 0 at the start of every iteration. At the end
 of a pixel iteration the values of every element go to the output FIFO, and
 are sent in pixel order as one output transfer each, with OUT0 to OUT2 as
-planes 0 to 2. Dummy pixels are dropped. The frame kernel produces no output.
+planes 0 to 2. Dummy pixels send no result. The frame kernel produces no output.
 
 Scratchpad
 ~~~~~~~~~~

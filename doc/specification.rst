@@ -71,8 +71,15 @@ The spine between the two tile rows holds the top's own logic.
 
 - The stream switch has seven sources and nine sinks, with a register slice at
   every source and sink. A sink selects one source plane. A source that feeds
-  several sinks advances when all of them accept (fork), and the output is
-  valid when every routed plane has data (join).
+  several sinks advances when all of them accept and delivers to none before
+  (fork), and the output is valid when every routed plane has data (join).
+  The sink of a tile whose ENABLE is clear takes no start of frame, and the
+  sink of a stopped tile takes no sample, so a stop leaves no part of the
+  next frame in the spine. The loader keeps a copy of each tile's ENABLE as
+  written for this, ahead of the tile by the latency of the configuration
+  bus. A stopping tile still runs a frame whose start of frame its sink took.
+  A sample that a closed sink refuses counts as an input stall of the tile.
+  An abort empties only the tile's own two slices.
 - The AHB-Lite slave answers its own registers on hclk and passes every other
   access through one request and acknowledge crossing with held address and
   data. The crossing is safe against a reset of either domain alone.
@@ -151,7 +158,9 @@ Serializer
 
 Each element's result registers go to a FIFO of at least 2 N_PE entries at the
 end of each pixel iteration. The serializer sends them in pixel order and drops
-the dummy pixels past the line's end.
+the dummy pixels past the line's end. An element whose pixel is a dummy turns
+every bundle of the iteration into NOPs in decode, so its registers,
+scratchpad and error flags keep their state.
 
 Memories
 --------

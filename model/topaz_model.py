@@ -280,12 +280,13 @@ class Element:
 class Iteration:
     """Inputs of one kernel iteration on one element."""
 
-    __slots__ = ("window", "pixel", "frame")
+    __slots__ = ("window", "pixel", "frame", "dummy")
 
-    def __init__(self, window, pixel, frame):
+    def __init__(self, window, pixel, frame, dummy=False):
         self.window = window
         self.pixel = pixel
         self.frame = frame
+        self.dummy = dummy
 
 
 class Tile:
@@ -462,6 +463,15 @@ class Tile:
         out = [0, 0, 0]
         time = start
 
+        # a dummy pixel past the line's end runs its bundles as NOPs
+        if iteration.dummy:
+            for _ in bundles:
+                if element.pending:
+                    element.commit(time)
+                time += 1
+            element.last_time = time - 1
+            return tuple(out)
+
         for index, slots in enumerate(bundles):
             if element.pending:
                 element.commit(time)
@@ -563,7 +573,7 @@ class Tile:
                 for e in range(n_pe):
                     x = n_pe * group + e
                     window = self.window(frame, x, y)
-                    inputs.append(Iteration(window, (x, y, e, width, height), False))
+                    inputs.append(Iteration(window, (x, y, e, width, height), False, x >= width))
                 results = self.run_iteration(pixel_kernel, inputs)
                 for e, result in enumerate(results):
                     x = n_pe * group + e

@@ -72,6 +72,8 @@ module topaz_cluster (
   logic [4:0]       route_value;
   logic [8:0][4:0]  route;
   logic [5:0]       flush;
+  logic [5:0]       admit;
+  logic [5:0]       refused;
 
   logic             status_access;
   logic             status_write;
@@ -209,6 +211,7 @@ module topaz_cluster (
     .route_value   (route_value),
     .route         (route),
     .flush         (flush),
+    .admit         (admit),
     .status_access (status_access),
     .status_write  (status_write),
     .status_addr   (status_addr),
@@ -230,7 +233,7 @@ module topaz_cluster (
     .rst_n         (core_rst_n),
     .sts_in        (sts_in),
     .sts_out       (sts_out),
-    .sts_in_stall  (sts_in_stall),
+    .sts_in_stall  (sts_in_stall | refused),
     .sts_out_stall (sts_out_stall),
     .sts_frame     (sts_frame),
     .sts_error     (sts_error),
@@ -255,6 +258,9 @@ module topaz_cluster (
     .route_value (route_value),
     .route       (route),
     .flush       (flush),
+    .admit       (admit),
+    .busy        (sts_busy),
+    .refused     (refused),
     .s_valid     (s_axis_tvalid),
     .s_ready     (s_axis_tready),
     .s_data      (s_axis_tdata[11:0]),

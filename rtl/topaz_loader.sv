@@ -15,6 +15,7 @@ module topaz_loader (
   output logic [4:0]       route_value,
   input  logic [8:0][4:0]  route,
   output logic [5:0]       flush,
+  output logic [5:0]       admit,
 
   output logic             status_access,
   output logic             status_write,
@@ -40,6 +41,7 @@ module topaz_loader (
   logic [4:0] route_read;
   logic       route_allowed;
   logic       abort;
+  logic       control_write;
   logic       tile_wait;
   logic [2:0] tile_pending;
   logic [5:0] abort_pending;
@@ -49,7 +51,8 @@ module topaz_loader (
   assign tile = access_addr[13:11] - 3'd2;
   assign sink = access_addr[3:0];
   assign route_space = access_addr[7:4] == 4'h4;
-  assign abort = access_write && access_addr[10:0] == 11'h000 && access_wdata[1];
+  assign control_write = access_write && access_addr[10:0] == 11'h000;
+  assign abort = control_write && access_wdata[1];
 
   always_comb begin
     route_read = '0;
@@ -83,6 +86,7 @@ module topaz_loader (
       tile_wait <= 1'b0;
       abort_pending <= '0;
       flush <= '0;
+      admit <= '0;
     end else begin
       finish <= 1'b0;
       route_write <= 1'b0;
@@ -103,6 +107,10 @@ module topaz_loader (
           if (abort) begin
             abort_pending[tile] <= 1'b1;
             flush[tile] <= 1'b1;
+          end
+          // the tile's ENABLE as written, ahead of the tile by the bus latency
+          if (control_write) begin
+            admit[tile] <= access_wdata[0] && !access_wdata[1];
           end
         end else if (route_space) begin
           finish <= 1'b1;

@@ -9,6 +9,7 @@ module topaz_nbr
   input  logic [HEIGHT_BITS-1:0] height,
   input  logic                   window5,
   input  logic                   enable,
+  input  logic                   stopping,
   input  logic                   abort,
   output logic                   idle,
 
@@ -176,7 +177,8 @@ module topaz_nbr
     step_value = head_data;
     case (state)
       IDLE: begin
-        if (enable && head_valid) begin
+        // a stopping tile still runs a frame whose start its switch sink took
+        if ((enable || stopping) && head_valid) begin
           if (head_sof) begin
             start_frame = 1'b1;
           end else begin
@@ -259,7 +261,7 @@ module topaz_nbr
   // sample of the next frame is taken before the last group has started.
   always_comb begin
     case (state_next)
-      IDLE: input_open = enable;
+      IDLE: input_open = enable || (stopping && tin_valid && tin_sof);
       LINE: input_open = !fill_frame_next;
       default: input_open = 1'b0;
     endcase
@@ -508,7 +510,7 @@ module topaz_nbr
       err_short <= short_line && !abort;
       err_long <= long_line && !abort;
       err_early_sof <= early_sof && !abort;
-      idle <= state == IDLE && !window_busy;
+      idle <= state == IDLE && !window_busy && !head_valid && !(tin_valid && (tin_sof || tin_ready));
     end
   end
 
@@ -529,7 +531,7 @@ module topaz_nbr
   // controller is held, and its column is written to staging in the next cycle, so
   // it is in the window registers at most 6 cycles after tin.
   let accept_clear = tin_valid && tin_ready && !abort && input_drained;
-  let hold = abort || state == FLUSH || state == DONE || (state == IDLE && !enable)
+  let hold = abort || state == FLUSH || state == DONE || (state == IDLE && !enable && !stopping)
              || (state == LINE && (fill_line || fill_frame)) || (state != IDLE && row_active && !slot_free);
 
   a_tin_to_window: assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)

@@ -243,6 +243,11 @@ module topaz_pe
     assign id_result_select[slot][RESULT_STORE] = id_store[slot];
   end
 
+  // a dummy pixel past the line's end executes its iteration as NOPs
+  logic id_live;
+
+  assign id_live = id_valid && (id_frame || 16'(id_group_x) + 16'(ELEMENT) < 16'(id_width));
+
   // D/E register
   logic [1:0][3:0]        ex_alu_operation;
   logic [1:0]             ex_load;
@@ -278,12 +283,12 @@ module topaz_pe
       ex_error_illegal <= 1'b0;
     end else begin
       ex_valid <= id_valid;
-      ex_alu_write <= {2{id_valid}} & id_alu_write;
-      ex_multiply_write <= {2{id_valid}} & id_multiply_write;
-      ex_load <= {2{id_valid}} & id_load;
-      ex_load_write <= {2{id_valid}} & id_load & {id_destination[1] != 4'd0, id_destination[0] != 4'd0};
-      ex_store <= {2{id_valid}} & id_store;
-      ex_error_illegal <= id_valid && !(&id_legal);
+      ex_alu_write <= {2{id_live}} & id_alu_write;
+      ex_multiply_write <= {2{id_live}} & id_multiply_write;
+      ex_load <= {2{id_live}} & id_load;
+      ex_load_write <= {2{id_live}} & id_load & {id_destination[1] != 4'd0, id_destination[0] != 4'd0};
+      ex_store <= {2{id_live}} & id_store;
+      ex_error_illegal <= id_live && !(&id_legal);
     end
   end
 

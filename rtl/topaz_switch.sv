@@ -7,6 +7,9 @@ module topaz_switch (
   input  logic [4:0]       route_value,
   output logic [8:0][4:0]  route,
   input  logic [5:0]       flush,
+  input  logic [5:0]       admit,
+  input  logic [5:0]       busy,
+  output logic [5:0]       refused,
 
   input  logic             s_valid,
   output logic             s_ready,
@@ -54,6 +57,8 @@ module topaz_switch (
 
   logic [TILES-1:0]              tile_sink_valid;
   logic [TILES-1:0]              tile_sink_ready;
+  logic [TILES-1:0]              slice_ready;
+  logic [TILES-1:0]              sink_open;
   logic [SOURCES-1:0]            tiles_ready;
   logic [SOURCES-1:0]            feeds_output;
   logic [SOURCES-1:0]            selected;
@@ -188,8 +193,23 @@ module topaz_switch (
     end
   end
 
+  // a sample that a closed sink refuses counts as an input stall of its tile
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refused <= '0;
+    end else begin
+      for (int t = 0; t < TILES; t++) begin
+        refused[t] <= |(sink_source[t] & source_valid) && !sink_open[t];
+      end
+    end
+  end
+
   // tile input slices
+  // a tile with ENABLE clear takes no further start of frame, and a stopped one nothing,
+  // so a stop leaves no sample of the next frame at the sink and the fork holds it
   for (genvar t = 0; t < TILES; t++) begin : gen_sink
+    assign sink_open[t] = admit[t] || (busy[t] && !sink_sof[t]);
+    assign tile_sink_ready[t] = slice_ready[t] && sink_open[t];
     assign tile_sink_valid[t] = |(sink_source[t] & source_pop);
 
     topaz_slice #(
@@ -200,7 +220,7 @@ module topaz_switch (
       .flush     (flush[t]),
       .allow     (1'b1),
       .in_valid  (tile_sink_valid[t]),
-      .in_ready  (tile_sink_ready[t]),
+      .in_ready  (slice_ready[t]),
       .in_data   ({sink_sof[t], sink_eol[t], sink_data[t]}),
       .out_valid (tin_valid[t]),
       .out_ready (tin_ready[t]),
@@ -236,5 +256,26 @@ module topaz_switch (
     .out_ready (m_ready),
     .out_data  ({m_sof, m_eol, m_data})
   );
+
+  // checks start after six cycles in reset, which only a real reset gives
+  logic [5:0] reset_history = '0;
+  logic       checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[4:0], !rst_n};
+    if (&reset_history) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // a stopped tile with ENABLE clear never leaves a start of frame at its sink
+  for (genvar t = 0; t < TILES; t++) begin : gen_sink_check
+    a_no_stale_sof: assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
+      !(!admit[t] && !busy[t] && tin_valid[t] && tin_sof[t]));
+  end
+
+  // an output transfer holds until it is taken
+  a_output_held: assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
+    m_valid && !m_ready |=> m_valid && $stable({m_sof, m_eol, m_data}));
 
 endmodule

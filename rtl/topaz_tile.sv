@@ -53,6 +53,7 @@ module topaz_tile
 
   // settings and control
   logic                   enable;
+  logic                   stopping;
   logic                   abort_pulse;
   logic                   flush;
   logic                   window5;
@@ -127,6 +128,7 @@ module topaz_tile
     .cfg_rdata      (cfg_rdata),
     .cfg_err        (cfg_err),
     .enable         (enable),
+    .stopping       (stopping),
     .abort_pulse    (abort_pulse),
     .flush          (flush),
     .window5        (window5),
@@ -173,6 +175,7 @@ module topaz_tile
     .height        (height),
     .window5       (window5),
     .enable        (enable),
+    .stopping      (stopping),
     .abort         (abort_pulse),
     .idle          (nbr_idle),
     .tin_valid     (tin_valid),

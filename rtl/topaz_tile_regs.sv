@@ -13,6 +13,7 @@ module topaz_tile_regs
   output logic                        cfg_err,
 
   output logic                        enable,
+  output logic                        stopping,
   output logic                        abort_pulse,
   output logic                        flush,
   output logic                        window5,
@@ -243,6 +244,7 @@ module topaz_tile_regs
   end
 
   assign enable = ctrl_enable && !stopped && !flush;
+  assign stopping = !ctrl_enable && !stopped && !flush;
 
   // error flags
   logic [7:0] error_events;

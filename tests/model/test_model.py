@@ -172,7 +172,7 @@ add x5, x1, x2
 sw x4, 0(x0)
 sw x5, 4(x0)
 """)
-    # element 1 ends on the dummy pixel x = 3, whose centre mirrors to column 1
+    # element 1 ends on x = 1, because its pixel x = 3 in the last group is a dummy
     assert words(tile, 0, 2) == [16, 256 + 23]
     assert words(tile, 1, 2) == [16, 256 + 22]
 
@@ -205,9 +205,59 @@ sw x1, 0(x0)
 def test_registers_persist_between_iterations_and_frames():
     tile = make_tile("addi x1, x1, 1\nnop\nnop\nsw x1, 0x4c0(x0)")
     out = tile.run(frame_samples(SMALL) + frame_samples(SMALL))
-    # two groups a row, three rows a frame
-    assert [pixel[0][0] for pixel in out] == [1, 1, 2, 3, 3, 4, 5, 5, 6, 7, 7, 8, 9, 9, 10, 11,
-                                             11, 12]
+    # two groups a row, three rows a frame, and element 1 skips the dummy x = 3
+    assert [pixel[0][0] for pixel in out] == [1, 1, 2, 3, 2, 4, 5, 3, 6, 7, 4, 8, 9, 5, 10, 11,
+                                             6, 12]
+
+
+# dummy pixels
+
+@pytest.mark.parametrize("width", [3, 7, 33])
+def test_dummy_pixels_leave_histogram_and_sums_alone(width):
+    rows = [[(7 * x + 3 * y) & 0xFFF for x in range(width)] for y in range(4)]
+    tile, out = run(f"""
+lw x1, {w(0, 0)}   | addi x2, x2, 1
+andi x1, x1, 7
+slli x1, x1, 2
+lw x3, 0(x1)
+nop
+addi x3, x3, 1
+sw x3, 0(x1)
+""", rows=rows, scratch=[0] * 8, frame="sw x2, 32(x0)\nnop\nnop\nnop")
+    assert len(out) == width * 4
+    assert sum(words(tile, 0, 8)) + sum(words(tile, 1, 8)) == width * 4
+    assert tile.elements[0].scratch[8] + tile.elements[1].scratch[8] == width * 4
+    assert tile.error == 0
+
+
+def test_dummy_pixel_sets_no_error_flag():
+    # the address is legal for x < WIDTH and unaligned past it
+    tile, _ = run("""
+lw x1, 0x480(x0)
+lw x2, 0x48c(x0)
+nop
+slt x3, x1, x2
+xori x3, x3, 1
+nop
+lw x4, 0(x3)
+nop
+""", scratch=[5])
+    assert tile.error == 0
+
+
+def test_dummy_pixel_sets_error_flag_if_it_were_real():
+    # the same access with x compared to WIDTH - 1 faults on the last real pixel
+    tile, _ = run("""
+lw x1, 0x480(x0)
+lw x2, 0x48c(x0)
+nop
+addi x2, x2, -1
+slt x3, x1, x2
+xori x3, x3, 1
+lw x4, 0(x3)
+nop
+""", scratch=[5])
+    assert tile.error == BAD_ACCESS
 
 
 def test_result_registers_clear_every_iteration():
@@ -714,13 +764,13 @@ def test_probe_kernel_sums_the_specified_window(five, width, height, n_pe):
             marks = ((x + 16 * y + 256 * e) ^ width) ^ (64 * height)
             expected.append((sum(reference_window(image, x, y, five)) & 0xFFF, marks & 0xFFF))
     assert [(pixel[0][0], pixel[0][2]) for pixel in out] == expected
-    groups = -(-width // n_pe)
+    # the log pointer moves only on real pixels, because a dummy runs no bundle
     for element in range(n_pe):
         log = tile.elements[element].scratch
-        for index in range(groups * height):
-            y, group = divmod(index, groups)
-            x = n_pe * group + element
+        pixels = [(x, y) for y in range(height) for x in range(element, width, n_pe)]
+        for index, (x, y) in enumerate(pixels):
             assert log[2 * index] == sum(reference_window(image, x, y, five)), (element, index)
+        assert log[2 * len(pixels)] is None
 
 
 def test_checker_rejects_timing_between_pixel_and_frame_kernel(tmp_path):

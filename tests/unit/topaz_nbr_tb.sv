@@ -54,6 +54,7 @@ module topaz_nbr_tb;
     .height        (height),
     .window5       (window5),
     .enable        (enable),
+    .stopping      (1'b0),
     .abort         (abort),
     .idle          (idle),
     .tin_valid     (tin_valid),

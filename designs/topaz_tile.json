@@ -68,7 +68,8 @@
       "+test=stop",
       "+test=core_reset",
       "+test=bus_reset",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=streams"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,6 +34,11 @@ package topaz_bench_pkg;
   localparam int KIND_PLUS_ONE = 1;
   localparam int KIND_PLUS_THREE = 2;
   localparam int KIND_HISTOGRAM = 3;
+  localparam int KIND_COUNT = 4;
+  localparam int KIND_GUARD = 5;
+
+  localparam int PROGRAM_BUNDLES = 30;
+  localparam int COUNT_WORD = 255;
 
   localparam int INPUT_WORDS = 262144;
   localparam int OUTPUT_PAIRS = 131072;
@@ -100,6 +105,7 @@ package topaz_bench_pkg;
   class bench;
     static string phase = "start";
     static int error_count = 0;
+    static int error_limit = 40;
     static bit stopping = 1'b0;
     static logic [31:0] random_state = 32'h2545F491;
 
@@ -119,7 +125,7 @@ package topaz_bench_pkg;
         return;
       error_count++;
       $display("ERROR at %0.3f ns in %s: %s", $realtime / 1ns, phase, message);
-      if (error_count >= 40)
+      if (error_count >= error_limit)
         fail("too many errors");
     endfunction
 
@@ -272,7 +278,8 @@ package topaz_bench_pkg;
     static int route_of[9];
     static int kind_of[6];
     static int histogram[6][4][16];
-    static logic [63:0] program_bundles[16];
+    static int pixel_count[6][4];
+    static logic [63:0] program_bundles[PROGRAM_BUNDLES];
 
     static function void clear();
       input_queued_end = 0;
@@ -322,6 +329,24 @@ package topaz_bench_pkg;
       return encode_i('b0010011, 1, rd, rs1, shift);
     endfunction
 
+    static function logic [31:0] encode_r(int funct7, int funct3, int rd, int rs1, int rs2);
+      logic [31:0] value;
+      value = {funct7[6:0], rs2[4:0], rs1[4:0], funct3[2:0], rd[4:0], 7'b0110011};
+      return value;
+    endfunction
+
+    static function logic [31:0] op_add(int rd, int rs1, int rs2);
+      return encode_r(0, 0, rd, rs1, rs2);
+    endfunction
+
+    static function logic [31:0] op_sub(int rd, int rs1, int rs2);
+      return encode_r('h20, 0, rd, rs1, rs2);
+    endfunction
+
+    static function logic [31:0] op_sltu(int rd, int rs1, int rs2);
+      return encode_r(0, 3, rd, rs1, rs2);
+    endfunction
+
     static function logic [31:0] op_sw(int rs2, int rs1, int imm);
       logic [31:0] value;
       value = {imm[11:5], rs2[4:0], rs1[4:0], 3'b010, imm[4:0], 7'b0100011};
@@ -331,6 +356,10 @@ package topaz_bench_pkg;
     // plus one at bundles 0 to 3: planes (sample + 1, x, y)
     // plus three at bundles 4 to 7: planes (sample + 3, y, x)
     // histogram at bundles 8 to 15: planes (sample, x, y), and word (sample & 15) of the scratchpad counts up
+    // count at bundles 16 to 19: plus one, and x6 counts the iterations
+    // count frame kernel at bundles 20 to 23: adds x6 to scratchpad word 255 and clears x6
+    // guarded access at bundles 24 to 29: plus one, and a load from 0x480 that becomes the unaligned 0x481
+    // when x >= WIDTH
     static function void build_program();
       logic [31:0] nop;
       nop = 32'h00000013;
@@ -350,22 +379,48 @@ package topaz_bench_pkg;
       program_bundles[13] = {nop, nop};
       program_bundles[14] = {nop, op_addi(3, 3, 1)};
       program_bundles[15] = {nop, op_sw(3, 2, 0)};
+      program_bundles[16] = {op_lw(2, 0, 'h480), op_lw(1, 0, 'h430)};
+      program_bundles[17] = {op_addi(6, 6, 1), op_lw(3, 0, 'h484)};
+      program_bundles[18] = {op_sw(2, 0, 'h4C4), op_addi(1, 1, 1)};
+      program_bundles[19] = {op_sw(3, 0, 'h4C8), op_sw(1, 0, 'h4C0)};
+      program_bundles[20] = {nop, op_lw(7, 0, 4 * COUNT_WORD)};
+      program_bundles[21] = {nop, nop};
+      program_bundles[22] = {op_addi(6, 0, 0), op_add(7, 7, 6)};
+      program_bundles[23] = {nop, op_sw(7, 0, 4 * COUNT_WORD)};
+      program_bundles[24] = {op_lw(9, 0, 'h48C), op_lw(8, 0, 'h480)};
+      program_bundles[25] = {op_lw(3, 0, 'h484), op_lw(1, 0, 'h430)};
+      program_bundles[26] = {op_addi(11, 0, 'h481), op_sltu(10, 8, 9)};
+      program_bundles[27] = {op_sw(8, 0, 'h4C4), op_sub(11, 11, 10)};
+      program_bundles[28] = {op_sw(3, 0, 'h4C8), op_addi(1, 1, 1)};
+      program_bundles[29] = {op_sw(1, 0, 'h4C0), op_lw(12, 11, 0)};
     endfunction
 
-    static function void load_program(int tile);
-      for (int b = 0; b < 16; b++) begin
+    static function void load_program(int tile, int count = 16);
+      for (int b = 0; b < count; b++) begin
         bus::write_ok(tile_address(tile, 'h200 + 2 * b), program_bundles[b][31:0]);
         bus::write_ok(tile_address(tile, 'h201 + 2 * b), program_bundles[b][63:32]);
       end
     endfunction
 
     static function void configure_tile(int tile, int kind, bit window5, int width, int height);
+      int start;
+      int length;
+      case (kind)
+        KIND_PLUS_ONE: start = 0;
+        KIND_PLUS_THREE: start = 4;
+        KIND_HISTOGRAM: start = 8;
+        KIND_COUNT: start = 16;
+        default: start = 24;
+      endcase
+      length = kind == KIND_HISTOGRAM ? 8 : kind == KIND_GUARD ? 6 : 4;
       bus::write_ok(tile_address(tile, REG_MODE), {31'd0, window5});
       bus::write_ok(tile_address(tile, REG_WIDTH), width);
       bus::write_ok(tile_address(tile, REG_HEIGHT), height);
-      bus::write_ok(tile_address(tile, REG_PIXEL_START), kind == KIND_PLUS_ONE ? 0 : kind == KIND_PLUS_THREE ? 4 : 8);
-      bus::write_ok(tile_address(tile, REG_PIXEL_LENGTH), kind == KIND_HISTOGRAM ? 8 : 4);
-      bus::write_ok(tile_address(tile, REG_FRAME_LENGTH), 0);
+      bus::write_ok(tile_address(tile, REG_PIXEL_START), start);
+      bus::write_ok(tile_address(tile, REG_PIXEL_LENGTH), length);
+      if (kind == KIND_COUNT)
+        bus::write_ok(tile_address(tile, REG_FRAME_START), 20);
+      bus::write_ok(tile_address(tile, REG_FRAME_LENGTH), kind == KIND_COUNT ? 4 : 0);
       kind_of[tile] = kind;
     endfunction
 
@@ -411,7 +466,7 @@ package topaz_bench_pkg;
         tile = (current - 2) / 3;
         plane = (current - 2) % 3;
         if (plane == 0) begin
-          if (kind_of[tile] == KIND_PLUS_ONE)
+          if (kind_of[tile] == KIND_PLUS_ONE || kind_of[tile] == KIND_COUNT || kind_of[tile] == KIND_GUARD)
             increment += 1;
           else if (kind_of[tile] == KIND_PLUS_THREE)
             increment += 3;
@@ -437,36 +492,35 @@ package topaz_bench_pkg;
         end
     endfunction
 
-    static function int mirror(int position, int size);
-      if (position >= size)
-        return 2 * (size - 1) - position;
-      return position;
+    static function logic [47:0] output_value(int x, int y, int frame);
+      logic [47:0] data;
+      data = '0;
+      for (int plane = 0; plane < 3; plane++)
+        if (route_of[6 + plane] != 0)
+          data[16 * plane +: 12] = 12'(plane_value(route_of[6 + plane], x, y, frame));
+      return data;
     endfunction
 
-    // dummy pixels past WIDTH count in the histogram too, with their mirrored or zero sample
+    // dummy pixels leave the histogram and the pixel count alone
     static function void queue_expected(int width, int height, int frame);
-      logic [47:0] data;
-      int groups;
       int value;
       bit routed;
       routed = route_of[6] != 0 || route_of[7] != 0 || route_of[8] != 0;
       for (int y = 0; y < height; y++)
-        for (int x = 0; x < width; x++) begin
-          data = '0;
-          for (int plane = 0; plane < 3; plane++)
-            if (route_of[6 + plane] != 0)
-              data[16 * plane +: 12] = 12'(plane_value(route_of[6 + plane], x, y, frame));
+        for (int x = 0; x < width; x++)
           if (routed)
-            push_expect(data, x == 0 && y == 0, x == width - 1);
-        end
-      groups = (width + ELEMENTS - 1) / ELEMENTS;
-      for (int tile = 0; tile < 6; tile++)
+            push_expect(output_value(x, y, frame), x == 0 && y == 0, x == width - 1);
+      for (int tile = 0; tile < 6; tile++) begin
         if (kind_of[tile] == KIND_HISTOGRAM)
           for (int y = 0; y < height; y++)
-            for (int x = 0; x < groups * ELEMENTS; x++) begin
-              value = x <= width + 1 ? plane_value(route_of[tile], mirror(x, width), y, frame) : 0;
+            for (int x = 0; x < width; x++) begin
+              value = plane_value(route_of[tile], x, y, frame);
               histogram[tile][x % ELEMENTS][value & 15]++;
             end
+        if (kind_of[tile] == KIND_COUNT)
+          for (int x = 0; x < width; x++)
+            pixel_count[tile][x % ELEMENTS] += height;
+      end
     endfunction
 
     static function void queue_frame(int width, int height, int frame);
@@ -486,6 +540,13 @@ package topaz_bench_pkg;
       for (int element = 0; element < ELEMENTS; element++)
         for (int bin = 0; bin < 16; bin++)
           bus::read_check(tile_address(tile, 'h400 + 'h100 * element + bin), histogram[tile][element][bin]);
+    endfunction
+
+    static function void clear_count(int tile);
+      for (int element = 0; element < ELEMENTS; element++) begin
+        bus::write_ok(tile_address(tile, 'h400 + 'h100 * element + COUNT_WORD), 0);
+        pixel_count[tile][element] = 0;
+      end
     endfunction
   endclass
 

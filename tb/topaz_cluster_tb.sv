@@ -506,6 +506,20 @@ module topaz_cluster_tb;
 
   // stream output checker
 
+  // a run may cap the wrong or unexpected transfers that it lists, so that one broken case does not
+  // use up the error limit of the run
+  int output_report_limit = 1 << 30;
+  int output_mismatches = 0;
+  int output_unreported = 0;
+
+  function automatic void output_error(string message);
+    output_mismatches++;
+    if (output_mismatches > output_report_limit)
+      output_unreported++;
+    else
+      bench::error(message);
+  endfunction
+
   int expect_position = 0;
   bit output_random = 1'b0;
   bit output_hold = 1'b0;
@@ -529,13 +543,13 @@ module topaz_cluster_tb;
     if (monitors_on && m_axis_tvalid && m_axis_tready) begin
       output_transfers++;
       if (expect_position >= frames::expect_end) begin
-        bench::error($sformatf("unexpected output transfer: data 0x%012h user %0d last %0d", m_axis_tdata,
+        output_error($sformatf("unexpected output transfer: data 0x%012h user %0d last %0d", m_axis_tdata,
                                m_axis_tuser, m_axis_tlast));
       end else begin
         wanted = {frames::expect_high[expect_position][17], frames::expect_high[expect_position][16],
                   frames::expect_high[expect_position][15:0], frames::expect_low[expect_position]};
         if (seen !== wanted)
-          bench::error($sformatf("output transfer %0d: data 0x%012h user %0d last %0d, expected data 0x%012h user %0d last %0d",
+          output_error($sformatf("output transfer %0d: data 0x%012h user %0d last %0d, expected data 0x%012h user %0d last %0d",
                                  expect_position, seen[47:0], seen[48], seen[49], wanted[47:0], wanted[48],
                                  wanted[49]));
       end
@@ -1763,6 +1777,543 @@ module topaz_cluster_tb;
     bus_run();
   endtask
 
+  // stream control and dummy pixels
+
+  localparam int STREAM_WIDTH = 24;
+  localparam int STREAM_HEIGHT = 6;
+  localparam int STREAM_SAMPLES = STREAM_WIDTH * STREAM_HEIGHT;
+  localparam int STOP_BOUND = 1000;
+
+  int case_errors_before = 0;
+  int cases_run = 0;
+  int cases_failed = 0;
+
+  task automatic case_begin(string name);
+    bench::phase = name;
+    case_errors_before = bench::error_count;
+    output_mismatches = 0;
+    output_unreported = 0;
+    output_report_limit = 4;
+    output_hold = 1'b0;
+    reset_both();
+    bench::phase = name;
+  endtask
+
+  function automatic void report_outcome(string name, int errors_before);
+    int errors;
+    errors = bench::error_count - errors_before;
+    if (errors == 0)
+      bench::say($sformatf("case %s: PASS", name));
+    else
+      bench::say($sformatf("case %s: FAIL, %0d errors", name, errors));
+  endfunction
+
+  function automatic void case_end(string name);
+    if (output_unreported != 0)
+      bench::error($sformatf("%0d further wrong or unexpected output transfers not listed", output_unreported));
+    output_unreported = 0;
+    cases_run++;
+    if (bench::error_count != case_errors_before)
+      cases_failed++;
+    report_outcome(name, case_errors_before);
+  endfunction
+
+  // a write issued at once, outside the step sequence, so that it lands close to a stream event
+  task automatic write_now(logic [15:0] addr, logic [31:0] data, output longint done);
+    int tag;
+    tag = push_write(addr, data);
+    bus_wait(tag);
+    done = clk_count;
+    if (tag_error[tag])
+      bench::error($sformatf("write of 0x%08h to 0x%04h ended with ERROR", data, addr));
+  endtask
+
+  // elapsed is counted from since to the answer of the first read that shows STOPPED, or is -1
+  task automatic poll_stopped(int tile, longint since, int limit, output longint elapsed);
+    int tag;
+    elapsed = -1;
+    forever begin
+      tag = push_read(tile_address(tile, REG_STATUS));
+      bus_wait(tag);
+      if (!tag_error[tag] && tag_rdata[tag][0]) begin
+        elapsed = clk_count - since;
+        break;
+      end
+      if (clk_count - since > longint'(limit)) begin
+        bench::error($sformatf("tile %0d not stopped %0d clk cycles after the write that stops it", tile, limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_position(bit on_output, int target, int limit);
+    longint start;
+    start = clk_count;
+    while ((on_output ? expect_position : input_position) < target && clk_count - start < longint'(limit))
+      @(posedge clk);
+    if ((on_output ? expect_position : input_position) < target)
+      bench::error($sformatf("%s stopped at %0d transfers, short of the %0d that the case waits for",
+                             on_output ? "m_axis" : "s_axis", on_output ? expect_position : input_position, target));
+  endtask
+
+  task automatic wait_stream_done(int limit, int quiet_cycles);
+    longint start;
+    start = clk_count;
+    while ((input_position < input_end || expect_position < frames::expect_end)
+           && clk_count - start < longint'(limit))
+      @(posedge clk);
+    if (input_position < input_end || expect_position < frames::expect_end)
+      bench::error($sformatf("stream not done after %0d clk cycles: %0d of %0d input samples taken, %0d of %0d output transfers seen",
+                             limit, input_position, input_end, expect_position, frames::expect_end));
+    wait_clk(quiet_cycles);
+  endtask
+
+  function automatic string elapsed_text(longint elapsed);
+    if (elapsed < 0)
+      return "never";
+    return $sformatf("%0d clk cycles", elapsed);
+  endfunction
+
+  function automatic string stream_place(int position);
+    return $sformatf("frame %0d sample %0d", position / STREAM_SAMPLES, position % STREAM_SAMPLES);
+  endfunction
+
+  // tiles 0 (A) and 1 (B) take the stream input through one fork and join at the output. A's ENABLE
+  // is cleared once s_axis has taken, or m_axis has sent, trigger transfers, and B's b_delay cycles
+  // after that write.
+  task automatic fork_stop(string name, bit on_output, int trigger, int b_delay);
+    longint a_issued;
+    longint a_done;
+    longint b_done;
+    longint a_elapsed;
+    longint b_elapsed;
+    int input_at_issue;
+    int output_at_issue;
+    int input_at_stop;
+    int output_at_stop;
+    int frames_out;
+
+    case_begin({"fork stop, ", name});
+    frames::load_program(0);
+    frames::load_program(1);
+    frames::configure_tile(0, KIND_PLUS_ONE, 1'b0, STREAM_WIDTH, STREAM_HEIGHT);
+    frames::configure_tile(1, KIND_PLUS_THREE, 1'b0, STREAM_WIDTH, STREAM_HEIGHT);
+    frames::set_route(0, 1);
+    frames::set_route(1, 1);
+    frames::set_route(6, tile_source(0, 0));
+    frames::set_route(7, tile_source(1, 0));
+    frames::start_tile(1);
+    frames::start_tile(0);
+    bus_run();
+    for (int frame = 0; frame < 4; frame++)
+      frames::queue_frame(STREAM_WIDTH, STREAM_HEIGHT, frame);
+    release_input(-1);
+    wait_position(on_output, trigger, 5000);
+
+    input_at_issue = input_position;
+    output_at_issue = expect_position;
+    a_issued = clk_count;
+    write_now(tile_address(0, REG_CTRL), 0, a_done);
+    bench::say($sformatf("fork stop, %s: A's write issued with s_axis at %s and m_axis at %s, answered %0d clk cycles later at %s and %s",
+                         name, stream_place(input_at_issue), stream_place(output_at_issue), a_done - a_issued,
+                         stream_place(input_position), stream_place(expect_position)));
+    fork
+      poll_stopped(0, a_done, STOP_BOUND, a_elapsed);
+      begin
+        wait_clk(b_delay);
+        write_now(tile_address(1, REG_CTRL), 0, b_done);
+        poll_stopped(1, b_done, STOP_BOUND, b_elapsed);
+      end
+    join
+
+    // only whole frames, and nothing moves while both tiles are stopped
+    wait_clk(300);
+    input_at_stop = input_position;
+    output_at_stop = expect_position;
+    frames_out = expect_position / STREAM_SAMPLES;
+    bench::say($sformatf("fork stop, %s: STOPPED read %s and %s after the writes to A and B, %0d output transfers, s_axis at %s",
+                         name, elapsed_text(a_elapsed), elapsed_text(b_elapsed), expect_position,
+                         stream_place(input_position)));
+    if (expect_position % STREAM_SAMPLES != 0 || frames_out < 2 || frames_out > 3)
+      bench::error($sformatf("%0d output transfers with both tiles stopped, expected frames 0 to 1 or 0 to 2 whole (%0d or %0d)",
+                             expect_position, 2 * STREAM_SAMPLES, 3 * STREAM_SAMPLES));
+    wait_clk(300);
+    if (input_position != input_at_stop || expect_position != output_at_stop)
+      bench::error($sformatf("stream moved with both tiles stopped: s_axis %0d to %0d, m_axis %0d to %0d", input_at_stop,
+                             input_position, output_at_stop, expect_position));
+    for (int tile = 0; tile < 2; tile++) begin
+      frames::check_reg(tile, REG_ERROR, 0);
+      bus::read_check(count_address(tile, COUNT_FRAMES), frames_out);
+      bus::read_check(count_address(tile, COUNT_IN), frames_out * STREAM_SAMPLES);
+      bus::read_check(count_address(tile, COUNT_OUT), frames_out * STREAM_SAMPLES);
+    end
+    bus::read_save(ADDRESS_IRQ_STATUS, 0);
+    bus_run();
+    if ((saved_data[0] & 32'h00030300) != 32'h00030000)
+      bench::error($sformatf("IRQ_STATUS 0x%08h with both tiles stopped, expected both stopped events and no error event",
+                             saved_data[0]));
+
+    // the remaining frames after a restart
+    frames::start_tile(1);
+    frames::start_tile(0);
+    bus_run();
+    wait_stream_done(8000, 200);
+    for (int tile = 0; tile < 2; tile++) begin
+      frames::check_reg(tile, REG_ERROR, 0);
+      bus::read_check(count_address(tile, COUNT_FRAMES), 4);
+      frames::stop_tile(tile);
+      frames::wait_stopped(tile, 400);
+    end
+    bus_run();
+    case_end({"fork stop, ", name});
+  endtask
+
+  // histogram on tile 0, pixel count with its frame kernel on tile 1 and the guarded access on tile 2,
+  // in a chain, two frames
+  task automatic dummy_pixels(int width, int height);
+    string name;
+    int errors_before;
+    int total;
+    int expected;
+
+    name = $sformatf("dummy pixels, %0d x %0d", width, height);
+    case_begin(name);
+    for (int tile = 0; tile < 3; tile++)
+      frames::load_program(tile, PROGRAM_BUNDLES);
+    bus::read_save(tile_address(0, REG_INFO), 0);
+    bus_run();
+    if (saved_data[0] != ELEMENTS || width % ELEMENTS == 0)
+      bench::error($sformatf("INFO reads %0d, the bench was built for N_PE = %0d, and a width of %0d needs a dummy pixel",
+                             saved_data[0], ELEMENTS, width));
+    frames::configure_tile(0, KIND_HISTOGRAM, 1'b0, width, height);
+    frames::configure_tile(1, KIND_COUNT, 1'b0, width, height);
+    frames::configure_tile(2, KIND_GUARD, 1'b0, width, height);
+    frames::clear_histogram(0);
+    frames::clear_count(1);
+    frames::set_route(0, 1);
+    frames::set_route(1, tile_source(0, 0));
+    frames::set_route(2, tile_source(1, 0));
+    for (int plane = 0; plane < 3; plane++)
+      frames::set_route(6 + plane, tile_source(2, plane));
+    for (int tile = 2; tile >= 0; tile--)
+      frames::start_tile(tile);
+    bus_run();
+    frames::queue_frame(width, height, 1);
+    frames::queue_frame(width, height, 2);
+    release_input(-1);
+    wait_stream_done(10000, 200);
+    for (int tile = 0; tile < 3; tile++) begin
+      frames::stop_tile(tile);
+      frames::wait_stopped(tile, 400);
+    end
+    bus_run();
+    expected = 2 * width * height;
+
+    errors_before = bench::error_count;
+    frames::check_histogram(0);
+    for (int element = 0; element < ELEMENTS; element++)
+      for (int bin = 0; bin < 16; bin++)
+        bus::read_save(tile_address(0, 'h400 + 'h100 * element + bin), 16 * element + bin);
+    bus_run();
+    total = 0;
+    for (int slot = 0; slot < 16 * ELEMENTS; slot++)
+      total += int'(saved_data[slot]);
+    if (total != expected)
+      bench::error($sformatf("histogram bins of all elements hold %0d counts, expected %0d", total, expected));
+    report_outcome($sformatf("%s, histogram of %0d counts", name, total), errors_before);
+
+    errors_before = bench::error_count;
+    for (int element = 0; element < ELEMENTS; element++)
+      bus::read_save(tile_address(1, 'h400 + 'h100 * element + COUNT_WORD), element);
+    bus_run();
+    total = 0;
+    for (int element = 0; element < ELEMENTS; element++) begin
+      total += int'(saved_data[element]);
+      if (saved_data[element] != frames::pixel_count[1][element])
+        bench::error($sformatf("element %0d counted %0d pixels, expected %0d", element, saved_data[element],
+                               frames::pixel_count[1][element]));
+    end
+    if (total != expected)
+      bench::error($sformatf("elements counted %0d pixels together, expected %0d", total, expected));
+    report_outcome($sformatf("%s, pixel count of %0d", name, total), errors_before);
+
+    errors_before = bench::error_count;
+    for (int tile = 0; tile < 3; tile++)
+      frames::check_reg(tile, REG_ERROR, 0);
+    bus::read_check(count_address(2, COUNT_ERRORS), 0);
+    bus_run();
+    report_outcome($sformatf("%s, access illegal only past WIDTH", name), errors_before);
+    case_end(name);
+  endtask
+
+  // tile 2 feeds the output, which is held until the abort has taken effect
+  task automatic abort_blocked_output();
+    string name;
+    logic [49:0] held;
+    logic [49:0] seen;
+    int held_index;
+    longint done;
+    longint elapsed;
+
+    name = "abort with the output blocked";
+    case_begin(name);
+    frames::load_program(2);
+    frames::configure_tile(2, KIND_PLUS_ONE, 1'b0, STREAM_WIDTH, STREAM_HEIGHT);
+    frames::set_route(2, 1);
+    for (int plane = 0; plane < 3; plane++)
+      frames::set_route(6 + plane, tile_source(2, plane));
+    frames::start_tile(2);
+    bus_run();
+    frames::queue_frame(STREAM_WIDTH, STREAM_HEIGHT, 0);
+    release_input(-1);
+    wait_position(1'b1, 30, 5000);
+    output_hold = 1'b1;
+    wait_clk(200);
+    held = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+    held_index = expect_position;
+
+    // the sink slice of an output plane is not the tile's own, so it may keep the next pixel through
+    // the abort
+    frames::expect_end = held_index + 2;
+    if (!m_axis_tvalid)
+      bench::error("m_axis_tvalid low with the output held, so no transfer waits through the abort");
+
+    write_now(tile_address(2, REG_CTRL), 2, done);
+    poll_stopped(2, done, 200, elapsed);
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      @(posedge clk);
+      seen = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+      if (!m_axis_tvalid || seen !== held) begin
+        bench::error($sformatf("%0d cycles after the abort was answered m_axis_tvalid is %0d with data 0x%012h user %0d last %0d, held transfer %0d was data 0x%012h user %0d last %0d",
+                               clk_count - done, m_axis_tvalid, seen[47:0], seen[48], seen[49], held_index,
+                               held[47:0], held[48], held[49]));
+        break;
+      end
+    end
+    frames::check_reg(2, REG_CTRL, 0);
+    frames::check_reg(2, REG_STATUS, 1);
+    bus_run();
+
+    output_hold = 1'b0;
+    wait_clk(500);
+    if (expect_position == held_index)
+      bench::error($sformatf("held transfer %0d not taken after m_axis_tready rose", held_index));
+    bench::say($sformatf("%s: transfer %0d held, STOPPED read %s after the abort was answered, %0d transfers after m_axis_tready rose",
+                         name, held_index, elapsed_text(elapsed), expect_position - held_index));
+    case_end(name);
+  endtask
+
+  // the stream input forks to tiles 2 and 3, tile 3 feeds the output, and tile 2 is aborted in mid-frame
+  task automatic abort_fork_branch();
+    string name;
+    longint done;
+    longint elapsed;
+
+    name = "abort of one branch of a fork";
+    case_begin(name);
+    frames::load_program(2);
+    frames::load_program(3);
+    frames::configure_tile(2, KIND_PLUS_ONE, 1'b0, STREAM_WIDTH, STREAM_HEIGHT);
+    frames::configure_tile(3, KIND_PLUS_THREE, 1'b0, STREAM_WIDTH, STREAM_HEIGHT);
+    frames::set_route(2, 1);
+    frames::set_route(3, 1);
+    for (int plane = 0; plane < 3; plane++)
+      frames::set_route(6 + plane, tile_source(3, plane));
+    frames::start_tile(3);
+    frames::start_tile(2);
+    bus_run();
+    frames::queue_frame(STREAM_WIDTH, STREAM_HEIGHT, 0);
+    release_input(-1);
+    wait_position(1'b0, STREAM_SAMPLES / 2, 5000);
+    write_now(tile_address(2, REG_CTRL), 2, done);
+    poll_stopped(2, done, 200, elapsed);
+    wait_clk(200);
+    bench::say($sformatf("%s: tile 2 aborted with s_axis at %s, STOPPED read %s after the abort was answered, s_axis at %s before ROUTE[2] is cleared",
+                         name, stream_place(STREAM_SAMPLES / 2), elapsed_text(elapsed), stream_place(input_position)));
+    frames::set_route(2, 0);
+    bus_run();
+    wait_stream_done(5000, 200);
+    frames::check_reg(3, REG_ERROR, 0);
+    bus::read_check(count_address(3, COUNT_FRAMES), 1);
+    bus::read_check(count_address(3, COUNT_IN), STREAM_SAMPLES);
+    bus::read_check(count_address(3, COUNT_OUT), STREAM_SAMPLES);
+    frames::stop_tile(3);
+    frames::wait_stopped(3, 400);
+    bus_run();
+    case_end(name);
+  endtask
+
+  // tile 0 stops after frame 0 with frame 1 offered, then frame 1 runs through tile 1 and tile 0
+  task automatic reroute_waiting_frame();
+    string name;
+    longint done;
+    longint elapsed;
+
+    name = "reroute a stopped tile with a frame waiting";
+    case_begin(name);
+    frames::load_program(0);
+    frames::load_program(1);
+    frames::configure_tile(0, KIND_PLUS_ONE, 1'b0, STREAM_WIDTH, STREAM_HEIGHT);
+    frames::configure_tile(1, KIND_PLUS_THREE, 1'b0, STREAM_WIDTH, STREAM_HEIGHT);
+    frames::set_route(0, 1);
+    for (int plane = 0; plane < 3; plane++)
+      frames::set_route(6 + plane, tile_source(0, plane));
+    frames::start_tile(0);
+    bus_run();
+    frames::queue_frame(STREAM_WIDTH, STREAM_HEIGHT, 0);
+    frames::queue_input(STREAM_WIDTH, STREAM_HEIGHT, 1);
+    release_input(-1);
+    wait_position(1'b0, STREAM_SAMPLES / 2, 5000);
+    write_now(tile_address(0, REG_CTRL), 0, done);
+    poll_stopped(0, done, STOP_BOUND, elapsed);
+    wait_clk(200);
+    bench::say($sformatf("%s: STOPPED read %s after the write, %0d output transfers, s_axis at %s with tvalid %0d and tuser %0d",
+                         name, elapsed_text(elapsed), expect_position, stream_place(input_position), s_axis_tvalid,
+                         s_axis_tuser));
+    if (expect_position != STREAM_SAMPLES)
+      bench::error($sformatf("%0d output transfers when tile 0 stopped, expected frame 0 whole (%0d)", expect_position,
+                             STREAM_SAMPLES));
+    if (!s_axis_tvalid || input_position < STREAM_SAMPLES)
+      bench::error("frame 1 is not waiting at s_axis");
+    bus::read_check(count_address(0, COUNT_IN), STREAM_SAMPLES);
+    bus::read_check(count_address(0, COUNT_FRAMES), 1);
+    frames::check_reg(0, REG_ERROR, 0);
+
+    frames::set_route(1, 1);
+    frames::set_route(0, tile_source(1, 0));
+    frames::queue_expected(STREAM_WIDTH, STREAM_HEIGHT, 1);
+    frames::start_tile(0);
+    frames::start_tile(1);
+    bus_run();
+    wait_stream_done(5000, 200);
+    frames::check_reg(0, REG_ERROR, 0);
+    frames::check_reg(1, REG_ERROR, 0);
+    bus::read_check(count_address(0, COUNT_FRAMES), 2);
+    bus::read_check(count_address(1, COUNT_FRAMES), 1);
+    bus::read_check(count_address(0, COUNT_IN), 2 * STREAM_SAMPLES);
+    bus::read_check(count_address(1, COUNT_IN), STREAM_SAMPLES);
+    frames::stop_tile(0);
+    frames::stop_tile(1);
+    frames::wait_stopped(0, 400);
+    frames::wait_stopped(1, 400);
+    bus_run();
+    case_end(name);
+  endtask
+
+  // the stream input forks to tile 0, which feeds the output, and tile 3, whose output no sink selects
+  task automatic tile_without_sink();
+    string name;
+    longint done;
+    longint elapsed;
+
+    name = "tile with no sink";
+    case_begin(name);
+    frames::load_program(0);
+    frames::load_program(3);
+    frames::configure_tile(0, KIND_PLUS_ONE, 1'b0, 20, 5);
+    frames::configure_tile(3, KIND_HISTOGRAM, 1'b1, 20, 5);
+    frames::clear_histogram(3);
+    frames::set_route(0, 1);
+    frames::set_route(3, 1);
+    for (int plane = 0; plane < 3; plane++)
+      frames::set_route(6 + plane, tile_source(0, plane));
+    frames::start_tile(3);
+    frames::start_tile(0);
+    bus_run();
+    for (int frame = 0; frame < 3; frame++)
+      frames::queue_frame(20, 5, frame);
+    release_input(-1);
+
+    // tile 3 is stopped in the middle of the last frame
+    wait_position(1'b0, 250, 8000);
+    write_now(tile_address(3, REG_CTRL), 0, done);
+    fork
+      poll_stopped(3, done, STOP_BOUND, elapsed);
+      wait_stream_done(8000, 200);
+    join
+    bench::say($sformatf("%s: tile 3 STOPPED read %s after the write", name, elapsed_text(elapsed)));
+    frames::stop_tile(0);
+    frames::wait_stopped(0, 400);
+    frames::check_histogram(3);
+    frames::check_reg(0, REG_ERROR, 0);
+    frames::check_reg(3, REG_ERROR, 0);
+    bus::read_check(count_address(0, COUNT_FRAMES), 3);
+    bus::read_check(count_address(3, COUNT_FRAMES), 3);
+    bus::read_check(count_address(3, COUNT_IN), 300);
+    bus::read_check(count_address(3, COUNT_OUT), 300);
+    bus_run();
+    case_end(name);
+  endtask
+
+  // s_axis offers a start of frame from reset on, and no sink selects the stream input for 3,000 cycles
+  task automatic input_without_route();
+    string name;
+    int ready_cycles;
+    int offered_cycles;
+
+    name = "stream input with no route";
+    case_begin(name);
+    frames::load_program(0);
+    frames::configure_tile(0, KIND_PLUS_ONE, 1'b0, 20, 5);
+    bus_run();
+    frames::queue_input(20, 5, 0);
+    release_input(-1);
+    wait_clk(2);
+    ready_cycles = 0;
+    offered_cycles = 0;
+    repeat (3000) begin
+      @(posedge clk);
+      if (s_axis_tready)
+        ready_cycles++;
+      if (s_axis_tvalid && s_axis_tuser)
+        offered_cycles++;
+    end
+    if (ready_cycles != 0 || input_position != 0 || offered_cycles != 3000)
+      bench::error($sformatf("over 3,000 cycles with no route, s_axis_tready was high in %0d, the start of frame offered in %0d, and %0d samples were taken",
+                             ready_cycles, offered_cycles, input_position));
+    frames::set_route(0, 1);
+    for (int plane = 0; plane < 3; plane++)
+      frames::set_route(6 + plane, tile_source(0, plane));
+    frames::queue_expected(20, 5, 0);
+    bus::pause_clk(300);
+    frames::start_tile(0);
+    bus_run();
+    wait_stream_done(5000, 200);
+    frames::check_reg(0, REG_ERROR, 0);
+    bus::read_check(count_address(0, COUNT_IN), 100);
+    bus::read_check(count_address(0, COUNT_FRAMES), 1);
+    frames::stop_tile(0);
+    frames::wait_stopped(0, 400);
+    bus_run();
+    case_end(name);
+  endtask
+
+  task automatic run_streams();
+    int last_line;
+    int frame_end;
+
+    // frame 1 is the one around which tile A stops, and its last line and last output row start at
+    // the same count of transfers
+    bench::error_limit = 200;
+    last_line = STREAM_SAMPLES + (STREAM_HEIGHT - 1) * STREAM_WIDTH;
+    frame_end = 2 * STREAM_SAMPLES;
+    fork_stop("in the last input line", 1'b0, last_line, 200);
+    fork_stop("12 samples before the end of the frame", 1'b0, frame_end - 12, 200);
+    fork_stop("6 samples before the end of the frame", 1'b0, frame_end - 6, 200);
+    fork_stop("after the last sample of the frame", 1'b0, frame_end, 200);
+    fork_stop("after output row 1", 1'b1, STREAM_SAMPLES + 2 * STREAM_WIDTH, 200);
+    fork_stop("after the last output row but one, B 2,000 cycles later", 1'b1, last_line, 2000);
+    fork_stop("in the last output row", 1'b1, last_line + STREAM_WIDTH / 2, 200);
+    dummy_pixels(33, 3);
+    dummy_pixels(7, 4);
+    abort_blocked_output();
+    abort_fork_branch();
+    reroute_waiting_frame();
+    tile_without_sink();
+    input_without_route();
+    bench::say($sformatf("streams: %0d of %0d cases failed", cases_failed, cases_run));
+  endtask
+
   // run selection
 
   function automatic void finish_run();
@@ -1833,6 +2384,7 @@ module topaz_cluster_tb;
       "core_reset": run_core_reset();
       "bus_reset": run_bus_reset();
       "ahb": run_ahb();
+      "streams": run_streams();
       default: bench::fail({"unknown test ", test_name});
     endcase
     finish_run();

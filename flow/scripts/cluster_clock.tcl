@@ -71,6 +71,8 @@ set west [repeat_to [output_net $root] $cell clock_west $pin_spot $corner $step]
 set hub [repeat_to [output_net $west] $cell clock_spine $corner [list $hub_x $spine_y] $step]
 
 # from the hub a line to each column, where a tap drives the column's tiles and a register tap
+# the hub drives the lines to both outer columns at once, so they are repeated at half the step
+set column_step [expr {$step / 2}]
 set regions [dict create]
 foreach pin $registers {
   lassign [center_of [$pin getInst]] x y
@@ -86,7 +88,7 @@ foreach x $column_x {
     lappend ::trunk_cells $tap
     lappend ::trunk_nets [output_net $tap]
   } else {
-    set tap [repeat_to [output_net $hub] $cell clock_column$index [list $hub_x $spine_y] [list $x $spine_y] $step]
+    set tap [repeat_to [output_net $hub] $cell clock_column$index [list $hub_x $spine_y] [list $x $spine_y] $column_step]
   }
   move_pins [dict get $columns $x] [output_net $tap]
   lappend ::clock_branches [dict create name column$index input [$tap findITerm A] net [output_net $tap] \

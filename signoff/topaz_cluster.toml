@@ -80,3 +80,24 @@ reason = "each 12-bit output plane sits in a 16-bit lane whose upper four bits a
 what = "unread_input"
 names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "htrans[0]"]
 reason = "samples use s_axis_tdata[11:0] and bits 15:12 are ignored; the slave treats SEQ like NONSEQ, since it has no burst state, so only htrans[1] tells a transfer from IDLE or BUSY"
+
+# faults of the stream control and dummy-pixel rules, each caught by the bench
+[[fault]]
+patch = "tests/faults/sink_always_open.patch"
+fails = "bench:run/test=streams"
+
+[[fault]]
+patch = "tests/faults/stopping_tile_ignores_sof.patch"
+fails = "bench:run/test=streams"
+
+[[fault]]
+patch = "tests/faults/dummy_pixels_run.patch"
+fails = "bench:run/test=streams"
+
+[[fault]]
+patch = "tests/faults/abort_empties_output.patch"
+fails = "bench:run/test=streams"
+
+[[fault]]
+patch = "tests/faults/input_drained_unrouted.patch"
+fails = "bench:run/test=streams"

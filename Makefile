@@ -37,6 +37,7 @@ include tools/flow.mk
 TILE_LIB := $(TILE_ABSTRACT)/topaz_tile_slow.lib
 include tools/synth.mk
 include tools/scan.mk
+include tools/eco.mk
 
 TILE_VIEWS := $(TILE_ABSTRACT)/topaz_tile.lef $(foreach corner,slow fast typical,$(TILE_ABSTRACT)/topaz_tile_$(corner).lib)
 TILE_GDS := $(FLOW_WORK)/topaz_tile/final.gds
@@ -136,11 +137,13 @@ include checks/checks.mk
 include tools/xprop.mk
 include ci.mk
 
-# every level from the netlist to GDS, the sign-off of each level and the project's own checks
+# every level from the netlist to GDS, the B0 ECO of both, the sign-off of each level and revision and the project's own checks
 .PHONY: signoff
-signoff: layout own-checks
+signoff: layout own-checks eco own-checks-b0
 	signoff run signoff/topaz_tile.toml
 	signoff run signoff/topaz_cluster.toml
+	signoff run signoff/topaz_tile_b0.toml
+	signoff run signoff/topaz_cluster_b0.toml
 
 # small routed pictures for the documents, committed
 .PHONY: doc-pictures

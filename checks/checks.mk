@@ -16,12 +16,18 @@ check_libs = $(foreach vt,LVT RVT SLVT,$(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1
 CHECK_CELL_LEFS := $(foreach vt,L R SL,--lef $(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECK_LEFS = $(CHECK_CELL_LEFS) $(foreach sram,$(CHECK_SRAMS),--lef $(CHECK_LEF_DIR)/$(sram).lef) --lef $(CHECK_TILE_LEF)
 
-# inputs of each level
-CHECK_TILE_DEF ?= $(FLOW_WORK)/topaz_tile/$(CHECK_STAGE).def
-CHECK_CLUSTER_DEF ?= $(FLOW_WORK)/topaz_cluster/$(CHECK_STAGE).def
-CHECK_TILE_LEF ?= $(FLOW_WORK)/topaz_tile/abstract/topaz_tile.lef
-CHECK_TILE_REPORT ?= $(FLOW_WORK)/topaz_tile/report
-CHECK_CLUSTER_REPORT ?= $(FLOW_WORK)/topaz_cluster/report
+# inputs of each level, A0 unless a revision names its own
+CHECK_TILE_WORK ?= $(FLOW_WORK)/topaz_tile
+CHECK_CLUSTER_WORK ?= $(FLOW_WORK)/topaz_cluster
+CHECK_TILE_DEF ?= $(CHECK_TILE_WORK)/$(CHECK_STAGE).def
+CHECK_CLUSTER_DEF ?= $(CHECK_CLUSTER_WORK)/$(CHECK_STAGE).def
+CHECK_TILE_LEF ?= $(CHECK_TILE_WORK)/abstract/topaz_tile.lef
+CHECK_TILE_REPORT ?= $(CHECK_TILE_WORK)/report
+CHECK_CLUSTER_REPORT ?= $(CHECK_CLUSTER_WORK)/report
+CHECK_TILE_SDC ?= constraints/topaz_tile.func.sdc
+CHECK_TILE_SHIFT_SDC ?= constraints/topaz_tile.shift.sdc
+CHECK_CLUSTER_SDC ?= constraints/topaz_cluster.func.sdc
+CHECK_CLUSTER_SHIFT_SDC ?= constraints/topaz_cluster.shift.sdc
 
 # each dump names its design, netlists, parasitics and modes, and the parasitics of each topaz_tile
 timing_dump = @mkdir -p $(@D); DUMP_OUT=$@ DUMP_DESIGN=$(dump_design) DUMP_NETLISTS="$(dump_netlists)" \
@@ -32,32 +38,41 @@ timing_dump = @mkdir -p $(@D); DUMP_OUT=$@ DUMP_DESIGN=$(dump_design) DUMP_NETLI
 
 # clock arrivals, clock transitions and slack of the routed tile alone and of the flat cluster
 $(CHECKS_WORK)/topaz_tile.dump: dump_design := topaz_tile
-$(CHECKS_WORK)/topaz_tile.dump: dump_netlists := $(FLOW_WORK)/topaz_tile/final.v
+$(CHECKS_WORK)/topaz_tile.dump: dump_netlists := $(CHECK_TILE_WORK)/final.v
 $(CHECKS_WORK)/topaz_tile.dump: dump_spef := $(CHECK_TILE_REPORT)/topaz_tile.spef
-$(CHECKS_WORK)/topaz_tile.dump: dump_modes := func=constraints/topaz_tile.func.sdc shift=constraints/topaz_tile.shift.sdc
-$(CHECKS_WORK)/topaz_tile.dump: $(FLOW_WORK)/topaz_tile/final.def $(CHECK_TILE_REPORT)/topaz_tile.rpt \
-  constraints/topaz_tile.func.sdc constraints/topaz_tile.shift.sdc checks/timing_dump.tcl
+$(CHECKS_WORK)/topaz_tile.dump: dump_modes := func=$(CHECK_TILE_SDC) shift=$(CHECK_TILE_SHIFT_SDC)
+$(CHECKS_WORK)/topaz_tile.dump: $(CHECK_TILE_WORK)/final.def $(CHECK_TILE_REPORT)/topaz_tile.rpt \
+  $(CHECK_TILE_SDC) $(CHECK_TILE_SHIFT_SDC) checks/timing_dump.tcl
 	$(timing_dump)
 
 $(CHECKS_WORK)/topaz_cluster_flat.dump: dump_design := topaz_cluster
-$(CHECKS_WORK)/topaz_cluster_flat.dump: dump_netlists := $(FLOW_WORK)/topaz_tile/final.v $(FLOW_WORK)/topaz_cluster/final.v
+$(CHECKS_WORK)/topaz_cluster_flat.dump: dump_netlists := $(CHECK_TILE_WORK)/final.v $(CHECK_CLUSTER_WORK)/final.v
 $(CHECKS_WORK)/topaz_cluster_flat.dump: dump_spef := $(CHECK_CLUSTER_REPORT)/topaz_cluster.spef
 $(CHECKS_WORK)/topaz_cluster_flat.dump: dump_block_spef := $(CHECK_TILE_REPORT)/topaz_tile.spef
-$(CHECKS_WORK)/topaz_cluster_flat.dump: dump_modes := func=constraints/topaz_cluster.func.sdc shift=constraints/topaz_cluster.shift.sdc
-$(CHECKS_WORK)/topaz_cluster_flat.dump: $(FLOW_WORK)/topaz_tile/final.def $(FLOW_WORK)/topaz_cluster/final.def \
+$(CHECKS_WORK)/topaz_cluster_flat.dump: dump_modes := func=$(CHECK_CLUSTER_SDC) shift=$(CHECK_CLUSTER_SHIFT_SDC)
+$(CHECKS_WORK)/topaz_cluster_flat.dump: $(CHECK_TILE_WORK)/final.def $(CHECK_CLUSTER_WORK)/final.def \
   $(CHECK_TILE_REPORT)/topaz_tile.rpt $(CHECK_CLUSTER_REPORT)/topaz_cluster.rpt \
-  constraints/topaz_cluster.func.sdc constraints/topaz_cluster.shift.sdc checks/timing_dump.tcl
+  $(CHECK_CLUSTER_SDC) $(CHECK_CLUSTER_SHIFT_SDC) checks/timing_dump.tcl
 	$(timing_dump)
 
-.PHONY: own-checks own-checks-selftest check-flat-timing check-clock-tree check-clock-transition
+.PHONY: own-checks own-checks-layout own-checks-b0 own-checks-selftest check-flat-timing check-clock-tree check-clock-transition
 .PHONY: check-utilization check-hold-buffers check-slvt-share check-placed-cells
 
 # each check keeps its output in build/checks/NAME.log and fails on a miss, and make -k runs the rest
 check_run = @mkdir -p $(CHECKS_WORK); status=0; $(2) > $(CHECKS_WORK)/$(1).log 2>&1 || status=$$?; \
   cat $(CHECKS_WORK)/$(1).log; exit $$status
 
-own-checks: check-flat-timing check-clock-tree check-clock-transition check-utilization check-hold-buffers \
-  check-slvt-share check-placed-cells check-xprop-reset scan-shift
+own-checks: own-checks-layout check-xprop-reset
+own-checks-layout: check-flat-timing check-clock-tree check-clock-transition check-utilization check-hold-buffers \
+  check-slvt-share check-placed-cells scan-shift
+
+# the layout checks on the B0 layouts, with the B0 constraints
+own-checks-b0: eco
+	$(MAKE) --no-print-directory own-checks-layout CHECKS_WORK=build/checks-b0 SCAN_WORK=build/scan-b0 \
+	  CHECK_TILE_WORK=$(FLOW_WORK)/topaz_tile_b0 CHECK_CLUSTER_WORK=$(FLOW_WORK)/topaz_cluster_b0 \
+	  SCAN_TILE_WORK=$(FLOW_WORK)/topaz_tile_b0 SCAN_CLUSTER_WORK=$(FLOW_WORK)/topaz_cluster_b0 \
+	  CHECK_TILE_SDC=constraints/topaz_tile_b0.func.sdc CHECK_TILE_SHIFT_SDC=constraints/topaz_tile_b0.shift.sdc \
+	  CHECK_CLUSTER_SDC=constraints/topaz_cluster_b0.func.sdc CHECK_CLUSTER_SHIFT_SDC=constraints/topaz_cluster_b0.shift.sdc
 
 check-flat-timing: $(CHECKS_WORK)/topaz_tile.dump $(CHECKS_WORK)/topaz_cluster_flat.dump
 	$(call check_run,flat_timing,python3 checks/flat_timing.py --tile-dump $< --cluster-dump $(word 2,$^))

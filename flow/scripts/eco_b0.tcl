@@ -1,0 +1,125 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] clock_util.tcl]
+set block [ord::get_db_block]
+set out $::env(ECO_DIR)
+
+# the A0 standard cells, their sizes and places, without fill and taps
+set start [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# A0 wires extracted, one reading for each corner
+set spef $out/eco_start.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+
+remove_fillers
+global_route -start_incremental
+
+# data transition against the B0 limit, then hold in both modes
+# the tree's cells and nets keep the dont-touch that the clock step gave them, so only data paths change
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+
+foreach sdc [list $::env(LEVEL_SHIFT_SDC) $::env(LEVEL_SDC)] {
+  source $sdc
+  set_propagated_clock [all_clocks]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+repair_timing -setup -setup_margin 0 -verbose
+
+# only new and resized cells may move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# changes against A0
+set added 0
+set resized 0
+set moved 0
+set removed 0
+set touched [dict create]
+set channel [open $out/eco.rpt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set name [$inst getName]
+  if {![dict exists $start $name]} {
+    incr added
+    puts $channel "added   $name $master"
+  } else {
+    lassign [dict get $start $name] was_master was_location
+    set changed 0
+    if {$was_master ne $master} {
+      incr resized
+      set changed 1
+      puts $channel "resized $name $was_master $master"
+    }
+    if {$was_location ne [$inst getLocation]} {
+      incr moved
+      set changed 1
+      puts $channel "moved   $name $was_location [$inst getLocation]"
+    }
+    if {!$changed} continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach name [dict keys $start] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+    puts $channel "removed $name"
+  }
+}
+set existing [llength [dict keys $start]]
+puts $channel [format "eco: %d cells at start, %d added, %d resized, %d moved (%.2f%%), %d removed, %d nets rerouted" \
+  $existing $added $resized $moved [expr {100.0 * $moved / $existing}] $removed [dict size $touched]]
+close $channel
+puts [format "eco: %d added, %d resized, %d moved (%.2f%% of %d), %d removed, %d nets rerouted" \
+  $added $resized $moved [expr {100.0 * $moved / $existing}] $existing $removed [dict size $touched]]
+
+# the nets of changed cells routed again
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+file mkdir $::env(REPORTS_DIR)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+file delete $spef
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -55,7 +55,7 @@ $(CHECKS_WORK)/topaz_cluster_flat.dump: $(CHECK_TILE_WORK)/final.def $(CHECK_CLU
   $(CHECK_CLUSTER_SDC) $(CHECK_CLUSTER_SHIFT_SDC) checks/timing_dump.tcl
 	$(timing_dump)
 
-.PHONY: own-checks own-checks-layout own-checks-b0 own-checks-selftest check-flat-timing check-clock-tree check-clock-transition
+.PHONY: own-checks own-checks-layout own-checks-b0 check-eco-changes own-checks-selftest check-flat-timing check-clock-tree check-clock-transition
 .PHONY: check-utilization check-hold-buffers check-slvt-share check-placed-cells
 
 # each check keeps its output in build/checks/NAME.log and fails on a miss, and make -k runs the rest
@@ -73,6 +73,15 @@ own-checks-b0: eco
 	  SCAN_TILE_WORK=$(FLOW_WORK)/topaz_tile_b0 SCAN_CLUSTER_WORK=$(FLOW_WORK)/topaz_cluster_b0 \
 	  CHECK_TILE_SDC=constraints/topaz_tile_b0.func.sdc CHECK_TILE_SHIFT_SDC=constraints/topaz_tile_b0.shift.sdc \
 	  CHECK_CLUSTER_SDC=constraints/topaz_cluster_b0.func.sdc CHECK_CLUSTER_SHIFT_SDC=constraints/topaz_cluster_b0.shift.sdc
+	$(MAKE) --no-print-directory check-eco-changes CHECKS_WORK=build/checks-b0 \
+	  CHECK_TILE_WORK=$(FLOW_WORK)/topaz_tile_b0 CHECK_CLUSTER_WORK=$(FLOW_WORK)/topaz_cluster_b0
+
+# cells that the ECO added, resized, moved and removed against the A0 layouts
+check-eco-changes: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF)
+	$(call check_run,eco_changes_tile,python3 checks/eco_changes.py --level topaz_tile \
+	  --start $(FLOW_WORK)/topaz_tile/final.def --final $< $(CHECK_LEFS))
+	$(call check_run,eco_changes_cluster,python3 checks/eco_changes.py --level topaz_cluster \
+	  --start $(FLOW_WORK)/topaz_cluster/final.def --final $(word 2,$^) $(CHECK_LEFS))
 
 check-flat-timing: $(CHECKS_WORK)/topaz_tile.dump $(CHECKS_WORK)/topaz_cluster_flat.dump
 	$(call check_run,flat_timing,python3 checks/flat_timing.py --tile-dump $< --cluster-dump $(word 2,$^))
@@ -132,5 +141,6 @@ own-checks-selftest: $(CHECK_SELFTEST_WORK)/topaz_tile.dump $(CHECK_SELFTEST_WOR
 	$(call expect_exit,1,utilization,python3 checks/utilization.py --tile-def $(CHECK_CASE_LAYOUT)/tile.def --cluster-def $(CHECK_CASE_LAYOUT)/cluster.def --block topaz_tile $(CHECK_CASE_LEFS),channel u_tile1 to u_tile2 .*: MISS$$)
 	$(call expect_exit,1,hold_buffers,python3 checks/hold_buffers.py --def topaz_tile=$(CHECK_CASE_LAYOUT)/tile.def --def topaz_cluster=$(CHECK_CASE_LAYOUT)/cluster.def $(CHECK_CASE_LEFS),topaz_tile hold buffers .*: MISS$$)
 	$(call expect_exit,1,slvt_share,python3 checks/slvt_share.py --def topaz_tile=$(CHECK_CASE_LAYOUT)/tile.def $(CHECK_CASE_LEFS),SLVT .*: MISS$$)
+	$(call expect_exit,1,eco_changes,python3 checks/eco_changes.py --level topaz_tile --start $(CHECK_CASE_LAYOUT)/tile.def --final $(CHECK_CASE_LAYOUT)/tile_eco.def $(CHECK_CASE_LEFS),macros and taps changed 1 of 1 .*: MISS$$)
 	$(call expect_exit,2,placed_cells,python3 checks/placed_cells.py --tile-def $(CHECK_CASE_LAYOUT)/short.def --cluster-def $(CHECK_CASE_LAYOUT)/cluster.def --block topaz_tile $(CHECK_CASE_LEFS),COMPONENTS declares)
 	@echo "own-checks-selftest: every check fails on its bad input"

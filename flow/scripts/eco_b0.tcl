@@ -26,9 +26,11 @@ remove_fillers
 global_route -start_incremental
 
 # data transition against the B0 limit, then hold in both modes
-# the tree's cells and nets keep the dont-touch that the clock step gave them, so only data paths change
+# the tree's cells and nets keep the dont-touch that the clock step gave them, so only data paths change.
+# the scan enable tree is a constant under case analysis, which repair_design passes by, so the case is lifted for it.
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 
 foreach sdc [list $::env(LEVEL_SHIFT_SDC) $::env(LEVEL_SDC)] {
@@ -40,12 +42,14 @@ source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin 0 -verbose
 
-# only new and resized cells may move
+# only new and resized cells may move; a repair that shifted an unchanged cell is undone
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
+  lassign [dict get $start $name] was_master was_location
+  if {$was_master eq [[$inst getMaster] getName]} {
+    $inst setLocation {*}$was_location
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

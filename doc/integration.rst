@@ -77,6 +77,18 @@ views at the slow and fast corners, the netlist, the SPEF and the SDC, under
 SoC. The SRAM views are typical-only, so timing figures that rest on them are
 estimates.
 
+Revisions
+---------
+
+Two revisions are delivered. A0 is signed off with 5 ps of hold uncertainty and
+a data transition limit of 150 ps. B0 has the same logic, pins, outline, clock
+tree and tile placements after a hold and transition ECO, and is signed off
+with 10 ps of hold uncertainty and 100 ps of data transition. ``make`` builds
+A0 under ``build/flow/topaz_tile`` and ``build/flow/topaz_cluster``, and
+``make eco`` builds B0 from the routed A0 databases under
+``build/flow/topaz_tile_b0`` and ``build/flow/topaz_cluster_b0``, with the same
+views. Software and the register map are the same in both.
+
 Software
 --------
 
@@ -84,4 +96,6 @@ After both resets software polls CROSS_STATUS until bit 0 is 0, then loads each
 tile's program, tables and registers, sets the routes and enables the tiles.
 Branches that a fork splits and the output joins must have equal latency. A
 deadlocked fork shows as a steadily rising output stall counter of the forking
-tile and is cleared by aborting the tiles concerned.
+tile and is cleared by aborting the tiles concerned. A tile that is stopped, or
+stopping, holds the next start of frame at its switch sink, so a fork that
+feeds it waits until every tile that it feeds runs again or the route changes.

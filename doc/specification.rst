@@ -375,8 +375,8 @@ overhead for each line (24 cycles) give 1,920 / 11,544 x 800 = 133.06
 Msample/s, so the goal of 133 allows at most two iterations of overhead a line.
 The workload run of the cluster testbench measures the figure.
 
-B0 preparation
---------------
+Revision B0
+-----------
 
 B0 raises the hold uncertainty to 10 ps and lowers the data transition limit to
 100 ps, as an ECO on the routed A0 tile and top with the clock tree, SRAMs and
@@ -384,3 +384,23 @@ tile placements frozen and at most 3% of the standard cells moved. A0 therefore
 leaves 3 to 5 points of placement whitespace in every region, places no
 dont-touch on data paths, keeps SLVT near 20%, and repairs hold to at least
 10 ps of slack at the tile ports and SRAM inputs where that costs nothing.
+
+The ECO (``flow/scripts/eco_b0.tcl``, ``make eco``) starts from the routed A0
+database of each level, the tile first, and the top's ECO reads the B0 tile's
+views. Its constraints are A0's with 10 ps of hold uncertainty on every clock and
+a data transition limit of 100 ps (``constraints/topaz_tile_b0.*.sdc`` and
+``constraints/topaz_cluster_b0.*.sdc``). With the A0 wires extracted, it
+repairs transition against the new limit, the scan enable tree included, then
+hold in the shift and func modes with 5 ps of margin, and setup with the
+unchanged 30 ps of uncertainty. The cells and nets of the clock tree keep the
+dont-touch of the clock step, so only data paths change. Every A0 cell that
+keeps its size is locked in its place while the new and resized cells are
+legalized, and only the nets of changed cells are routed again.
+
+Each revision has its own sign-off configuration with the same limits
+(``signoff/topaz_tile_b0.toml``, ``signoff/topaz_cluster_b0.toml``). It adds
+B0's hold uncertainty, proves the B0 netlist equal to the A0 netlist, and holds
+ports, clock tree, logic, pins, pin order and outline to A0 in a ``[frozen]``
+table. A resized cell may move, so the project's check of ECO changes holds the
+cells moved to 3% of the A0 standard cells and every macro and tap in its A0
+place, and reports the cells added and resized.

@@ -1,28 +1,28 @@
 name,figure,value
 topaz_cluster,bench_msample_per_s,133.59
-topaz_cluster,cell_area_um2,2467.1
+topaz_cluster,cell_area_um2,2604.25
 topaz_cluster,core_area_um2,164311
 topaz_cluster,die_area_um2,166177
 topaz_cluster,excepted_endpoints,356
 topaz_cluster,exceptions,14
-topaz_cluster,hold_slack_ns,0.017637
+topaz_cluster,hold_slack_ns,0.014918
 topaz_cluster,max_delays_ns,1.25
 topaz_cluster,period_ns,1.25
-topaz_cluster,power_mw,227.695
-topaz_cluster,setup_slack_ns,0.141544
-topaz_cluster,synth_cells,11854
-topaz_cluster,timed_endpoints,12006
-topaz_cluster,wire_length_um,248231
+topaz_cluster,power_mw,227.481
+topaz_cluster,setup_slack_ns,0.071599
+topaz_cluster,synth_cells,11821
+topaz_cluster,timed_endpoints,12054
+topaz_cluster,wire_length_um,322148
 topaz_tile,bench_msample_per_s,133.59
-topaz_tile,cell_area_um2,4682.99
+topaz_tile,cell_area_um2,4635.97
 topaz_tile,core_area_um2,22126.1
 topaz_tile,die_area_um2,22784.9
 topaz_tile,excepted_endpoints,0
 topaz_tile,exceptions,2
-topaz_tile,hold_slack_ns,0.014532
+topaz_tile,hold_slack_ns,0.012455
 topaz_tile,period_ns,1.25
-topaz_tile,power_mw,37.2633
-topaz_tile,setup_slack_ns,0.035098
-topaz_tile,synth_cells,25543
+topaz_tile,power_mw,37.2256
+topaz_tile,setup_slack_ns,0.044653
+topaz_tile,synth_cells,25390
 topaz_tile,timed_endpoints,20154
-topaz_tile,wire_length_um,238734
+topaz_tile,wire_length_um,236720

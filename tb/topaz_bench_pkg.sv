@@ -36,8 +36,9 @@ package topaz_bench_pkg;
   localparam int KIND_HISTOGRAM = 3;
   localparam int KIND_COUNT = 4;
   localparam int KIND_GUARD = 5;
+  localparam int KIND_EDGE = 6;
 
-  localparam int PROGRAM_BUNDLES = 30;
+  localparam int PROGRAM_BUNDLES = 34;
   localparam int COUNT_WORD = 255;
 
   localparam int INPUT_WORDS = 262144;
@@ -277,6 +278,8 @@ package topaz_bench_pkg;
     static int expect_end = 0;
     static int route_of[9];
     static int kind_of[6];
+    static int width_of[6];
+    static int height_of[6];
     static int histogram[6][4][16];
     static int pixel_count[6][4];
     static logic [63:0] program_bundles[PROGRAM_BUNDLES];
@@ -360,6 +363,7 @@ package topaz_bench_pkg;
     // count frame kernel at bundles 20 to 23: adds x6 to scratchpad word 255 and clears x6
     // guarded access at bundles 24 to 29: plus one, and a load from 0x480 that becomes the unaligned 0x481
     // when x >= WIDTH
+    // window edges at bundles 30 to 33, 5x5 only: planes (x + 1, y - 2), (x + 2, y - 2) and (x + 2, y + 2)
     static function void build_program();
       logic [31:0] nop;
       nop = 32'h00000013;
@@ -393,10 +397,14 @@ package topaz_bench_pkg;
       program_bundles[27] = {op_sw(8, 0, 'h4C4), op_sub(11, 11, 10)};
       program_bundles[28] = {op_sw(3, 0, 'h4C8), op_addi(1, 1, 1)};
       program_bundles[29] = {op_sw(1, 0, 'h4C0), op_lw(12, 11, 0)};
+      program_bundles[30] = {op_lw(2, 0, 'h410), op_lw(1, 0, 'h40C)};
+      program_bundles[31] = {nop, op_lw(3, 0, 'h460)};
+      program_bundles[32] = {op_sw(2, 0, 'h4C4), op_sw(1, 0, 'h4C0)};
+      program_bundles[33] = {nop, op_sw(3, 0, 'h4C8)};
     endfunction
 
-    static function void load_program(int tile, int count = 16);
-      for (int b = 0; b < count; b++) begin
+    static function void load_program(int tile, int count = 16, int first = 0);
+      for (int b = first; b < first + count; b++) begin
         bus::write_ok(tile_address(tile, 'h200 + 2 * b), program_bundles[b][31:0]);
         bus::write_ok(tile_address(tile, 'h201 + 2 * b), program_bundles[b][63:32]);
       end
@@ -410,7 +418,8 @@ package topaz_bench_pkg;
         KIND_PLUS_THREE: start = 4;
         KIND_HISTOGRAM: start = 8;
         KIND_COUNT: start = 16;
-        default: start = 24;
+        KIND_GUARD: start = 24;
+        default: start = 30;
       endcase
       length = kind == KIND_HISTOGRAM ? 8 : kind == KIND_GUARD ? 6 : 4;
       bus::write_ok(tile_address(tile, REG_MODE), {31'd0, window5});
@@ -422,6 +431,8 @@ package topaz_bench_pkg;
         bus::write_ok(tile_address(tile, REG_FRAME_START), 20);
       bus::write_ok(tile_address(tile, REG_FRAME_LENGTH), kind == KIND_COUNT ? 4 : 0);
       kind_of[tile] = kind;
+      width_of[tile] = width;
+      height_of[tile] = height;
     endfunction
 
     static function void set_route(int sink, int source);
@@ -450,6 +461,15 @@ package topaz_bench_pkg;
       return (x * 37 + y * 101 + frame * 523 + 7) & 'hFFF;
     endfunction
 
+    // the window mirrors at the frame edges without repeating the edge sample
+    static function int mirror(int position, int size);
+      if (position < 0)
+        return -position;
+      if (position >= size)
+        return 2 * (size - 1) - position;
+      return position;
+    endfunction
+
     // follows the routes upstream through tiles that run the bench's own kernels
     static function int plane_value(int source, int x, int y, int frame);
       int increment;
@@ -465,7 +485,11 @@ package topaz_bench_pkg;
           return -1;
         tile = (current - 2) / 3;
         plane = (current - 2) % 3;
-        if (plane == 0) begin
+        if (kind_of[tile] == KIND_EDGE) begin
+          x = mirror(x + (plane == 0 ? 1 : 2), width_of[tile]);
+          y = mirror(y + (plane == 2 ? 2 : -2), height_of[tile]);
+          current = route_of[tile];
+        end else if (plane == 0) begin
           if (kind_of[tile] == KIND_PLUS_ONE || kind_of[tile] == KIND_COUNT || kind_of[tile] == KIND_GUARD)
             increment += 1;
           else if (kind_of[tile] == KIND_PLUS_THREE)

@@ -1242,6 +1242,38 @@ module topaz_cluster_tb;
     frames::queue_frame(13, 5, frame);
     release_input(-1);
     wait_stream_idle(200);
+
+    // the shortest rst_n, 8 clk cycles, with hclk at half its rate, ends before the hclk side has seen the
+    // reset and withdrawn the request of a write in flight. That request must not be taken after the reset.
+    hclk_period_ns = 2.0 * hclk_period_ns;
+    for (int lag = 0; lag < 6; lag++) begin
+      bench::phase = $sformatf("core reset of 8 clk cycles at phase %0d", lag);
+      if (lag % 2 == 0)
+        tag = push_write(tile_address(2, REG_WIDTH), 60 + lag);
+      else
+        tag = push_write(ADDRESS_IRQ_MASK, 32'h00000101);
+      while (!tag_sampled[tag])
+        @(posedge hclk);
+      wait_clk(1 + 2 * lag);
+      #((0.1 + 0.2 * lag) * 1ns);
+      rst_n = 1'b0;
+      wait_clk(8);
+      #0.1ns;
+      rst_n = 1'b1;
+      bus_wait(tag);
+      if (tag_error[tag])
+        bench::say($sformatf("rst_n of 8 clk cycles at phase %0d: ERROR after %0d wait states",
+                             lag, tag_waits[tag]));
+      else
+        bench::say($sformatf("rst_n of 8 clk cycles at phase %0d: OKAY after %0d wait states",
+                             lag, tag_waits[tag]));
+      bus::poll_until(ADDRESS_CROSS_STATUS, 1, 0, 200);
+      bus::pause_clk(100);
+      frames::check_reg(2, REG_WIDTH, 3);
+      bus::read_check(ADDRESS_IRQ_MASK, 0);
+      bus_run();
+    end
+    hclk_period_ns = 0.5 * hclk_period_ns;
   endtask
 
   // hresetn alone
@@ -1746,6 +1778,56 @@ module topaz_cluster_tb;
     bus_run();
   endtask
 
+  // tile 5 repairs a short line and a frame cut by an early start of frame. The samples that follow each
+  // repair wait at the tile's input while it fills, and the start of frame 1 must survive the fill.
+  task automatic run_malformed_tile();
+    localparam int WIDTH = 8;
+    localparam int HEIGHT = 4;
+    logic [31:0] word;
+    logic [47:0] data;
+    int sent;
+    bit received;
+
+    bench::phase = "malformed: short line and early start of frame on tile 5";
+    reset_both();
+    frames::load_program(5);
+    frames::configure_tile(5, KIND_PLUS_ONE, 1'b0, WIDTH, HEIGHT);
+    frames::set_route(5, 1);
+    for (int plane = 0; plane < 3; plane++)
+      frames::set_route(6 + plane, tile_source(5, plane));
+    frames::start_tile(5);
+    bus_run();
+
+    // line 1 ends after 5 samples, and the start of frame 1 follows 3 samples of line 2
+    sent = 0;
+    for (int y = 0; y < HEIGHT; y++)
+      for (int x = 0; x < WIDTH; x++) begin
+        received = y == 0 || (y == 1 && x < 5) || (y == 2 && x < 3);
+        if (received) begin
+          word = frames::sample_at(x, y, 0);
+          word[16] = x == 0 && y == 0;
+          word[17] = x == WIDTH - 1 || (y == 1 && x == 4);
+          frames::push_input(word);
+          sent++;
+        end
+        data = '0;
+        data[11:0] = received ? 12'(frames::sample_at(x, y, 0) + 1) : 12'd1;
+        data[27:16] = 12'(x);
+        data[43:32] = 12'(y);
+        frames::push_expect(data, x == 0 && y == 0, x == WIDTH - 1);
+      end
+    frames::queue_frame(WIDTH, HEIGHT, 1);
+    release_input(-1);
+    wait_stream_idle(100);
+    frames::stop_tile(5);
+    frames::wait_stopped(5, 400);
+    frames::check_reg(5, REG_ERROR, 32'h60);
+    bus::read_check(count_address(5, COUNT_IN), sent + WIDTH * HEIGHT);
+    bus::read_check(count_address(5, COUNT_OUT), 2 * WIDTH * HEIGHT);
+    bus::read_check(count_address(5, COUNT_FRAMES), 2);
+    bus_run();
+  endtask
+
   // output planes 1 and 2 without plane 0, then no output plane at all
 
   task automatic run_switch_direct();
@@ -1774,6 +1856,55 @@ module topaz_cluster_tb;
     wait_stream_idle(1000);
     bus::poll_until(count_address(0, COUNT_FRAMES), 32'hFFFFFFFF, 2, 400);
     bus::read_check(count_address(0, COUNT_OUT), 54);
+    frames::stop_tile(0);
+    frames::wait_stopped(0, 400);
+    frames::set_route(0, 0);
+    bus_run();
+
+    // tile 3 in the 5x5 mode sends window words past the right edge and above the top row. Column WIDTH
+    // is reached from the last group at an even width and from the group before it at an odd one.
+    bench::phase = "switch: window edges";
+    frames::load_program(3, 4, 30);
+    frames::set_route(3, 1);
+    for (int plane = 0; plane < 3; plane++)
+      frames::set_route(6 + plane, tile_source(3, plane));
+    for (int width = 8; width >= 7; width--) begin
+      frames::configure_tile(3, KIND_EDGE, 1'b1, width, 4);
+      frames::start_tile(3);
+      bus_run();
+      frames::queue_frame(width, 4, width);
+      release_input(-1);
+      wait_stream_idle(100);
+      frames::stop_tile(3);
+      frames::wait_stopped(3, 400);
+    end
+    frames::check_reg(3, REG_ERROR, 0);
+    frames::set_route(3, 0);
+    bus_run();
+
+    // the output stalls at random, so that the sink of tile 4 holds back the output of tile 1
+    bench::phase = "switch: tile 1 into tile 4 with the output stalled";
+    frames::load_program(1);
+    frames::load_program(4);
+    frames::configure_tile(1, KIND_PLUS_ONE, 1'b0, 16, 4);
+    frames::configure_tile(4, KIND_PLUS_THREE, 1'b1, 16, 4);
+    frames::set_route(1, 1);
+    frames::set_route(4, tile_source(1, 0));
+    for (int plane = 0; plane < 3; plane++)
+      frames::set_route(6 + plane, tile_source(4, plane));
+    frames::start_tile(4);
+    frames::start_tile(1);
+    bus_run();
+    for (int frame = 0; frame < 4; frame++)
+      frames::queue_frame(16, 4, 20 + frame);
+    output_random = 1'b1;
+    ready_level = 1'b0;
+    ready_left = 300;
+    release_input(-1);
+    wait_stream_idle(100);
+    bus::read_check(count_address(4, COUNT_IN), 256);
+    bus::read_check(count_address(4, COUNT_FRAMES), 4);
+    frames::check_reg(4, REG_ERROR, 0);
     bus_run();
   endtask
 
@@ -2365,6 +2496,7 @@ module topaz_cluster_tb;
       "malformed": begin
         names = '{"malformed", "malformed_long", "malformed_short", "malformed_early_sof", "malformed_no_sof"};
         run_cases(names, 1'b0);
+        run_malformed_tile();
       end
       "switch": begin
         names = '{"switch", "switch_reset", "switch_none", "switch_plane0", "switch_plane1", "switch_plane2"};

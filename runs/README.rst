@@ -108,3 +108,102 @@ with ideal clocks. The records below the table give the cause and the fix.
      - 0
      - die 166,177 um2
      - signoff-1.rst
+   * - route-2
+     - c989c48
+     - tile
+     - GDS
+     - +43.8
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 32,646 cells, 53.1%
+     - signoff-2.rst
+   * - route-2
+     - c989c48
+     - cluster
+     - GDS, one clock pin at 82.5 ps
+     - +83.3
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 19,581 cells
+     - signoff-2.rst
+   * - route-3
+     - 2769f7e
+     - cluster
+     - GDS
+     - +57.9
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 19,414 cells
+     - signoff-2.rst
+   * - signoff-2
+     - 2769f7e
+     - tile
+     - GDS, full sign-off
+     - +44.7
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - die 22,785 um2, 53.1%
+     - signoff-2.rst
+   * - signoff-2
+     - 2769f7e
+     - cluster
+     - GDS, full sign-off
+     - +71.6
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - die 166,177 um2
+     - signoff-2.rst
+   * - eco-b0-1
+     - b973b08
+     - tile, cluster
+     - ECO, GDS; 200 scan-enable pins at 131 ps
+     - +34.5, +58.1
+     - 0
+     - +10.4, +10.2
+     - 0
+     - 0
+     - 62 and 82 cells added
+     - eco-b0-1.rst
+   * - eco-b0-2
+     - 45cc065
+     - tile, cluster
+     - ECO, GDS
+     - +34.7, +58.8
+     - 0
+     - +10.4, +10.2
+     - 0
+     - 0
+     - 71 and 91 cells added, 1 moved
+     - eco-b0-1.rst
+   * - signoff-b0-1
+     - 45cc065
+     - tile
+     - B0, full sign-off
+     - +44.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - die 22,785 um2, 53.2%
+     - eco-b0-1.rst
+   * - signoff-b0-1
+     - 45cc065
+     - cluster
+     - B0, full sign-off
+     - +72.3
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - die 166,177 um2
+     - eco-b0-1.rst

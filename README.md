@@ -14,38 +14,55 @@ loads programs and tables and reads per-tile status counters. The cluster holds
 The routed cluster: six tiles in two rows facing the spine, the north row mirrored,
 clock at the southwest corner, stream input west and output east at the spine.
 
-Both levels pass the full sign-off (`SIGNOFF PASS`) and the project's own
-checks at commit 43f51c1: revision A0 is signed off at its targets. The RTL is
-frozen at that commit. The B0 hold and transition ECO is not started.
+Both revisions pass the full sign-off (`SIGNOFF PASS`) at both levels, with
+the project's own checks: A0 on the layouts of commit 2769f7e, and B0, the hold
+and transition ECO on those routed A0 databases, on the layouts of commit
+45cc065. The RTL was frozen at 43f51c1 and changed once since, at c989c48, for
+the cases T1 to T5 of the design review (stopping and rerouting tiles of a fork,
+dummy pixels); both levels were laid out and signed off again after it, and the
+RTL is frozen at that commit.
 
 ## Targets and results
 
-Figures come from the full sign-off runs of both levels (runs/signoff-1.rst)
+A0 figures come from the full sign-off runs of both levels (runs/signoff-2.rst)
 and the project's own checks on the same layouts (`make own-checks`), unless
 the run column names another record in [runs/](runs/README.rst).
 
 | target (specification) | tile | cluster | run |
 | --- | --- | --- | --- |
-| clock 800 MHz at SS, setup with 30 ps uncertainty and 5% OCV | +35.1 ps | +141.5 ps, flat +33.0 ps | signoff-1, flat timing |
-| hold at SS and FF, 5 ps uncertainty | +14.5 ps | +17.6 ps, flat +14.7 ps | signoff-1, flat timing |
-| AHB-Lite clock 400 MHz, scan shift 100 MHz, both modes | met | met | signoff-1 |
-| clock insertion: tile 350 ps, cluster 595 ps | 247.9 ps | 509.5 ps flat | clock-tree check |
-| skew: tile 80 ps (65 planned), cluster 100 ps flat | 29.6 ps | 43.4 ps flat | clock-tree check |
-| tile clock pins spread at most 30 ps | | 11.4 ps | clock-tree check |
-| max transition: data 150 ps, clock 80 ps | 125.6 ps, 49.5 ps | met, 63.4 ps | signoff-1, clock-transition check |
-| hold buffers under 8% of cell area | 1.57% | 0.65% | hold-buffer check |
-| SLVT at most 35% of cells | 2.4% | 6.2% | SLVT check |
-| utilization 54% per tile | 53.4% | | signoff-1 |
+| clock 800 MHz at SS, setup with 30 ps uncertainty and 5% OCV | +44.7 ps | +71.6 ps, flat +59.0 ps | signoff-2, flat timing |
+| hold at SS and FF, 5 ps uncertainty | +12.5 ps | +14.9 ps, flat +15.2 ps | signoff-2, flat timing |
+| AHB-Lite clock 400 MHz, scan shift 100 MHz, both modes | met | met | signoff-2 |
+| clock insertion: tile 350 ps, cluster 595 ps | 255.9 ps | 586.0 ps flat | clock-tree check |
+| skew: tile 80 ps (65 planned), cluster 100 ps flat | 29.8 ps | 59.9 ps flat | clock-tree check |
+| tile clock pins spread at most 30 ps | | 13.7 ps (SS), 20.9 ps (FF) | clock-tree check |
+| max transition: data 150 ps, clock 80 ps | 131.0 ps, 72.8 ps | 122.2 ps, 72.8 ps | signoff-2, clock-transition check |
+| hold buffers under 8% of cell area | 1.32% | 0.33% | hold-buffer check |
+| SLVT at most 35% of cells | 1.6% | 9.8% | SLVT check |
+| utilization 54% per tile | 53.1% | | signoff-2 |
 | channels between tiles at most 12 um | | 11.664 um | utilization check |
-| layers: tile M1-M6, top M1-M7, power M8-M9 | met | met | signoff-1, floorplan check |
-| static IR drop: 0.8% tile, 1.7% top (2.5% together) | 0.47% | 1.39% (VDD), 1.46% (VSS) | signoff-1 |
+| layers: tile M1-M6, top M1-M7, power M8-M9 | met | met | signoff-2, floorplan check |
+| static IR drop: 0.8% tile, 1.7% top (2.5% together) | 0.55% | 1.39% (VDD), 1.46% (VSS) | signoff-2 |
 | throughput at least 133 Msample/s | | 133.59 | testbench, workload run |
-| about 180,000 placed cells (plan corrected to 219,000) | 33,592 | 219,143 in all | placed-cell check |
-| 42 SRAMs | 7 | 42 | signoff-1 |
-| coverage 90% of lines and branches | 100%, 99.8% | 99.6%, 99.5% | signoff-1 |
-| mutants 26 of 30 and 14 of 20 caught | 28, 18 | 29, 19 | signoff-1 |
+| about 180,000 placed cells (plan corrected to 219,000) | 32,646 | 215,290 in all | placed-cell check |
+| 42 SRAMs | 7 | 42 | signoff-2 |
+| coverage 90% of lines and branches | 100%, 99.8% | 99.6%, 99.5% | signoff-2 |
+| mutants 26 of 30 and 14 of 20 caught | 28, 18 | 29, 19 (second draw 29, 19) | signoff-2, tb/README.rst |
 | no control output unknown after reset | | 67 outputs, none unknown | four-state reset check |
 | scan shift through every chain | 4 chains | 32 chains | scan shift check |
+
+Revision B0 (runs/eco-b0-1.rst): the B0 sign-off runs and `make own-checks-b0`.
+
+| B0 target | tile | cluster | run |
+| --- | --- | --- | --- |
+| hold at SS and FF, 10 ps uncertainty | +7.6 ps | +9.9 ps, flat +10.2 ps | signoff-b0-1, flat timing |
+| data transition at most 100 ps | 89.4 ps | 88.9 ps | signoff-b0-1 |
+| setup with 30 ps uncertainty | +44.7 ps | +72.3 ps, flat +35.3 ps | signoff-b0-1, flat timing |
+| logic equal to A0 | proved | proved | signoff-b0-1, equivalence |
+| clock tree, ports, pins and outline frozen | met | met | signoff-b0-1, frozen check |
+| at most 3% of A0 standard cells moved, SRAMs and tiles in place | 1 moved (0.003%) | none moved | ECO-change check |
+| cells added and resized | 71, 36 | 91, 83 | ECO-change check |
+| hold buffers under 8%, SLVT at most 35% | 1.40%, 1.7% | 0.40%, 10.0% | hold-buffer and SLVT checks |
 
 ## Documents
 
@@ -74,38 +91,44 @@ make ci
 
 `.ci/run` installs what CI needs and calls it. It runs the model's unit tests,
 the testbench on both levels (`signoff run --only lock,design,bench`), the
-mutants, the tile and the cluster through placement with the checks on
+coverage and mutants, the tile and the cluster through placement with the checks on
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected
 supplies, the equivalence proof of the placed tile netlist against the RTL, the
-early sign-off of both levels and the floorplan check.
+early sign-off of both levels, the floorplan check, and every own check on its
+bad input.
 
 Other targets: `make place-tile`, `make place-cluster`, `make synth`,
+`make layout`, `make eco`, `make own-checks`, `make own-checks-b0`,
 `make pictures`, `make check-floorplan`.
 
 ## Status
 
 The figures of every run are in [runs/](runs/README.rst), with the report
-lines of the full sign-off in runs/signoff-1.rst. `make signoff` rebuilds both
-levels from the RTL to GDS and runs the sign-off of each level and the own
-checks; `make layout` stops before the sign-off.
+lines of the full sign-off runs in runs/signoff-2.rst (A0) and
+runs/eco-b0-1.rst (B0). `make signoff` rebuilds both levels from the RTL to
+GDS, runs the B0 ECO on them, and runs the sign-off of each level and revision
+and the own checks; `make layout` stops before the ECO and `make eco` builds
+B0.
 
 Closed:
 
 - full-size RTL (six tiles, 42 SRAMs, N_PE = 2) with its reference model and
-  self-checking testbench (11 runs, 133.59 Msample/s on the workload run);
+  self-checking testbench (12 runs, 133.59 Msample/s on the workload run);
 - constraints of both levels in both modes, floorplan, power grid, scan
   stitching (4 chains a tile, 32 at the cluster), clock trees, routing, GDS and
   the tile's hand-off views;
-- the full sign-off of the tile and the cluster, and the own checks listed in
-  [checks/README.rst](checks/README.rst).
+- the full sign-off of A0 and B0 at the tile and the cluster, and the own
+  checks listed in [checks/README.rst](checks/README.rst);
+- the design review's cases T1 to T5, each with its test in the `streams` run
+  and, for the faults that the design had, a planted fault in the cluster's
+  sign-off.
 
 Open:
 
-- revision B0 (hold uncertainty 10 ps, data transition 100 ps) as an ECO on the
-  routed A0 databases;
-- a second mutant draw (`--seed 2`) at the cluster catches 25 of 30, one short
-  of the bar; the default draw, which the sign-off uses, catches 29 of 30
-  (tb/README.rst lists the survivors);
+- the flat clock insertion is 586.0 ps against the cap of 595 ps, 9 ps of
+  margin (runs/signoff-2.rst says where it grew);
+- two mutants of the second draw and two of the default draw survive; the
+  bench's notes (tb/README.rst) give the reasons;
 - the SRAM views are typical-only, so timing through the SRAMs, power and IR
   drop are estimates;
 - the planned size of about 180,000 placed cells was corrected to 219,000 from

@@ -37,7 +37,15 @@ step, with one more buffer halfway (route-3).
      - +43.8 / +15.4 ps
 
 The extra repeater stage and the pad that the balancing step put ahead of the
-middle column moved every clock arrival later by 37 ps. The flat insertion is
+middle column moved every clock arrival later by 37 ps. The balancing step
+pads every branch up to the latest one, and the latest is a tile column: its
+report (clock_balance.rpt) sets the target at 475.3 ps, the arrival at the
+tile registers of column 0 as estimated at placement, and pads the three
+register branches of the spine by 138 to 215 ps to meet it. Every register of
+the cluster therefore follows the trunk to the outer tile pins. Driving each
+outer line from its own buffer at the hub, both fed by the last spine buffer,
+would halve the hub's load without the added stage; that was not tried in this
+pass. The flat insertion is
 586.0 ps against the cap of 595 ps. Against the first freeze (509.5 ps) about
 40 ps more came with the changed RTL itself (route-2), where the balancing step
 padded the tile columns to meet a later top register tree; that was not

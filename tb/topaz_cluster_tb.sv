@@ -1435,6 +1435,57 @@ module topaz_cluster_tb;
     frames::check_reg(0, REG_ERROR, 0);
     frames::check_reg(1, REG_ERROR, 0);
     bus_run();
+    run_bus_reset_slow_clk();
+  endtask
+
+  // With clk at a twelfth of its rate, an hresetn of 8 hclk cycles and the transfer replayed after it
+  // fit into two clk cycles, so the clk side meets the new request right behind the abandoned one. A
+  // write of 0 to IRQ_STATUS then must not take the data of the abandoned write of all ones.
+  task automatic run_bus_reset_slow_clk();
+    real saved_period;
+    int first_tag;
+    int status_tag;
+    int read_tag;
+    int mask_tag;
+
+    bench::phase = "bus reset with clk slowed";
+    frames::start_tile(5);
+    bus_run();
+    frames::stop_tile(5);
+    bus::poll_until(ADDRESS_IRQ_STATUS, 32'h00200000, 32'h00200000, 200);
+    bus_run();
+    saved_period = clk_period_ns;
+    clk_period_ns = 6.0 * hclk_period_ns;
+    wait_clk(2);
+    for (int lag = 0; lag < 6; lag++) begin
+      for (int step = 0; step < 8; step++) begin
+        bench::phase = $sformatf("bus reset with clk slowed, %0d hclk cycles and %0d eighths after the address phase",
+                                 lag, step);
+        first_tag = push_write(ADDRESS_IRQ_MASK, 32'hFFFFFFFF);
+        while (!tag_sampled[first_tag])
+          @(posedge hclk);
+        wait_hclk(lag);
+        #(hclk_period_ns * step / 8.0 * 1ns);
+        hresetn = 1'b0;
+        wait_hclk(8);
+        status_tag = push_write(ADDRESS_IRQ_STATUS, 32'h0);
+        read_tag = push_read(ADDRESS_IRQ_STATUS);
+        mask_tag = push_read(ADDRESS_IRQ_MASK);
+        release_bus_reset(1);
+        bus_wait(mask_tag);
+        if (tag_abandoned[status_tag] || tag_error[status_tag] || tag_error[read_tag] || tag_error[mask_tag])
+          bench::error("access right after hresetn rose did not end with OKAY");
+        if (!tag_rdata[read_tag][21])
+          bench::error($sformatf("IRQ_STATUS read 0x%08h after a write of 0, so the stopped event of tile 5 was cleared",
+                                 tag_rdata[read_tag]));
+        if (tag_rdata[mask_tag] !== 32'h00000002 && tag_rdata[mask_tag] !== 32'h003F3F3F)
+          bench::error($sformatf("IRQ_MASK read 0x%08h after hresetn during its write", tag_rdata[mask_tag]));
+        bus::write_ok(ADDRESS_IRQ_MASK, 32'h00000002);
+        bus_run();
+      end
+    end
+    clk_period_ns = saved_period;
+    wait_clk(2);
   endtask
 
   // AHB-Lite protocol

@@ -47,7 +47,7 @@ the run column names another record in [runs/](runs/README.rst).
 | about 180,000 placed cells (plan corrected to 219,000) | 32,646 | 215,290 in all | placed-cell check |
 | 42 SRAMs | 7 | 42 | signoff-2 |
 | coverage 90% of lines and branches | 100%, 99.8% | 99.6%, 99.5% | signoff-2 |
-| mutants 26 of 30 and 14 of 20 caught | 28, 18 | 29, 19 (second draw 29, 19) | signoff-2, tb/README.rst |
+| mutants 26 of 30 and 14 of 20 caught | 28, 18 | 29, 19; with the final bench 29, 20 and the second draw 29, 19 | signoff-2, tb/README.rst |
 | no control output unknown after reset | | 67 outputs, none unknown | four-state reset check |
 | scan shift through every chain | 4 chains | 32 chains | scan shift check |
 
@@ -127,8 +127,11 @@ Open:
 
 - the flat clock insertion is 586.0 ps against the cap of 595 ps, 9 ps of
   margin (runs/signoff-2.rst says where it grew);
-- two mutants of the second draw and two of the default draw survive; the
+- one mutant of the default draw and two of the second draw survive; the
   bench's notes (tb/README.rst) give the reasons;
+- an `hresetn` shorter than one clk cycle (hclk more than about nine times
+  as fast as clk) could let the replayed access take the abandoned one's
+  answer; this was found by reading the design and no run checks it;
 - the SRAM views are typical-only, so timing through the SRAMs, power and IR
   drop are estimates;
 - the planned size of about 180,000 placed cells was corrected to 219,000 from

@@ -67,3 +67,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_msample_per_s"
 min = 133.0
+
+# outline at RTL freeze: six tiles at 54% utilization, channels of at most 12 um and the spine,
+# 578.448 x 287.28 um, with about 1% for rounding
+[[goal]]
+figure = "die_area_um2"
+max = 168000.0

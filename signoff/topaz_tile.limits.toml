@@ -41,3 +41,9 @@ uncertainty_ns = [0.005, 0.030]
 fakeram_256x128 = 3.0
 fakeram_256x64 = 2.0
 fakeram7_256x32 = 1.2
+
+# outline at RTL freeze: a core of 22,126 um2 at 54% utilization and a die of 181.872 x 125.28 um,
+# with about 1% for the die's margins and rounding
+[[goal]]
+figure = "die_area_um2"
+max = 23000.0

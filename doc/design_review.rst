@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the customer's requirements before design work,
 by working concrete cases through it. The findings R1 to R7 were fixed in the
-plan. S1 to S7 were found while the interface manual was written, and T1 to T5 in a
+plan. S1 to S7 were found while the interface manual was written, T1 to T5 in a
 second reading of the plan against the requirements after the first full
-pass. Each row names
+pass, and T6 in a reading of the register crossing against the reset rules of
+the interface manual. Each row names
 the testbench run (``+test=NAME`` of the cluster testbench) or the flow run that
 covers it. A row whose run has not been made yet says so.
 
@@ -113,3 +114,8 @@ covers it. A row whose run has not been made yet says so.
      - A source with no sink is not defined: counted as accepted it loses camera samples after reset, counted as refused it hangs a statistics tile and its fork.
      - Already met by the design: a tile output with no sink is always accepted and dropped, and ``s_axis_tready`` stays low while no sink selects the stream input.
      - ``streams`` (statistics tile without a sink, input held after reset), ``switch``
+   * - T6
+     - medium
+     - With hclk more than three and a half times as fast as clk, an ``hresetn`` of 8 hclk cycles falls while the clk side finishes an access. The clk side sees the request through two synchronizer stages, so it acknowledges the abandoned access after the hclk side has last sampled the acknowledge before it launches the replayed transfer. The replayed transfer takes the abandoned one's answer: a read returns another register's value, and a write ends with the other access's response and can be lost.
+     - Design unchanged. ``hresetn`` must stay asserted for at least two clk cycles plus two hclk cycles as well as 8 hclk cycles, with ``clk`` running, as the interface manual and the integration note state. The acknowledge of an abandoned access then passes the hclk side's synchronizer before the replayed request rises.
+     - ``bus_reset`` (``hresetn`` of exactly that width, 37 ns with clk at 16 ns, at 512 phases of an abandoned route read or write). One hclk cycle shorter (``+short_hresetn``, not a listed run) the run failed at three phases with the default seed

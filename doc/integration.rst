@@ -19,11 +19,12 @@ Clocks and resets
    * - ``hclk``
      - 400 MHz AHB-Lite fabric clock, asynchronous to ``clk``
    * - ``rst_n``, ``hresetn``
-     - active low, asynchronous, each asserted for at least 8 cycles of its clock with the clock running
+     - active low, asynchronous, each asserted for at least 8 cycles of its clock with the clock running. ``hresetn`` also for at least two clk cycles plus two hclk cycles with ``clk`` running, which is the longer limit when hclk runs more than three times as fast as clk
 
 The two resets may be asserted and released in any order. The effect of each
-reset alone is given in the interface manual (doc/interface.rst, "Resets"). In
-scan shift both clocks run at 100 MHz and ``scan_en`` is 1.
+reset alone is given in the interface manual ("Topaz-ISP pixel cluster
+interface", "Resets"). In scan shift both clocks run at 100 MHz and
+``scan_en`` is 1.
 
 Port timing
 -----------

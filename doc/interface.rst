@@ -624,7 +624,7 @@ Window
 The word at 0x400 + 4 (5 (dy + 2) + dx + 2), for dy and dx from -2 to 2, holds
 the sample at (x + dx, y + dy) zero-extended to 32 bits, where (x, y) is the
 element's pixel. LB, LBU, LH and LHU read parts of that word. In 3x3 mode the
-words with |dx| = 2 or |dy| = 2 read 0.
+words with dx or dy at -2 or 2 read 0.
 
 At the frame edges the window mirrors without repeating the edge sample. A
 column x' < 0 reads column -x', and a column x' >= WIDTH reads column
@@ -731,7 +731,18 @@ Resets
 
 Each clock domain has its own reset. Both reset pins are asynchronous and pass
 a two-stage synchronizer, so a reset must stay asserted for at least 8 cycles
-of its clock, with the clock running.
+of its clock, with the clock running. ``hresetn`` must also stay asserted for
+at least two clk cycles plus two hclk cycles, with ``clk`` running too, which
+is the longer limit when hclk runs more than three times as fast as clk. The
+crossing withdraws its request to the clk domain one hclk cycle after the
+synchronized ``hresetn`` takes effect, and the clk side, which samples the
+request through two synchronizer stages, can still acknowledge the abandoned
+access up to two clk cycles after that. The hclk side samples the acknowledge
+for the last time before it raises the next request at the edge where its
+synchronized reset ends, which leaves the acknowledge one hclk cycle less than
+that reset lasts, and the synchronized reset can fall up to one hclk cycle
+short of ``hresetn``. An acknowledge that arrives later answers the next access
+in place of its own.
 
 .. list-table::
    :header-rows: 1

@@ -143,6 +143,7 @@ module topaz_cluster_tb;
   int next_tag = 0;
   longint bus_transfers = 0;
   bit trace_bus = 1'b0;
+  bit short_hresetn = 1'b0;
   logic [31:0] bus_random = 32'h1234567;
 
   bit tag_done[TAGS];
@@ -1436,11 +1437,14 @@ module topaz_cluster_tb;
     frames::check_reg(1, REG_ERROR, 0);
     bus_run();
     run_bus_reset_slow_clk();
+    run_bus_reset_minimum();
   endtask
 
   // With clk at a twelfth of its rate, an hresetn of 8 hclk cycles and the transfer replayed after it
   // fit into two clk cycles, so the clk side meets the new request right behind the abandoned one. A
-  // write of 0 to IRQ_STATUS then must not take the data of the abandoned write of all ones.
+  // write of 0 to IRQ_STATUS then must not take the data of the abandoned write of all ones. That
+  // hresetn is shorter than the crossing allows at this ratio, so it falls only before the clk side
+  // can have answered the write.
   task automatic run_bus_reset_slow_clk();
     real saved_period;
     int first_tag;
@@ -1484,6 +1488,99 @@ module topaz_cluster_tb;
         bus_run();
       end
     end
+    clk_period_ns = saved_period;
+    wait_clk(2);
+  endtask
+
+  // hresetn of the shortest allowed width at this ratio, two clk cycles plus two hclk cycles. Twice the
+  // ratio of 6.4 falls just short of a whole number, so that width leaves only 0.2 hclk cycles of margin
+  // and one hclk cycle less already lets a replayed transfer take the abandoned one's answer.
+  task automatic run_bus_reset_minimum();
+    real saved_period;
+    real width_ns;
+    int index;
+    int kind;
+    int first_tag;
+    int second_tag;
+    int route_3;
+    int route_4;
+    int written;
+
+    bench::phase = "bus reset of minimum width: setup";
+    route_3 = tile_source(4, 0);
+    route_4 = tile_source(5, 1);
+    frames::set_route(2, tile_source(5, 0));
+    frames::set_route(3, route_3);
+    frames::set_route(4, route_4);
+    bus_run();
+    saved_period = clk_period_ns;
+    clk_period_ns = 6.4 * hclk_period_ns;
+    width_ns = 2.0 * clk_period_ns + 2.0 * hclk_period_ns;
+    if (short_hresetn)
+      width_ns = width_ns - hclk_period_ns;
+    bench::say($sformatf("bus reset of minimum width: clk %0.3f ns, hresetn %0.3f ns", clk_period_ns, width_ns));
+    wait_clk(2);
+
+    // each abandoned transfer starts on a clk edge, so that its acknowledge has a fixed place in clk cycles
+    for (int lag = 0; lag < 32; lag++) begin
+      for (int step = 0; step < 16; step++) begin
+        index = 16 * lag + step;
+        kind = index % 3;
+        bench::phase = $sformatf("bus reset of minimum width, %0d hclk cycles and %0d sixteenths after the address phase",
+                                 lag, step);
+        wait_clk(3);
+
+        // a read of ROUTE[2], a legal write of ROUTE[4], or a write of ROUTE[4] that ends with ERROR
+        written = route_4 == tile_source(5, 1) ? tile_source(5, 2) : tile_source(5, 1);
+        case (kind)
+          0: first_tag = push_read(route_address(2));
+          1: first_tag = push_write(route_address(4), written);
+          default: first_tag = push_write(route_address(4), 31);
+        endcase
+        while (!tag_sampled[first_tag])
+          @(posedge hclk);
+        wait_hclk(lag);
+        #((0.03 + hclk_period_ns * step / 16.0) * 1ns);
+        hresetn = 1'b0;
+
+        // the replayed transfer reads or writes ROUTE[3], whose answer differs from the abandoned one's
+        if (kind == 2) begin
+          route_3 = route_3 == tile_source(4, 0) ? tile_source(4, 1) : tile_source(4, 0);
+          second_tag = push_write(route_address(3), route_3);
+        end else begin
+          second_tag = push_read(route_address(3));
+        end
+        #(width_ns * 1ns);
+        hresetn = 1'b1;
+        bus_wait(second_tag);
+        if (tag_abandoned[second_tag] || tag_error[second_tag])
+          bench::error("replayed transfer to ROUTE[3] did not end with OKAY");
+        else if (kind != 2 && tag_rdata[second_tag] != route_3)
+          bench::error($sformatf("replayed read of ROUTE[3] returned %0d, expected %0d", tag_rdata[second_tag], route_3));
+
+        // the written routes as they now stand, so that a failure is not repeated in later phases
+        if (kind == 2) begin
+          bus::read_save(route_address(3), 0);
+          bus_run();
+          if (saved_data[0] != route_3)
+            bench::error($sformatf("ROUTE[3] reads %0d after its replayed write of %0d", saved_data[0], route_3));
+          route_3 = saved_data[0];
+        end
+        if (kind != 0) begin
+          bus::read_save(route_address(4), 0);
+          bus_run();
+          if (saved_data[0] != route_4 && !(kind == 1 && saved_data[0] == written))
+            bench::error($sformatf("ROUTE[4] reads %0d after hresetn during a write to it", saved_data[0]));
+          route_4 = saved_data[0];
+        end
+      end
+    end
+
+    bench::phase = "bus reset of minimum width: end";
+    bus::read_check(route_address(2), tile_source(5, 0));
+    for (int sink = 2; sink < 5; sink++)
+      frames::set_route(sink, 0);
+    bus_run();
     clk_period_ns = saved_period;
     wait_clk(2);
   endtask
@@ -2518,6 +2615,7 @@ module topaz_cluster_tb;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("hclk_period_ns=%f", hclk_period_ns));
     trace_bus = $test$plusargs("trace_bus") != 0;
+    short_hresetn = $test$plusargs("short_hresetn") != 0;
     bench::random_state = scramble(32'h2545F491 ^ (seed * 32'h9E3779B9));
     input_random_state = scramble(32'h0BADCAFE ^ (seed * 32'h85EBCA6B));
     output_random_state = scramble(32'h600DF00D ^ (seed * 32'hC2B2AE35));

@@ -39,7 +39,7 @@ $(call b0_work,$(1))/final.def: $(call b0_results,$(1))/6_final.odb
 	cp $(call b0_results,$(1))/6_final.def $$@
 	cp $(call b0_results,$(1))/6_final.v $(call b0_work,$(1))/final.v
 
-$(call b0_work,$(1))/report/$(1).rpt: $(call b0_results,$(1))/6_final.odb flow/scripts/level_report.tcl flow/scripts/clock_report.tcl \
+$(call b0_work,$(1))/report/$(1).rpt: $(call b0_results,$(1))/6_final.odb flow/scripts/level_report.tcl flow/scripts/clock_report.tcl flow/scripts/clock_stages.tcl \
   $(B0_SDC_$(1)) $(B0_SHIFT_SDC_$(1))
 	@mkdir -p $$(@D)
 	rm -f $$(@D)/*_paths_*.rpt

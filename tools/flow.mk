@@ -81,7 +81,7 @@ $(FLOW_WORK)/$(1)/final.def: $(call flow_results,$(1))/6_final.odb
 	cp $(call flow_results,$(1))/6_final.v $(FLOW_WORK)/$(1)/final.v
 
 # timing at both corners with extracted parasitics, clock tree, area shares, violations and run times
-$(FLOW_WORK)/$(1)/report/$(1).rpt: $(call flow_results,$(1))/6_final.odb flow/scripts/level_report.tcl flow/scripts/clock_report.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1))
+$(FLOW_WORK)/$(1)/report/$(1).rpt: $(call flow_results,$(1))/6_final.odb flow/scripts/level_report.tcl flow/scripts/clock_report.tcl flow/scripts/clock_stages.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1))
 	@mkdir -p $$(@D)
 	rm -f $$(@D)/*_paths_*.rpt
 	$$(call flow_call,$(1)) run RUN_SCRIPT=flow/scripts/level_report.tcl RUN_LOG_NAME_STEM=level_report \

@@ -137,9 +137,14 @@ include checks/checks.mk
 include tools/xprop.mk
 include ci.mk
 
-# every level from the netlist to GDS, the B0 ECO of both, the sign-off of each level and revision and the project's own checks
+# hand-off views of both levels and revisions, each read back once
+include tools/views.mk
+include handoff.mk
+
+# every level from the netlist to GDS, the B0 ECO of both, the hand-off views, the sign-off of each level and revision
+# and the project's own checks
 .PHONY: signoff
-signoff: layout own-checks eco own-checks-b0
+signoff: layout own-checks eco own-checks-b0 views
 	signoff run signoff/topaz_tile.toml
 	signoff run signoff/topaz_cluster.toml
 	signoff run signoff/topaz_tile_b0.toml

@@ -59,24 +59,160 @@ The outline is 578.448 x 287.28 um (0.166 mm2), about 2:1. The clock
 pin sits at the southwest corner. The stream input is on the west edge at the
 spine and the output on the east edge at the spine. AHB-Lite, ``irq``, the
 resets and the scan pins are on the south edge near the clock corner. The LEF
-abstract gives the exact pin order.
+abstract gives the exact pin order, and so does the pin order table (see
+"Hand-off views").
 
 Power
 -----
 
-The cluster uses M1 to M7 for signals and carries power on M8 and M9. The SoC
-feeds the M9 straps from bumps on a 50 um pitch for each rail, each under a
-16 um pad. Of the 2.5% static IR-drop limit, 1.7% is allowed from the bumps to
-the tile pins and the spine cells, and 0.8% inside each tile.
+The cluster uses M1 to M7 for signals and carries power on M8 and M9. Its
+power pins in the LEF abstract are the M9 straps of ``VDD`` and ``VSS``, 47 of
+each, 4 um wide over the full height of the outline and 12.5 um apart for each
+net, with each VSS strap 6.25 um east of a VDD strap. The SoC feeds the M9
+straps from bumps on a 50 um pitch for each rail, each under a 16 um pad, with
+the VSS bumps offset by half a pitch in x and y from the VDD bumps (72 VDD and
+55 VSS bumps over the outline). The sign-off's drop analysis is fed at these
+bumps. The 2.5% static IR-drop limit counts from the bumps: 1.7% is allowed
+from the bumps to the tile pins and the spine cells, and 0.8% inside each tile.
 
 Hand-off views
 --------------
 
-``make`` builds, for each level, the GDS, the LEF abstract, Liberty timing
-views at the slow and fast corners, the netlist, the SPEF and the SDC, under
-``build/``. The tile's views are used by the cluster and are not needed by the
-SoC. The SRAM views are typical-only, so timing figures that rest on them are
-estimates.
+``make views`` writes the views of both levels and both revisions to
+``build/views/LEVEL/REVISION/`` (for example ``build/views/topaz_cluster/B0/``),
+and ``make signoff`` builds them as well. Every view is made from the routed
+database of its level and revision. The SoC needs the cluster's views. The
+tile's views are the ones that the cluster was laid out and timed with, and are
+handed over for a flat analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corner and mode
+     - made from
+   * - layout
+     - ``LEVEL.gds``
+     -
+     - the flow's final GDS, merged by KLayout with the standard cells and, for the cluster, with the tile's GDS of the same revision
+   * - abstract
+     - ``LEVEL.lef``
+     -
+     - the routed database: outline, signal pins with their layer and shape, the VDD and VSS pins (see "Power"), and one obstruction over the outline on each layer that the level uses
+   * - timing model
+     - ``LEVEL_func_slow.lib``, ``LEVEL_func_typical.lib``, ``LEVEL_func_fast.lib``
+     - functional mode at slow, typical and fast
+     - the routed database with its extracted parasitics and the mode's constraints, with propagated clocks, without the driving cell and with no source latency, one corner a session
+   * - timing model
+     - ``LEVEL_shift_slow.lib``
+     - scan shift at slow
+     - as the functional models
+   * - netlist
+     - ``LEVEL.v``, and ``topaz_tile.v`` beside the cluster's
+     -
+     - the routed database without tap, fill and decap cells, with each tile as one ``topaz_tile`` cell in the cluster
+   * - parasitics
+     - ``LEVEL.spef``
+     - slow, typical and fast
+     - one extraction of the routed wires
+   * - constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - functional mode and scan shift
+     - the level's sign-off constraints with the port budgets of "Port timing", the B0 files with the A0 file that they source written in place
+   * - pin order
+     - ``doc/pin_order_topaz_cluster.csv``, ``doc/pin_order_topaz_tile.csv``
+     -
+     - the A0 abstract, as pin, direction, side, layer and offset along the side from the outline's origin in um
+
+The corners are those of the kit's libraries: slow is SS at 0.63 V and 100 C,
+typical is TT at 0.70 V and 25 C, and fast is FF at 0.77 V and 0 C. The kit has
+one extraction rule set for all corners, so one SPEF serves all three. The
+cluster's model of each corner and mode is made with the tile's model of the
+same corner, mode and revision. B0 keeps the A0 pins, so each level has one pin
+order table, and ``make views`` writes it again and stops if the B0 abstract
+gives a different one.
+
+Some parts are not characterised. The SRAM views of the kit are typical-only at
+0.70 V, and every corner's model times the SRAMs with them and the 10% derate
+of the tile's constraints, so timing through the SRAMs is an estimate at every
+corner, as are SRAM power and IR drop. The models carry timing alone, with no
+power, noise or variation data, and the abstracts carry no antenna data. The
+cluster's models leave out the exceptions that its constraints name with
+``-to``, the bounds between ``clk`` and ``hclk``, so any port path that crosses
+between the clocks is timed tighter in a model than in the sign-off. The
+kit gives its SRAM macros no layout, so their cells in the GDS are empty.
+
+The constraints count every port budget from the register nearest the mean
+clock arrival. The SDC finds that register on the routed netlist with the
+helper of the sign-off installation (``/opt/signoff/sdc.tcl``), which it
+sources, so a timer outside that installation needs the helper or the register
+named in its place. A timing model cannot carry that reference, and at the
+ports of a clock whose registers spread in arrival its slack differs from the
+flat figure. On the A0 views the models read more slack than the netlist with
+its parasitics at the ``clk`` inputs of both levels. The sign-off figures are
+the flat ones.
+
+The SoC balances its clock tree to the cluster's clock pins with the insertion
+delay that the cluster's models carry, from the earliest to the latest clock
+sink, as clock tree path arcs of ``clk`` and ``hclk``. The read-back of each
+model prints them at the transition that a BUFx4 driver gives the pin, and
+``make views`` lists them for both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - A0 insertion, ps
+     - B0 insertion, ps
+   * - ``clk``
+     - slow
+     -
+     -
+   * - ``clk``
+     - typical
+     -
+     -
+   * - ``clk``
+     - fast
+     -
+     -
+   * - ``hclk``
+     - slow
+     -
+     -
+   * - ``hclk``
+     - typical
+     -
+     -
+   * - ``hclk``
+     - fast
+     -
+     -
+
+Every view is read back once by the program that will consume it, and the log
+of what was read is kept in ``logs/`` beside the views. A read-back that cannot
+run or finds a mismatch stops ``make views``.
+
+- The timer (OpenROAD) reads each LEF and timing model, holds their pins to
+  each other by name and direction, places the block as the one cell of a
+  wrapper, applies the mode's SDC at the wrapper's ports, and prints each
+  clock's insertion and the worst slack of each port group from the model
+  alone (``readback_model_MODE_CORNER.log``).
+- The timer (OpenSTA) reads the netlist with the SRAM or tile models, counts the
+  SRAMs or tiles, holds the ports to the pin order table, reads the SPEF, which
+  must annotate every net with a load, applies the functional SDC and prints
+  the worst slack of each port group at the slow corner
+  (``readback_netlist.log``).
+- KLayout reads the GDS, holds its one top cell to the level's name and its
+  bounding box to the LEF outline, and refuses an empty child cell other than
+  the SRAMs' (``readback_gds.log``).
+
+``make views-selftest`` shows each read-back failing once on a bad copy of the
+A0 tile's views: a LEF without one pin, which the pin order table also shows, a
+GDS with a shape past its outline and an empty child cell, and a SPEF without
+some nets.
 
 Revisions
 ---------
@@ -87,8 +223,11 @@ tree and tile placements after a hold and transition ECO, and is signed off
 with 10 ps of hold uncertainty and 100 ps of data transition. ``make`` builds
 A0 under ``build/flow/topaz_tile`` and ``build/flow/topaz_cluster``, and
 ``make eco`` builds B0 from the routed A0 databases under
-``build/flow/topaz_tile_b0`` and ``build/flow/topaz_cluster_b0``, with the same
-views. Software and the register map are the same in both.
+``build/flow/topaz_tile_b0`` and ``build/flow/topaz_cluster_b0``. Each
+revision has its own views (see "Hand-off views"). Their GDS, netlists,
+parasitics and timing models differ by the cells that the ECO added and
+resized, and their SDC by the two B0 limits. The abstracts of both revisions
+give the same pin order. Software and the register map are the same in both.
 
 Software
 --------

@@ -1,0 +1,130 @@
+# hand-off views under build/views/LEVEL/REVISION, each read back once by the program that consumes it
+PYTHON_EXE ?= python3
+VIEWS_LEVELS := topaz_tile topaz_cluster
+VIEWS_TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+VIEWS_MODELS := func_slow func_typical func_fast shift_slow
+# the kit gives its SRAM macros a LEF and no layout, so their GDS cells are empty
+VIEWS_GDS_EMPTY := fakeram*
+VIEWS_BLOCKS_topaz_tile := fakeram_256x128:4 fakeram_256x64:1 fakeram7_256x32:2
+VIEWS_BLOCKS_topaz_cluster := topaz_tile:6
+
+views_gds = $(if $(filter B0,$(2)),$(call b0_work,$(1)),$(FLOW_WORK)/$(1))/final.gds
+views_constraints = constraints/$(1)$(if $(filter B0,$(2)),_b0).$(3).sdc
+views_driver_lib = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))_nldm_220122.lib.gz
+views_pins = $(if $(filter B0,$(2)),$(call views_dir,$(1),B0)/pin_order.csv,doc/pin_order_$(1).csv)
+views_files = $(addprefix $(call views_dir,$(1),$(2))/,$(1).gds $(1).lef $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc \
+  $(foreach model,$(VIEWS_MODELS),$(1)_$(model).lib) $(if $(filter topaz_cluster,$(1)),topaz_tile.v) \
+  logs/readback_gds.log logs/readback_netlist.log $(foreach model,$(VIEWS_MODELS),logs/readback_model_$(model).log)) \
+  $(call views_pins,$(1),$(2))
+
+# GDS and constraints of level $(1) at revision $(2), and the read-backs of its views
+define views_level
+$(call views_dir,$(1),$(2))/$(1).gds: $(call views_gds,$(1),$(2))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# a B0 file sources its A0 file, which the copy holds in its place
+$(call views_dir,$(1),$(2))/$(1).%.sdc: $(call views_constraints,$(1),$(2),%) constraints/$(1).%.sdc
+	@mkdir -p $$(@D)
+	sed 's|^source \(constraints/.*\)|cat \1|e' $$< > $$@
+
+$(call views_dir,$(1),$(2))/logs/readback_gds.log: $(call views_dir,$(1),$(2))/$(1).gds $(call views_dir,$(1),$(2))/$(1).lef \
+  flow/gds_readback.py flow/pin_order.py
+	@mkdir -p $$(@D)
+	$(PYTHON_EXE) flow/gds_readback.py --gds $$< --lef $(call views_dir,$(1),$(2))/$(1).lef --macro $(1) \
+	  --allow-empty '$(VIEWS_GDS_EMPTY)' > $$@.run 2>&1 || { cat $$@.run; exit 1; }
+	mv $$@.run $$@
+
+$(call views_dir,$(1),$(2))/logs/readback_netlist.log: $(addprefix $(call views_dir,$(1),$(2))/,$(1).v $(1).spef $(1).func.sdc) \
+  $(call views_pins,$(1),$(2)) $(if $(filter topaz_cluster,$(1)),$(call views_dir,topaz_tile,$(2))/topaz_tile_func_slow.lib) \
+  flow/scripts/readback_netlist.tcl flow/scripts/port_slack.tcl
+	@mkdir -p $$(@D)
+	READBACK_DESIGN=$(1) READBACK_BLOCKS="$(VIEWS_BLOCKS_$(1))" \
+	  READBACK_NETLIST=$(call views_dir,$(1),$(2))/$(1).v READBACK_SPEF=$(call views_dir,$(1),$(2))/$(1).spef \
+	  READBACK_SDC=$(call views_dir,$(1),$(2))/$(1).func.sdc READBACK_PINS=$(call views_pins,$(1),$(2)) \
+	  READBACK_LIBS="$(FLAT_SLOW_LIBS) $(if $(filter topaz_cluster,$(1)),$(call views_dir,topaz_tile,$(2))/topaz_tile_func_slow.lib)" \
+	  sta -no_splash -exit flow/scripts/readback_netlist.tcl > $$@.run 2>&1 || { tail -30 $$@.run; exit 1; }
+	mv $$@.run $$@
+
+$(foreach model,$(VIEWS_MODELS),$(eval $(call views_model_readback,$(1),$(2),$(model),$(word 1,$(subst _, ,$(model))),$(word 2,$(subst _, ,$(model))))))
+endef
+
+# the wrapper read-back of the model of level $(1), revision $(2), named $(3), in mode $(4) at corner $(5)
+define views_model_readback
+$(call views_dir,$(1),$(2))/logs/readback_model_$(3).log: $(addprefix $(call views_dir,$(1),$(2))/,$(1)_$(3).lib $(1).lef $(1).$(4).sdc) \
+  flow/scripts/readback_model.tcl flow/scripts/port_slack.tcl
+	@mkdir -p $$(@D)
+	READBACK_DESIGN=$(1) READBACK_MODEL=$$< READBACK_TECH_LEF=$(VIEWS_TECH_LEF) READBACK_LEF=$(call views_dir,$(1),$(2))/$(1).lef \
+	  READBACK_LIBS="$(call views_driver_lib,$(5)) $(MACRO_LIBS)" READBACK_SDC=$(call views_dir,$(1),$(2))/$(1).$(4).sdc \
+	  READBACK_WRAPPER=$$(@:.log=.v) openroad -exit -no_init -threads 1 flow/scripts/readback_model.tcl > $$@.run 2>&1 \
+	  || { tail -30 $$@.run; exit 1; }
+	mv $$@.run $$@
+endef
+
+# the tile's abstract at revision $(1), copied
+define views_tile
+$(call views_dir,topaz_tile,$(1))/topaz_tile_func_%.lib: $(call views_tile_abstract,$(1))/topaz_tile_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(call views_dir,topaz_tile,$(1))/topaz_tile.lef: $(call views_tile_abstract,$(1))/topaz_tile.lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(call views_dir,topaz_tile,$(1))/topaz_tile.v $(call views_dir,topaz_tile,$(1))/topaz_tile.spef: $(call views_tile_abstract,$(1))/topaz_tile_slow.lib
+	@mkdir -p $$(@D)
+	cp $(call views_tile_abstract,$(1))/$$(@F) $$@
+
+$(call views_dir,topaz_cluster,$(1))/topaz_tile.v: $(call views_dir,topaz_tile,$(1))/topaz_tile.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach revision,A0 B0,$(eval $(call views_tile,$(revision)))$(foreach level,$(VIEWS_LEVELS),$(eval $(call views_level,$(level),$(revision)))))
+
+# pin order table of level $(1), committed from A0, and B0 held to it
+define views_pin_order
+doc/pin_order_$(1).csv: $(call views_dir,$(1),A0)/$(1).lef flow/pin_order.py
+	python3 flow/pin_order.py --lef $$< --macro $(1) --out $$@
+
+$(call views_dir,$(1),B0)/pin_order.csv: $(call views_dir,$(1),B0)/$(1).lef doc/pin_order_$(1).csv flow/pin_order.py
+	python3 flow/pin_order.py --lef $$< --macro $(1) --out $$@.new
+	@diff doc/pin_order_$(1).csv $$@.new || { echo "views: the B0 pins of $(1) differ from A0"; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(foreach level,$(VIEWS_LEVELS),$(eval $(call views_pin_order,$(level))))
+
+.PHONY: views views-a0 views-b0 views-selftest
+views-a0: $(foreach level,$(VIEWS_LEVELS),$(call views_files,$(level),A0))
+views-b0: $(foreach level,$(VIEWS_LEVELS),$(call views_files,$(level),B0))
+views: views-a0 views-b0
+	@for log in $(foreach revision,A0 B0,$(foreach model,$(VIEWS_MODELS),\
+	  $(call views_dir,topaz_cluster,$(revision))/logs/readback_model_$(model).log)); do \
+	  sed -n "s|^readback: clock|$$log: clock|p" $$log; done
+
+# each read-back once on a bad copy of the A0 tile's views: a LEF without a pin, a GDS past its
+# outline with an empty child cell, and a SPEF without some nets
+VIEWS_BAD := $(VIEWS_DIR)/selftest
+VIEWS_GOOD := $(call views_dir,topaz_tile,A0)
+views-selftest: $(call views_files,topaz_tile,A0)
+	@mkdir -p $(VIEWS_BAD)
+	python3 tests/views/bad_views.py drop-pin --pin tin_valid $(VIEWS_GOOD)/topaz_tile.lef $(VIEWS_BAD)/topaz_tile.lef
+	! READBACK_DESIGN=topaz_tile READBACK_MODEL=$(VIEWS_GOOD)/topaz_tile_func_slow.lib READBACK_TECH_LEF=$(VIEWS_TECH_LEF) \
+	  READBACK_LEF=$(VIEWS_BAD)/topaz_tile.lef READBACK_LIBS="$(call views_driver_lib,slow) $(MACRO_LIBS)" \
+	  READBACK_SDC=$(VIEWS_GOOD)/topaz_tile.func.sdc READBACK_WRAPPER=$(VIEWS_BAD)/wrapper.v \
+	  openroad -exit -no_init -threads 1 flow/scripts/readback_model.tcl > $(VIEWS_BAD)/readback_model.log 2>&1
+	grep "readback: mismatch: tin_valid (input) is in the model only" $(VIEWS_BAD)/readback_model.log
+	python3 flow/pin_order.py --lef $(VIEWS_BAD)/topaz_tile.lef --macro topaz_tile --out $(VIEWS_BAD)/pin_order.csv
+	! diff -q doc/pin_order_topaz_tile.csv $(VIEWS_BAD)/pin_order.csv
+	$(PYTHON_EXE) tests/views/bad_views.py grow-gds $(VIEWS_GOOD)/topaz_tile.gds $(VIEWS_BAD)/topaz_tile.gds
+	! $(PYTHON_EXE) flow/gds_readback.py --gds $(VIEWS_BAD)/topaz_tile.gds --lef $(VIEWS_GOOD)/topaz_tile.lef --macro topaz_tile \
+	  --allow-empty '$(VIEWS_GDS_EMPTY)' > $(VIEWS_BAD)/readback_gds.log 2>&1
+	grep "is not the LEF outline" $(VIEWS_BAD)/readback_gds.log
+	grep "child cell views_selftest_empty is empty" $(VIEWS_BAD)/readback_gds.log
+	python3 tests/views/bad_views.py drop-nets --count 50 $(VIEWS_GOOD)/topaz_tile.spef $(VIEWS_BAD)/topaz_tile.spef
+	! READBACK_DESIGN=topaz_tile READBACK_BLOCKS="$(VIEWS_BLOCKS_topaz_tile)" READBACK_NETLIST=$(VIEWS_GOOD)/topaz_tile.v READBACK_SPEF=$(VIEWS_BAD)/topaz_tile.spef \
+	  READBACK_SDC=$(VIEWS_GOOD)/topaz_tile.func.sdc READBACK_PINS=doc/pin_order_topaz_tile.csv READBACK_LIBS="$(FLAT_SLOW_LIBS)" \
+	  sta -no_splash -exit flow/scripts/readback_netlist.tcl > $(VIEWS_BAD)/readback_netlist.log 2>&1
+	grep "the SPEF misses [0-9]* nets" $(VIEWS_BAD)/readback_netlist.log
+	@echo "views-selftest: the bad LEF, pin table, GDS and SPEF are refused"

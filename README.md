@@ -99,16 +99,19 @@ bad input.
 
 Other targets: `make place-tile`, `make place-cluster`, `make synth`,
 `make layout`, `make eco`, `make own-checks`, `make own-checks-b0`,
-`make pictures`, `make check-floorplan`.
+`make pictures`, `make check-floorplan`, `make views` for the hand-off views of
+both levels and revisions ("Topaz-ISP pixel cluster integration notes",
+"Hand-off views"), and
+`make views-selftest`.
 
 ## Status
 
 The figures of every run are in [runs/](runs/README.rst), with the report
 lines of the full sign-off runs in runs/signoff-2.rst (A0) and
 runs/eco-b0-1.rst (B0). `make signoff` rebuilds both levels from the RTL to
-GDS, runs the B0 ECO on them, and runs the sign-off of each level and revision
-and the own checks; `make layout` stops before the ECO and `make eco` builds
-B0.
+GDS, runs the B0 ECO on them, writes the hand-off views, and runs the sign-off
+of each level and revision and the own checks; `make layout` stops before the
+ECO and `make eco` builds B0.
 
 Closed:
 
@@ -135,4 +138,4 @@ Open:
 - the SRAM views are typical-only, so timing through the SRAMs, power and IR
   drop are estimates;
 - the planned size of about 180,000 placed cells was corrected to 219,000 from
-  the first synthesis (doc/specification.rst, "Sizing").
+  the first synthesis ("Topaz-ISP pixel cluster specification", "Sizing").

@@ -20,7 +20,7 @@ PDN_INPUTS_topaz_tile := flow/scripts/tile_pdn.tcl
 PLACE_INPUTS_topaz_tile := flow/scripts/global_place_done.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl
 REPORT_INPUTS_topaz_tile := flow/scripts/place_report.tcl
 ROUTE_INPUTS_topaz_tile := flow/scripts/route_done.tcl $(SDC_topaz_tile) $(SHIFT_SDC_topaz_tile)
-CTS_INPUTS_topaz_tile := flow/scripts/tile_clock.tcl flow/scripts/clock_util.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_done.tcl flow/scripts/clock_report.tcl
+CTS_INPUTS_topaz_tile := flow/scripts/tile_clock.tcl flow/scripts/clock_util.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_done.tcl flow/scripts/clock_report.tcl flow/scripts/clock_stages.tcl
 
 FLOORPLAN_INPUTS_topaz_cluster := flow/scripts/cluster_pins.tcl flow/scripts/scan_swap.tcl
 MACRO_INPUTS_topaz_cluster := flow/scripts/cluster_tiles.tcl
@@ -29,7 +29,7 @@ PLACE_INPUTS_topaz_cluster := flow/scripts/global_place_done.tcl flow/scripts/sc
 REPORT_INPUTS_topaz_cluster := flow/scripts/place_report.tcl
 GRT_INPUTS_topaz_cluster := flow/scripts/cluster_route_layers.tcl
 ROUTE_INPUTS_topaz_cluster := flow/scripts/route_done.tcl $(SDC_topaz_cluster) $(SHIFT_SDC_topaz_cluster)
-CTS_INPUTS_topaz_cluster := flow/scripts/cluster_clock.tcl flow/scripts/clock_util.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_done.tcl flow/scripts/clock_report.tcl
+CTS_INPUTS_topaz_cluster := flow/scripts/cluster_clock.tcl flow/scripts/clock_util.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_done.tcl flow/scripts/clock_report.tcl flow/scripts/clock_stages.tcl
 
 include tools/flow.mk
 
@@ -42,15 +42,17 @@ include tools/eco.mk
 TILE_VIEWS := $(TILE_ABSTRACT)/topaz_tile.lef $(foreach corner,slow fast typical,$(TILE_ABSTRACT)/topaz_tile_$(corner).lib)
 TILE_GDS := $(FLOW_WORK)/topaz_tile/final.gds
 FLAT_DIR := $(FLOW_WORK)/topaz_cluster/flat
+CLOCK_POWER := $(FLOW_WORK)/topaz_cluster/report/clock_power.rpt
 FLOW_ARGS_topaz_cluster = TILE_ABSTRACT=$(TILE_ABSTRACT) TILE_GDS=$(TILE_GDS)
 GDS_INPUTS_topaz_cluster := $(TILE_GDS)
 $(call flow_stamps,topaz_cluster)/1_synth.sha: $(TILE_VIEWS)
+$(call flow_stamps,topaz_cluster)/4_1_cts.sha: $(FLOW_WORK)/topaz_tile/report/topaz_tile.rpt
 
 $(eval $(call flow_level,topaz_tile))
 $(eval $(call flow_level,topaz_cluster))
 
 .PHONY: place-tile place-cluster global-place-tile abstract-tile early check-floorplan check-floorplan-bad pictures clean clean-flow
-.PHONY: route-tile route-cluster views-tile gds-tile gds-cluster report-tile report-cluster report-flat routed-pictures
+.PHONY: route-tile route-cluster views-tile gds-tile gds-cluster report-tile report-cluster report-flat report-clock-power routed-pictures
 .PHONY: scan-shift scan-shift-selftest layout
 
 place-tile: $(FLOW_WORK)/topaz_tile/placed.def
@@ -67,7 +69,8 @@ gds-cluster: $(FLOW_WORK)/topaz_cluster/final.gds
 report-tile: $(FLOW_WORK)/topaz_tile/report/topaz_tile.rpt
 report-cluster: $(FLOW_WORK)/topaz_cluster/report/topaz_cluster.rpt
 report-flat: $(FLAT_DIR)/topaz_cluster_flat.rpt
-layout: gds-tile views-tile report-tile gds-cluster report-cluster report-flat routed-pictures scan-shift
+report-clock-power: $(CLOCK_POWER)
+layout: gds-tile views-tile report-tile gds-cluster report-cluster report-flat report-clock-power routed-pictures scan-shift
 
 # flat timing of the routed top with the routed tile in each of its places: clock arrival over the
 # registers of both levels, and slack, at both corners
@@ -81,6 +84,14 @@ $(FLAT_DIR)/topaz_cluster_flat.rpt: $(FLOW_WORK)/topaz_cluster/report/topaz_clus
 	  FLAT_TILE_NETLIST=$(FLOW_WORK)/topaz_tile/final.v FLAT_TOP_NETLIST=$(FLOW_WORK)/topaz_cluster/final.v \
 	  FLAT_TILE_SPEF=$(FLOW_WORK)/topaz_tile/report/topaz_tile.spef FLAT_TOP_SPEF=$(FLOW_WORK)/topaz_cluster/report/topaz_cluster.spef \
 	  sta -no_splash -exit flow/scripts/flat_clock.tcl > $(@D)/flat_clock.log 2>&1 || { tail -20 $(@D)/flat_clock.log; exit 1; }
+
+# power of the top's clock network at the typical corner, and its buffers
+$(CLOCK_POWER): $(FLOW_WORK)/topaz_cluster/report/topaz_cluster.rpt $(TILE_ABSTRACT)/topaz_tile_typical.lib flow/scripts/clock_power.tcl $(SDC_topaz_cluster)
+	POWER_LIBS="$(subst _SS_,_TT_,$(SYNTH_LIBS)) $(MACRO_LIBS) $(TILE_ABSTRACT)/topaz_tile_typical.lib" \
+	  POWER_NETLIST=$(FLOW_WORK)/topaz_cluster/final.v POWER_SPEF=$(FLOW_WORK)/topaz_cluster/report/topaz_cluster.spef \
+	  POWER_SDC=$(SDC_topaz_cluster) POWER_REPORT=$@.run sta -no_splash -exit flow/scripts/clock_power.tcl > $(@D)/clock_power.log 2>&1 \
+	  || { tail -20 $(@D)/clock_power.log; exit 1; }
+	mv $@.run $@
 
 # every chain of both routed levels shifts a pattern through, and a cut chain is caught
 scan-shift: $(SCAN_WORK)/topaz_tile.log $(SCAN_WORK)/topaz_cluster.log

@@ -44,3 +44,4 @@ foreach scene [sta::scenes] {
   report_clock_latency -scenes [$scene name] -digits 1 >> $report_file
 }
 puts "clock report: $report_file"
+source [file join [file dirname [info script]] clock_stages.tcl]

@@ -18,6 +18,17 @@ proc clock_tree_insertion {lib} {
   return $value
 }
 
+# the tile registers' mean arrival ahead of their latest one, from the routed tile's clock report
+proc clock_tree_lead {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^clk\s+slow\s+registers\s+\d+\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)} $text -> earliest latest mean]} {
+    error "cluster clock: no slow register arrivals of clk in $report"
+  }
+  return [expr {$mean - $latest}]
+}
+
 # buffers in a line from a net to a point, at most step apart, the last one at the point
 proc repeat_to {net cell name from to step} {
   lassign $from x0 y0
@@ -43,6 +54,7 @@ if {[llength [dict get $loads other]] || [llength [dict get $loads gates]]} {
 set tiles [dict get $loads macros]
 set registers [dict get $loads registers]
 set insertion [clock_tree_insertion $::env(TILE_CLOCK_VIEW)]
+set lead [clock_tree_lead $::env(TILE_CLOCK_REPORT)]
 
 # tile clock pins in columns, west to east
 set columns {}
@@ -71,8 +83,10 @@ set west [repeat_to [output_net $root] $cell clock_west $pin_spot $corner $step]
 set hub [repeat_to [output_net $west] $cell clock_spine $corner [list $hub_x $spine_y] $step]
 
 # from the hub a line to each column, where a tap drives the column's tiles and a register tap
-# the hub drives the lines to both outer columns at once, so they are repeated at half the step
-set column_step [expr {$step / 2}]
+# each outer line has a driver of its own, a little way out from the hub, so that the hub carries
+# little of the lines' wire and the line beyond the driver stays within one step
+set line_step [dbu $::env(CLOCK_LINE_STEP)]
+set line_offset [dbu $::env(CLOCK_LINE_OFFSET)]
 set regions [dict create]
 foreach pin $registers {
   lassign [center_of [$pin getInst]] x y
@@ -88,7 +102,11 @@ foreach x $column_x {
     lappend ::trunk_cells $tap
     lappend ::trunk_nets [output_net $tap]
   } else {
-    set tap [repeat_to [output_net $hub] $cell clock_column$index [list $hub_x $spine_y] [list $x $spine_y] $column_step]
+    set start [expr {$hub_x + ($x > $hub_x ? $line_offset : -$line_offset)}]
+    set driver [clock_buffer $cell clock_line$index [legal_spot [list $start $spine_y]] [output_net $hub]]
+    lappend ::trunk_cells $driver
+    lappend ::trunk_nets [output_net $driver]
+    set tap [repeat_to [output_net $driver] $cell clock_column$index [list $start $spine_y] [list $x $spine_y] $line_step]
   }
   move_pins [dict get $columns $x] [output_net $tap]
   lappend ::clock_branches [dict create name column$index input [$tap findITerm A] net [output_net $tap] \
@@ -100,8 +118,9 @@ foreach x $column_x {
     lappend ::trunk_cells $register_tap
     move_pins $members [output_net $register_tap]
     lappend tree_nets [[output_net $register_tap] getName]
+    # the top's registers aim at the mean arrival of the tile registers, not at their latest
     lappend ::clock_branches [dict create name registers$index input [$register_tap findITerm A] \
-      net [output_net $register_tap] offset 0 aim 0]
+      net [output_net $register_tap] offset 0 aim $lead]
   }
   incr index
 }
@@ -116,6 +135,9 @@ foreach inst $::trunk_cells {
 
 # the tree builder works below the register taps, and on hclk from its port
 lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $::env(CTS_BUF_LIST) -max_skew 40]
-puts [format "cluster clock: trunk of %d buffers to %d columns of tiles, %d registers, tile insertion %.1f ps" \
-  [llength $::trunk_cells] [llength $column_x] [llength $registers] $insertion]
+# a register tap that drove every leaf of its branch left long leaf wires near the slew limit once
+# routed, so the tree below it keeps its cells closer together
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $::env(CTS_BUF_LIST) -max_skew 40 \
+  -distance_between_buffers $::env(CLOCK_TREE_DISTANCE)]
+puts [format "cluster clock: trunk of %d buffers to %d columns of tiles, %d registers, tile insertion %.1f ps, registers aimed %.1f ps earlier" \
+  [llength $::trunk_cells] [llength $column_x] [llength $registers] $insertion [expr {-$lead}]]

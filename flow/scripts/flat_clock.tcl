@@ -38,6 +38,7 @@ proc rise_arrival {pin corner} {
 
 set channel [open $out/topaz_cluster_flat.rpt w]
 puts $channel [format "%-6s %-7s %-16s %6s %8s %8s %8s %8s %8s" clock corner sinks count earliest latest mean spread late_max]
+set latest [dict create]
 foreach clock_name {clk hclk} {
   foreach corner $corners {
     set groups [dict create]
@@ -50,6 +51,9 @@ foreach clock_name {clk hclk} {
       lassign $arrival early late
       set kind [expr {[string match fakeram* $ref] ? "srams" : [string match u_tile* [get_full_name $pin]] ? "tile_registers" : "top_registers"}]
       dict lappend groups $kind [list [expr {($early + $late) / 2.0}] $late]
+      if {$clock_name eq "clk" && $corner eq "slow" && (![dict exists $latest $kind] || $late > [lindex [dict get $latest $kind] 1])} {
+        dict set latest $kind [list $pin $late]
+      }
       if {$kind ne "srams"} {
         dict lappend groups all_registers [list [expr {($early + $late) / 2.0}] $late]
       }
@@ -79,5 +83,17 @@ foreach corner $corners {
 close $channel
 foreach corner $corners {
   report_checks -path_delay min_max -scenes $corner -group_path_count 3 -digits 1 >> $out/topaz_cluster_flat_paths.rpt
+}
+
+# the clock path, stage by stage, to the latest sink of each kind at the slow corner
+set clock_paths $out/topaz_cluster_flat_clock_paths.rpt
+file delete $clock_paths
+dict for {kind entry} $latest {
+  set pin [lindex $entry 0]
+  set note [open $clock_paths a]
+  puts $note "latest $kind: [get_full_name $pin]"
+  close $note
+  report_checks -path_delay max -scenes slow -from $pin -unconstrained -format full_clock_expanded -fields {slew cap} \
+    -digits 1 >> $clock_paths
 }
 puts "flat clock: $out/topaz_cluster_flat.rpt"

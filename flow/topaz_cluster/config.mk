@@ -59,8 +59,13 @@ export CTS_HOLD_MARGIN = 0
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_SL
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export CLOCK_REPEATER_STEP = 100
+# trunk buffers up to 200 um apart, and each outer line's driver 50 um out from the hub
+export CLOCK_REPEATER_STEP = 200
+export CLOCK_LINE_STEP = 200
+export CLOCK_LINE_OFFSET = 50
+export CLOCK_TREE_DISTANCE = 60
 export TILE_CLOCK_VIEW = $(TILE_ABSTRACT)/topaz_tile_slow.lib
+export TILE_CLOCK_REPORT = $(TILE_ABSTRACT)/../report/clock_tree.rpt
 
 # routing: setup alone at global route, whose estimates move the clock by tens of picoseconds,
 # and hold with its margin on the extracted wires after detailed routing

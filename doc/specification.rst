@@ -17,7 +17,7 @@ Enhancement", section IV (computing tiles of two-way VLIW processors behind a
 neighborhood controller) and section V (kernels of a few cycles a pixel,
 partial histograms in the scratchpads, algorithms spread over chained tiles).
 The ports, registers and programming model are specified in the interface
-manual (doc/interface.rst).
+manual ("Topaz-ISP pixel cluster interface").
 
 Levels and clocks
 -----------------

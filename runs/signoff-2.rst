@@ -1,5 +1,5 @@
 Second sign-off of A0, after the stream-control and dummy-pixel changes
-=====================================================================
+=======================================================================
 
 The cases T1 to T5 of the design review (doc/design_review.rst) changed the RTL
 after the first freeze: a tile sink with ENABLE clear takes no start of frame, a

@@ -77,7 +77,7 @@ own-checks-b0: eco
 	  CHECK_TILE_WORK=$(FLOW_WORK)/topaz_tile_b0 CHECK_CLUSTER_WORK=$(FLOW_WORK)/topaz_cluster_b0
 
 # cells that the ECO added, resized, moved and removed against the A0 layouts
-check-eco-changes: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF)
+check-eco-changes: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF) $(FLOW_WORK)/topaz_tile/final.def $(FLOW_WORK)/topaz_cluster/final.def
 	$(call check_run,eco_changes_tile,python3 checks/eco_changes.py --level topaz_tile \
 	  --start $(FLOW_WORK)/topaz_tile/final.def --final $< $(CHECK_LEFS))
 	$(call check_run,eco_changes_cluster,python3 checks/eco_changes.py --level topaz_cluster \

@@ -2,6 +2,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# the flow's own list of barred cells, which a session outside its stages does not apply: without
+# it the slew repair put HB1xp67 delay cells on the adder chains of every tile
+set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] clock_util.tcl]
 set block [ord::get_db_block]
 set out $::env(ECO_DIR)

@@ -155,11 +155,13 @@ include handoff.mk
 # every level from the netlist to GDS, the B0 ECO of both, the hand-off views, the sign-off of each level and revision
 # and the project's own checks
 .PHONY: signoff
+# SIGNOFF_ARGS="--release --record" applies the release bars and records the figures
+SIGNOFF_ARGS ?=
 signoff: layout own-checks eco own-checks-b0 views
-	signoff run signoff/topaz_tile.toml
-	signoff run signoff/topaz_cluster.toml
-	signoff run signoff/topaz_tile_b0.toml
-	signoff run signoff/topaz_cluster_b0.toml
+	signoff run signoff/topaz_tile.toml $(SIGNOFF_ARGS)
+	signoff run signoff/topaz_cluster.toml $(SIGNOFF_ARGS)
+	signoff run signoff/topaz_tile_b0.toml $(SIGNOFF_ARGS)
+	signoff run signoff/topaz_cluster_b0.toml $(SIGNOFF_ARGS)
 
 # small routed pictures for the documents, committed
 .PHONY: doc-pictures

@@ -290,19 +290,25 @@ The insertion budget of 595 ps is split as follows.
 
 The repeated wire of the 615 um trunk costs about 229 ps, and each of two
 splits and the input stage about 13 ps, which gives 270 to 285 ps and needs the
-290 ps share. The top's trunk runs on M6 and M7 with large buffers at most
-100 um apart, and the tile's own trunk from its pin to the clock gates runs on
-M5 and M6. The ASAP7 width tables hold no double width on M5 to M7, so the
-trunks take the next width they list (0.12 um on M5, 0.16 um on M6 and M7)
-with double spacing. The first routed run put the tile clock pins at 222.6 to
-230.9 ps from the cluster pin and the latest register at 480.8 ps.
+290 ps share. Most of a trunk stage's delay is the buffer's own, so the top's
+trunk uses few, long stages. BUFx16f cells at most 200 um apart run on M6 and
+M7 from the pin up the west edge and along the spine to a hub at the middle
+tile column. The hub drives the middle column's tap and, 50 um out on either
+side, a driver of its own for each outer column's line. The tile's own trunk
+from its pin to the clock gates runs on M5 and M6. The ASAP7 width tables hold
+no double width on M5 to M7, so the trunks take the next width they list
+(0.12 um on M5, 0.16 um on M6 and M7) with double spacing. In flat timing the
+trunk of commit b123a95 reaches the tile clock pins at about 241 ps and the
+latest register at 492.6 ps (SS, late, with OCV).
 
 Skew is held to 80 ps inside a tile and 100 ps over the cluster in flat timing.
 Because the tile pins may spread by up to 30 ps, the tile is held to 65 ps and
 the spread of the tile pins to 30 ps, which leaves 5 ps for the spine's
 flip-flops. SRAM clock pins may be clocked early to give hold margin at their
 inputs. They are held to the insertion cap but not to the skew figure. The
-spine's registers are clocked to the mean arrival of the tile registers.
+spine's registers are clocked to the mean arrival of the tile registers, which
+the routed tile's clock report gives: their taps are padded up to the latest
+tile column's arrival less the tile registers' spread from mean to latest.
 
 Scan is full scan with mux scan flip-flops (SDFH, whose output is inverted),
 swapped and stitched by the project's own database scripts. A tile has four

@@ -207,3 +207,36 @@ with ideal clocks. The records below the table give the cause and the fix.
      - 0
      - die 166,177 um2
      - eco-b0-1.rst
+   * - trunk-1 (route-3 rebuilt)
+     - e5b2a8e
+     - cluster
+     - GDS, flat timing
+     - +59.0 flat
+     - 0
+     - +13.9 flat
+     - 0
+     - 0
+     - flat insertion 586.0 ps
+     - trunk-1.rst
+   * - trunk-1 (v1 to v7)
+     - b123a95, settings of each run
+     - cluster
+     - GDS, flat timing
+     - +60.0 flat
+     - 0
+     - +11.9 to +14.5 flat
+     - 0
+     - 0
+     - flat insertion 487.9 to 540.2 ps
+     - trunk-1.rst
+   * - route-4
+     - b123a95
+     - cluster
+     - GDS
+     - +108.0, flat +60.0
+     - 0
+     - +12.7, flat +11.9
+     - 0
+     - 0
+     - flat insertion 492.6 ps
+     - trunk-1.rst

@@ -13,6 +13,12 @@ $(SCAN_MODELS): tests/scan/cell_models.py
 # chain lengths in chain order: the top's own chains from its report, those through tiles from the tile's
 TILE_CHAINS := $(call flow_reports,topaz_tile)/scan_chains.rpt
 CLUSTER_CHAINS := $(call flow_reports,topaz_cluster)/scan_chains.rpt
+
+# the chains are stitched and reported in global placement
+$(TILE_CHAINS): $(call flow_results,topaz_tile)/3_3_place_gp.odb
+	@test -s $@
+$(CLUSTER_CHAINS): $(call flow_results,topaz_cluster)/3_3_place_gp.odb
+	@test -s $@
 $(SCAN_WORK)/topaz_tile_lengths.hex: $(TILE_CHAINS)
 	@mkdir -p $(@D)
 	awk '$$1 ~ /^[0-9]+$$/ && $$3 ~ /^[0-9]+$$/ { length_of[$$1] = $$3; count++ } \

@@ -155,7 +155,8 @@ include handoff.mk
 # every level from the netlist to GDS, the B0 ECO of both, the hand-off views, the sign-off of each level and revision
 # and the project's own checks
 .PHONY: signoff
-# SIGNOFF_ARGS="--release --record" applies the release bars and records the figures
+# SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv, and --release, in a later run, applies the
+# release bars against them; the command takes the two only apart
 SIGNOFF_ARGS ?=
 signoff: layout own-checks eco own-checks-b0 views
 	signoff run signoff/topaz_tile.toml $(SIGNOFF_ARGS)

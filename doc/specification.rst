@@ -202,7 +202,7 @@ The plan estimated 27,000 cells for a tile at N_PE = 2 (about 10,500 for each
 element and 6,000 for the controller, sequencer and serializer) and 18,000 for
 the top's own logic, 180,000 placed cells in all. N_PE was set from the first
 synthesis of both levels, within 1 to 3, to the value that comes nearest to
-180,000 placed cells (runs/cellcount.rst).
+180,000 placed cells (run record cellcount).
 
 .. list-table::
    :header-rows: 1

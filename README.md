@@ -66,10 +66,10 @@ Revision B0 (runs/eco-b0-1.rst): the B0 sign-off runs and `make own-checks-b0`.
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): the plan, with floorplan, clocking, budgets and sizes.
-- [doc/interface.rst](doc/interface.rst): ports, registers, address map and programming model.
-- [doc/integration.rst](doc/integration.rst): what a chip integrator needs.
-- [doc/design_review.rst](doc/design_review.rst): the review findings and the test or run that covers each.
+- [Topaz-ISP pixel cluster specification](doc/specification.rst): the plan, with floorplan, clocking, budgets and sizes.
+- [Topaz-ISP pixel cluster interface](doc/interface.rst): ports, registers, address map and programming model.
+- [Topaz-ISP pixel cluster integration notes](doc/integration.rst): what a chip integrator needs, with the hand-off views and the pin order tables ([tile](doc/pin_order_topaz_tile.csv), [cluster](doc/pin_order_topaz_cluster.csv)).
+- [Design review](doc/design_review.rst): the review findings and the test or run that covers each.
 - [runs/](runs/): the run table and the records of the runs that decided something.
 - [tools/](tools/README.rst): which tool runs each step, and everything that names the tools.
 

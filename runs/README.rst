@@ -240,3 +240,69 @@ with ideal clocks. The records below the table give the cause and the fix.
      - 0
      - flat insertion 492.6 ps
      - trunk-1.rst
+   * - eco-b0-2 (rebuilt)
+     - e5b2a8e
+     - tile, cluster
+     - ECO, GDS, flat timing
+     - flat +35.3
+     - 0
+     - flat +10.2
+     - 0
+     - 0
+     - 81 and 32 cells added or resized into barred cells
+     - eco-b0-2.rst
+   * - eco-b0-3
+     - f55b475
+     - tile, cluster
+     - ECO, GDS, flat timing
+     - +45.2, +47.0, flat +56.7
+     - 0
+     - +10.4, +7.7, flat +7.7
+     - 0
+     - 0
+     - 85 and 65 cells added, 5 moved
+     - eco-b0-2.rst
+   * - signoff-3
+     - 78a1743
+     - tile
+     - A0, clean make signoff
+     - +44.7
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - die 22,785 um2, 53.1%
+     - signoff-3.rst
+   * - signoff-3
+     - 78a1743
+     - cluster
+     - A0, clean make signoff
+     - +98.6, flat +60.0
+     - 0
+     - +12.5, flat +12.7
+     - 0
+     - 0
+     - die 166,177 um2, flat insertion 492.6 ps
+     - signoff-3.rst
+   * - signoff-3
+     - 78a1743
+     - tile
+     - B0, clean make signoff
+     - +44.7
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 85 cells added, 5 moved
+     - signoff-3.rst
+   * - signoff-3
+     - 78a1743
+     - cluster
+     - B0, clean make signoff
+     - +98.4, flat +56.7
+     - 0
+     - +7.5, flat +7.7
+     - 0
+     - 0
+     - 65 cells added, none moved
+     - signoff-3.rst

@@ -79,7 +79,8 @@ The worst B0 flat path is still the same adder chain, now 3.3 ps short of A0's
 worst. In the top's own report the worst B0 setup path is the functional-mode
 path from ``u_tile1/scan_out[2]`` to the port ``scan_out[6]`` (+47.0 ps against
 +108.0 ps in A0), through slew buffers that the ECO added to meet the 100 ps
-limit on that long wire; flat timing reads that port path with more slack than
-the adder chain. Figures after the fix are from ``make eco own-checks-b0`` on
+limit on that long wire; flat timing and the sign-off (+98.4 ps at the
+cluster, runs/signoff-3.rst), which count the port budgets from the mean clock
+arrival, read that port path with more slack than the adder chain. Figures after the fix are from ``make eco own-checks-b0`` on
 commit f55b475 and the sta listing of the worst paths; the sign-off figures are
 those of the clean run.

@@ -1,32 +1,32 @@
 name,figure,value
 topaz_cluster,bench_msample_per_s,133.59
-topaz_cluster,cell_area_um2,2604.25
+topaz_cluster,cell_area_um2,2593.96
 topaz_cluster,core_area_um2,164311
 topaz_cluster,die_area_um2,166177
 topaz_cluster,excepted_endpoints,356
 topaz_cluster,exceptions,14
-topaz_cluster,hold_slack_ns,0.014918
+topaz_cluster,hold_slack_ns,0.012471
 topaz_cluster,max_delays_ns,1.25
 topaz_cluster,period_ns,1.25
-topaz_cluster,power_mw,227.481
-topaz_cluster,setup_slack_ns,0.071599
+topaz_cluster,power_mw,227.548
+topaz_cluster,setup_slack_ns,0.098561
 topaz_cluster,synth_cells,11821
 topaz_cluster,timed_endpoints,12054
-topaz_cluster,wire_length_um,322148
+topaz_cluster,wire_length_um,321513
 topaz_cluster_b0,bench_msample_per_s,133.59
-topaz_cluster_b0,cell_area_um2,2608.76
+topaz_cluster_b0,cell_area_um2,2597.19
 topaz_cluster_b0,core_area_um2,164311
 topaz_cluster_b0,die_area_um2,166177
 topaz_cluster_b0,excepted_endpoints,356
 topaz_cluster_b0,exceptions,14
-topaz_cluster_b0,hold_slack_ns,0.009918
+topaz_cluster_b0,hold_slack_ns,0.007471
 topaz_cluster_b0,max_delays_ns,1.25
 topaz_cluster_b0,period_ns,1.25
-topaz_cluster_b0,power_mw,227.495
-topaz_cluster_b0,setup_slack_ns,0.072279
-topaz_cluster_b0,synth_cells,19414
+topaz_cluster_b0,power_mw,227.571
+topaz_cluster_b0,setup_slack_ns,0.09838
+topaz_cluster_b0,synth_cells,19265
 topaz_cluster_b0,timed_endpoints,12054
-topaz_cluster_b0,wire_length_um,322208
+topaz_cluster_b0,wire_length_um,321601
 topaz_tile,bench_msample_per_s,133.59
 topaz_tile,cell_area_um2,4635.97
 topaz_tile,core_area_um2,22126.1
@@ -41,15 +41,15 @@ topaz_tile,synth_cells,25390
 topaz_tile,timed_endpoints,20154
 topaz_tile,wire_length_um,236720
 topaz_tile_b0,bench_msample_per_s,133.59
-topaz_tile_b0,cell_area_um2,4641.02
+topaz_tile_b0,cell_area_um2,4643
 topaz_tile_b0,core_area_um2,22126.1
 topaz_tile_b0,die_area_um2,22784.9
 topaz_tile_b0,excepted_endpoints,0
 topaz_tile_b0,exceptions,2
-topaz_tile_b0,hold_slack_ns,0.007561
+topaz_tile_b0,hold_slack_ns,0.007775
 topaz_tile_b0,period_ns,1.25
-topaz_tile_b0,power_mw,37.2276
-topaz_tile_b0,setup_slack_ns,0.04465
+topaz_tile_b0,power_mw,37.2295
+topaz_tile_b0,setup_slack_ns,0.044658
 topaz_tile_b0,synth_cells,32646
 topaz_tile_b0,timed_endpoints,20154
-topaz_tile_b0,wire_length_um,236801
+topaz_tile_b0,wire_length_um,236811

@@ -189,9 +189,20 @@ Hand-off views
 is in the integration notes; at SS with a BUFx4 driver it is 368.0 to 469.9 ps
 (A0) and 368.1 to 470.4 ps (B0) for ``clk``, 113.3 to 122.4 ps for ``hclk``.
 
-Not run
--------
+Release runs
+------------
 
-``signoff run --release`` was not run: the release compares the run's figures
-with runs/signoff.csv, which this run rewrote, so it needs a run of its own on
-the commit that holds the new record.
+``signoff run --release`` compares each run's figures with runs/signoff.csv,
+so it ran after the record of the clean run had been committed (commit
+b446980, which changes records and documents only). It ran in the project's
+own checkout, whose layouts, own-check logs and view logs equal the clean
+run's, so that its ``lock`` check could compare the locked limits.
+
+::
+
+    SIGNOFF PASS topaz_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS topaz_cluster: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Both include ``lock`` and ``record`` (every main figure within 2% of the
+record). The release runs of topaz_tile_b0 and topaz_cluster_b0 were not made
+in this pass, so release 1.0 is not cut.

@@ -202,7 +202,8 @@ run's, so that its ``lock`` check could compare the locked limits.
 
     SIGNOFF PASS topaz_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS topaz_cluster: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS topaz_tile_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Both include ``lock`` and ``record`` (every main figure within 2% of the
-record). The release runs of topaz_tile_b0 and topaz_cluster_b0 were not made
-in this pass, so release 1.0 is not cut.
+Each includes ``lock`` and ``record`` (every main figure within 2% of the
+record). The release run of topaz_cluster_b0 was not made in this pass, so
+release 1.0 is not cut.

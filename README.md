@@ -21,8 +21,9 @@ the hand-off views and the four sign-off runs (runs/signoff-3.rst). The RTL
 was frozen at 43f51c1 and changed once since, at c989c48, for the cases T1 to
 T5 of the design review (stopping and rerouting tiles of a fork, dummy
 pixels), and is frozen at that commit. Release 1.0 has not been cut:
-`signoff run --release` passed for topaz_tile and topaz_cluster on the
-committed record of that run, and the two B0 release runs were not made yet.
+`signoff run --release` passed for topaz_tile, topaz_cluster and
+topaz_tile_b0 on the committed record of that run, and the release run of
+topaz_cluster_b0 was not made yet.
 
 ## Targets and results
 
@@ -146,10 +147,9 @@ Closed:
 
 Open:
 
-- release 1.0: `signoff run --release` passed for topaz_tile and
-  topaz_cluster (runs/signoff-3.rst); the runs of topaz_tile_b0 and
-  topaz_cluster_b0, the release record and the release commit are still to
-  come;
+- release 1.0: `signoff run --release` passed for topaz_tile, topaz_cluster
+  and topaz_tile_b0 (runs/signoff-3.rst); the run of topaz_cluster_b0, the
+  release record and the release commit are still to come;
 - the hold repair after detailed routing of A0 runs without the flow's list
   of barred cells and pads with HB1xp67 and HB2xp67 delay cells (892 and 104 in
   the tile); they are signed off, and were not replaced;

@@ -127,10 +127,10 @@ routed wires of that one net put the far leaves at 85 to 88 ps. A larger tap
 gives the branch another level and brings every clock slew under 58 ps.
 
 v7 is kept (commit b123a95; v7 and the build at that commit gave the same
-figures). It costs 12 more clock buffers and 2.6% more clock-network power in
-the top than route-3, all of it in the deeper register trees (13 BUFx12f
-against 4), while the trunk lost three BUFx16f stages and the pads fell from
-23 to 17 BUFx2 cells. v6 would save 7% of that power with 9 ps of slew
+figures). It has as many clock buffers in the top as route-3 (93) and costs
+2.6% more clock-network power there, all of it in the deeper register trees
+(13 BUFx12f against 4, and 4 BUFx16f against 1), while the trunk went from 15
+BUFx16f cells to 9 and the pads from 23 to 17 BUFx2 cells. v6 would save 7% of that power with 9 ps of slew
 margin left on the leaves; the margin was preferred. The clock-network power
 is the "Clock" group of the top alone at TT (``make report-clock-power``), with
 each tile as its typical model and the default activity, so the tiles' own

@@ -306,3 +306,14 @@ with ideal clocks. The records below the table give the cause and the fix.
      - 0
      - 65 cells added, none moved
      - signoff-3.rst
+   * - release-1.0
+     - b446980 to cf9556e (design of 78a1743)
+     - tile, cluster
+     - A0 and B0, ``signoff run --release``
+     - +44.7, +98.6 (A0); +44.7, +98.4 (B0)
+     - 0
+     - +12.5, +12.5 (A0); +7.8, +7.5 (B0)
+     - 0
+     - 0
+     - 22,785 and 166,177 um2
+     - release-1.0.rst

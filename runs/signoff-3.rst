@@ -205,5 +205,5 @@ run's, so that its ``lock`` check could compare the locked limits.
     SIGNOFF PASS topaz_tile_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Each includes ``lock`` and ``record`` (every main figure within 2% of the
-record). The release run of topaz_cluster_b0 was not made in this pass, so
-release 1.0 is not cut.
+record). The release run of topaz_cluster_b0 followed at cf9556e and passed
+as well; release-1.0.rst records the four.

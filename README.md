@@ -20,10 +20,14 @@ fresh clone with an empty build folder, built from the RTL to GDS, the B0 ECO,
 the hand-off views and the four sign-off runs (runs/signoff-3.rst). The RTL
 was frozen at 43f51c1 and changed once since, at c989c48, for the cases T1 to
 T5 of the design review (stopping and rerouting tiles of a fork, dummy
-pixels), and is frozen at that commit. Release 1.0 has not been cut:
-`signoff run --release` passed for topaz_tile, topaz_cluster and
-topaz_tile_b0 on the committed record of that run, and the release run of
-topaz_cluster_b0 was not made yet.
+pixels), and is frozen at that commit.
+
+This commit is release 1.0 (tag `release-1.0`): the design of commit 78a1743
+in both revisions at both levels, with `signoff run --release` ending
+`SIGNOFF PASS` for topaz_tile, topaz_cluster, topaz_tile_b0 and
+topaz_cluster_b0 on the committed record of the clean run
+([runs/release-1.0.rst](runs/release-1.0.rst)). The items still open at the
+release are listed under "Status".
 
 ## Targets and results
 
@@ -141,15 +145,14 @@ Closed:
   run at exactly that width with clk at 6.4 hclk periods (review case T6);
 - the hand-off views of both levels and revisions (`make views`) with their
   read-backs, and the pin order tables;
+- release 1.0: `signoff run --release` passed for all four configurations
+  (runs/release-1.0.rst);
 - the full sign-off of A0 and B0 at the tile and the cluster in one clean run,
   and the own checks listed in [checks/README.rst](checks/README.rst);
 - the design review's cases T1 to T6, each with its test.
 
 Open:
 
-- release 1.0: `signoff run --release` passed for topaz_tile, topaz_cluster
-  and topaz_tile_b0 (runs/signoff-3.rst); the run of topaz_cluster_b0, the
-  release record and the release commit are still to come;
 - the hold repair after detailed routing of A0 runs without the flow's list
   of barred cells and pads with HB1xp67 and HB2xp67 delay cells (892 and 104 in
   the tile); they are signed off, and were not replaced;

@@ -1078,6 +1078,59 @@ module topaz_cluster_tb;
     bus_run();
   endtask
 
+  // the frame kernel of 128 empty bundles runs after the last pixel iteration, which needs the last
+  // sample of the frame, so the frame event cannot reach irq before 128 clk cycles after that sample
+  task automatic run_frame_event();
+    localparam int KERNEL_START = 128;
+    localparam int KERNEL_LENGTH = 128;
+    logic [31:0] nop;
+    longint last_input;
+    longint elapsed;
+
+    bench::phase = "stop: frame event after the frame kernel";
+    reset_both();
+    bench::phase = "stop: frame event after the frame kernel";
+    nop = 32'h00000013;
+    frames::load_program(0, 4);
+    for (int b = KERNEL_START; b < KERNEL_START + KERNEL_LENGTH; b++) begin
+      bus::write_ok(tile_address(0, 'h200 + 2 * b), nop);
+      bus::write_ok(tile_address(0, 'h201 + 2 * b), nop);
+    end
+    frames::configure_tile(0, KIND_PLUS_ONE, 1'b0, 8, 3);
+    bus::write_ok(tile_address(0, REG_FRAME_START), KERNEL_START);
+    bus::write_ok(tile_address(0, REG_FRAME_LENGTH), KERNEL_LENGTH);
+    frames::set_route(0, 1);
+    for (int plane = 0; plane < 3; plane++)
+      frames::set_route(6 + plane, tile_source(0, plane));
+    bus::write_ok(ADDRESS_IRQ_MASK, 32'h00000001);
+    frames::start_tile(0);
+    bus_run();
+    if (irq !== 1'b0)
+      bench::error("irq high before the frame");
+
+    frames::queue_frame(8, 3, 0);
+    release_input(-1);
+    while (input_position < input_end)
+      @(negedge clk);
+    last_input = clk_count;
+    while (irq !== 1'b1 && clk_count - last_input < 2000)
+      @(negedge clk);
+    elapsed = clk_count - last_input;
+    bench::say($sformatf("frame event: irq rose %0d clk cycles after the last input sample", elapsed));
+    if (irq !== 1'b1)
+      bench::error("irq did not rise for the frame event");
+    else if (elapsed < KERNEL_LENGTH)
+      bench::error($sformatf("irq rose %0d clk cycles after the last input sample, before a frame kernel of %0d bundles can have ended",
+                             elapsed, KERNEL_LENGTH));
+    wait_stream_idle(100);
+    frames::stop_tile(0);
+    frames::wait_stopped(0, 400);
+    frames::check_reg(0, REG_ERROR, 0);
+    bus::read_check(count_address(0, COUNT_FRAMES), 1);
+    bus::read_check(ADDRESS_IRQ_STATUS, 32'h00010001);
+    bus_run();
+  endtask
+
   // rst_n alone
 
   function automatic void setup_core_chain();
@@ -1926,6 +1979,59 @@ module topaz_cluster_tb;
     bus_run();
   endtask
 
+  // tile 0 alone. The first line of a 3x3 frame feeds no output row, and the stored lines are read one
+  // word ahead, so once the frame has started the line is taken at one sample a clk cycle. Then a frame
+  // of 70 lines, whose y reaches bit 6 on plane 2.
+  task automatic run_tile_lines();
+    localparam int LINE_WIDTH = 200;
+    localparam int LINE_SETTLE = 20;
+    localparam int TALL_WIDTH = 5;
+    localparam int TALL_HEIGHT = 70;
+    int stalls;
+
+    bench::phase = "kernels: first line of a frame on tile 0";
+    reset_both();
+    bench::phase = "kernels: first line of a frame on tile 0";
+    frames::load_program(0);
+    frames::configure_tile(0, KIND_PLUS_ONE, 1'b0, LINE_WIDTH, 3);
+    frames::set_route(0, 1);
+    for (int plane = 0; plane < 3; plane++)
+      frames::set_route(6 + plane, tile_source(0, plane));
+    frames::start_tile(0);
+    bus_run();
+    frames::queue_frame(LINE_WIDTH, 3, 0);
+    release_input(-1);
+    stalls = 0;
+    while (input_position < LINE_WIDTH) begin
+      @(negedge clk);
+      if (s_axis_tvalid && !s_axis_tready && input_position >= LINE_SETTLE)
+        stalls++;
+    end
+    bench::say($sformatf("first line: %0d cycles without a transfer between samples %0d and %0d", stalls, LINE_SETTLE,
+                         LINE_WIDTH - 1));
+    if (stalls != 0)
+      bench::error($sformatf("s_axis_tready low in %0d cycles between samples %0d and %0d of the first line, which no output row waits on",
+                             stalls, LINE_SETTLE, LINE_WIDTH - 1));
+    wait_stream_idle(100);
+    frames::stop_tile(0);
+    frames::wait_stopped(0, 400);
+    bus_run();
+
+    bench::phase = "kernels: frame of 70 lines on tile 0";
+    frames::configure_tile(0, KIND_PLUS_ONE, 1'b0, TALL_WIDTH, TALL_HEIGHT);
+    frames::start_tile(0);
+    bus_run();
+    frames::queue_frame(TALL_WIDTH, TALL_HEIGHT, 1);
+    release_input(-1);
+    wait_stream_idle(100);
+    frames::stop_tile(0);
+    frames::wait_stopped(0, 400);
+    frames::check_reg(0, REG_ERROR, 0);
+    bus::read_check(count_address(0, COUNT_FRAMES), 2);
+    bus::read_check(count_address(0, COUNT_OUT), LINE_WIDTH * 3 + TALL_WIDTH * TALL_HEIGHT);
+    bus_run();
+  endtask
+
   // tile 5 repairs a short line and a frame cut by an early start of frame. The samples that follow each
   // repair wait at the tile's input while it fills, and the start of frame 1 must survive the fill.
   task automatic run_malformed_tile();
@@ -2633,6 +2739,7 @@ module topaz_cluster_tb;
         names = '{"kernels", "kernels_random", "kernels_w3", "kernels_w5", "kernels_w7", "kernels_w33",
                   "kernels_w2560"};
         run_cases(names, 1'b0);
+        run_tile_lines();
       end
       "errors": begin
         names = '{"errors", "errors_access"};
@@ -2661,7 +2768,10 @@ module topaz_cluster_tb;
           bench::fail("+test=case needs +case=NAME");
         run_case(case_name, $test$plusargs("random_flow") != 0, 1'b0);
       end
-      "stop": run_stop();
+      "stop": begin
+        run_stop();
+        run_frame_event();
+      end
       "core_reset": run_core_reset();
       "bus_reset": run_bus_reset();
       "ahb": run_ahb();

@@ -162,11 +162,13 @@ Open:
   timing and leave out the clk-hclk bounds ("Topaz-ISP pixel cluster
   integration notes", "Hand-off views");
 - mutant survivors: the cluster's draw leaves one of 30 (a synchronizer
-  stage stuck at 1 in `topaz_sync2.sv`, whose reason is in tb/README.rst); the
-  tile's draw leaves two of 30 (`topaz_nbr_lines.sv` line 67,
-  `topaz_seq.sv` line 150) and two of 20 control mutants
-  (`topaz_tile_regs.sv` line 224, `topaz_nbr_window.sv` line 141), which have
-  no better test yet;
+  stage stuck at 1 in `topaz_sync2.sv`) and the tile's default draw one of 20
+  control mutants (`topaz_tile_regs.sv` line 224), both with their reasons in
+  tb/README.rst, after the bench gained a line rate, a tall frame and a frame
+  event case for the tile's other three; the tile's draw with seed 2 leaves
+  one of 30 and two of 20 (`topaz_nbr_input.sv` line 44, `topaz_pe_lsu.sv`
+  line 135, `topaz_nbr_window.sv` line 141), which have no better test or
+  reason yet;
 - the deeper register trees of the new trunk cost 2.6% more clock-network
   power in the top than before (runs/trunk-1.rst);
 - the SRAM views are typical-only, so timing through the SRAMs, power and IR

@@ -22,7 +22,7 @@ was frozen at 43f51c1 and changed once since, at c989c48, for the cases T1 to
 T5 of the design review (stopping and rerouting tiles of a fork, dummy
 pixels), and is frozen at that commit.
 
-This commit is release 1.0 (tag `release-1.0`): the design of commit 78a1743
+Release 1.0 is commit d8a2e44 (tag `release-1.0`): the design of commit 78a1743
 in both revisions at both levels, with `signoff run --release` ending
 `SIGNOFF PASS` for topaz_tile, topaz_cluster, topaz_tile_b0 and
 topaz_cluster_b0 on the committed record of the clean run

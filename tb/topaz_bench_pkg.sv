@@ -350,9 +350,27 @@ package topaz_bench_pkg;
       return encode_r(0, 3, rd, rs1, rs2);
     endfunction
 
-    static function logic [31:0] op_sw(int rs2, int rs1, int imm);
+    static function logic [31:0] encode_s(int funct3, int rs2, int rs1, int imm);
       logic [31:0] value;
-      value = {imm[11:5], rs2[4:0], rs1[4:0], 3'b010, imm[4:0], 7'b0100011};
+      value = {imm[11:5], rs2[4:0], rs1[4:0], funct3[2:0], imm[4:0], 7'b0100011};
+      return value;
+    endfunction
+
+    static function logic [31:0] op_sb(int rs2, int rs1, int imm);
+      return encode_s(0, rs2, rs1, imm);
+    endfunction
+
+    static function logic [31:0] op_sh(int rs2, int rs1, int imm);
+      return encode_s(1, rs2, rs1, imm);
+    endfunction
+
+    static function logic [31:0] op_sw(int rs2, int rs1, int imm);
+      return encode_s(2, rs2, rs1, imm);
+    endfunction
+
+    static function logic [31:0] op_lui(int rd, int upper);
+      logic [31:0] value;
+      value = {upper[19:0], rd[4:0], 7'b0110111};
       return value;
     endfunction
 

@@ -1330,6 +1330,92 @@ module topaz_cluster_tb;
     hclk_period_ns = 0.5 * hclk_period_ns;
   endtask
 
+  // rst_n while tile 0 runs a kernel of scratchpad byte and halfword stores. The scratchpads keep their
+  // contents through rst_n, so every word must afterwards hold its old value or the value that its store
+  // merges, whichever side of the reset the store fell on.
+  task automatic run_core_reset_stores();
+    localparam int KERNEL_START = 64;
+    localparam int STORES = 8;
+    localparam int FIRST_WORD = 32;
+    localparam logic [31:0] STORE_DATA = 32'hC3A5B63C;
+    int lanes[STORES] = '{0, 2, 1, 0, 2, 3, 2, 3};
+    bit halves[STORES] = '{0, 1, 0, 1, 0, 0, 1, 0};
+    logic [31:0] nop;
+    logic [31:0] old_value[STORES];
+    logic [31:0] merged[STORES];
+    logic [31:0] value;
+    int address;
+    int frame;
+    int stored;
+
+    bench::phase = "core reset in scratchpad stores: setup";
+    reset_both();
+    nop = 32'h00000013;
+    bus::write_ok(tile_address(0, 'h200 + 2 * KERNEL_START), frames::op_lui(1, STORE_DATA[31:12] + STORE_DATA[11]));
+    bus::write_ok(tile_address(0, 'h201 + 2 * KERNEL_START), nop);
+    bus::write_ok(tile_address(0, 'h202 + 2 * KERNEL_START), frames::op_addi(1, 1, int'(STORE_DATA[11:0])));
+    bus::write_ok(tile_address(0, 'h203 + 2 * KERNEL_START), nop);
+    for (int store = 0; store < STORES; store++) begin
+      address = 4 * (FIRST_WORD + store) + lanes[store];
+      bus::write_ok(tile_address(0, 'h204 + 2 * (KERNEL_START + 2 * store)),
+                    halves[store] ? frames::op_sh(1, 0, address) : frames::op_sb(1, 0, address));
+      bus::write_ok(tile_address(0, 'h205 + 2 * (KERNEL_START + 2 * store)), nop);
+      bus::write_ok(tile_address(0, 'h206 + 2 * (KERNEL_START + 2 * store)), nop);
+      bus::write_ok(tile_address(0, 'h207 + 2 * (KERNEL_START + 2 * store)), nop);
+      old_value[store] = 32'h1E2D3C4B ^ (32'h01010101 * store);
+      merged[store] = old_value[store];
+      if (halves[store])
+        merged[store][8 * lanes[store] +: 16] = STORE_DATA[15:0];
+      else
+        merged[store][8 * lanes[store] +: 8] = STORE_DATA[7:0];
+    end
+    bus_run();
+    frame = 0;
+
+    for (int phase = 0; phase < 12; phase++) begin
+      bench::phase = $sformatf("core reset in scratchpad stores at phase %0d", phase);
+      for (int element = 0; element < ELEMENTS; element++)
+        for (int store = 0; store < STORES; store++)
+          bus::write_ok(tile_address(0, 'h400 + 'h100 * element + FIRST_WORD + store), old_value[store]);
+      frames::configure_tile(0, KIND_PLUS_ONE, 1'b0, 24, 6);
+      bus::write_ok(tile_address(0, REG_PIXEL_START), KERNEL_START);
+      bus::write_ok(tile_address(0, REG_PIXEL_LENGTH), 2 + 2 * STORES);
+      frames::set_route(0, 1);
+      frames::start_tile(0);
+      bus_run();
+      frames::queue_frame(24, 6, frame++);
+      release_input(-1);
+      while (input_position < 60)
+        @(posedge clk);
+      wait_clk(phase);
+      #0.2ns;
+      rst_n = 1'b0;
+      input_stop = 1'b1;
+      wait_clk(12);
+      #0.1ns;
+      rst_n = 1'b1;
+      stream_clear();
+      input_stop = 1'b0;
+      bus::poll_until(ADDRESS_CROSS_STATUS, 1, 0, 200);
+      for (int element = 0; element < ELEMENTS; element++)
+        for (int store = 0; store < STORES; store++)
+          bus::read_save(tile_address(0, 'h400 + 'h100 * element + FIRST_WORD + store), STORES * element + store);
+      bus_run();
+      stored = 0;
+      for (int element = 0; element < ELEMENTS; element++)
+        for (int store = 0; store < STORES; store++) begin
+          value = saved_data[STORES * element + store];
+          if (value == merged[store])
+            stored++;
+          else if (value != old_value[store])
+            bench::error($sformatf("scratchpad word %0d of element %0d holds 0x%08h after rst_n, expected 0x%08h or 0x%08h",
+                                   FIRST_WORD + store, element, value, old_value[store], merged[store]));
+        end
+      bench::say($sformatf("rst_n in scratchpad stores at phase %0d: %0d of %0d words stored", phase, stored,
+                           STORES * ELEMENTS));
+    end
+  endtask
+
   // hresetn alone
 
   logic [15:0] snapshot_address[40];
@@ -2772,7 +2858,10 @@ module topaz_cluster_tb;
         run_stop();
         run_frame_event();
       end
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_core_reset_stores();
+      end
       "bus_reset": run_bus_reset();
       "ahb": run_ahb();
       "streams": run_streams();

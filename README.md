@@ -166,9 +166,10 @@ Open:
   control mutants (`topaz_tile_regs.sv` line 224), both with their reasons in
   tb/README.rst, after the bench gained a line rate, a tall frame and a frame
   event case for the tile's other three; the tile's draw with seed 2 leaves
-  one of 30 and two of 20 (`topaz_nbr_input.sv` line 44, `topaz_pe_lsu.sv`
-  line 135, `topaz_nbr_window.sv` line 141), which have no better test or
-  reason yet;
+  one of 30 and one of 20 (`topaz_nbr_input.sv` line 44 and
+  `topaz_nbr_window.sv` line 141), neither of which can change a port, with
+  their reasons in the same notes, after scratchpad stores across a core
+  reset caught the third (`topaz_pe_lsu.sv` line 135);
 - the deeper register trees of the new trunk cost 2.6% more clock-network
   power in the top than before (runs/trunk-1.rst);
 - the SRAM views are typical-only, so timing through the SRAMs, power and IR

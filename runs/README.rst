@@ -317,3 +317,14 @@ with ideal clocks. The records below the table give the cause and the fix.
      - 0
      - 22,785 and 166,177 um2
      - release-1.0.rst
+   * - bench-2
+     - 99c4896
+     - tile, cluster
+     - A0 and B0 sign-off with the new bench
+     - +44.7, +98.6 (A0); +44.7, +98.4 (B0)
+     - 0
+     - +12.5, +12.5 (A0); +7.8, +7.5 (B0)
+     - 0
+     - 0
+     - tile mutants 30 of 30, 19 of 20
+     - bench-2.rst

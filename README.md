@@ -58,7 +58,7 @@ SS with 5% OCV unless a corner is named.
 | about 180,000 placed cells (plan corrected to 219,000) | 32,646 | 215,141 in all | placed-cell check |
 | 42 SRAMs | 7 | 42 | sign-off |
 | coverage 90% of lines and branches | 100%, 99.8% | 99.8%, 99.6% | sign-off coverage |
-| mutants 26 of 30 and 14 of 20 caught | 28, 18 | 29, 20 | sign-off mutants |
+| mutants 26 of 30 and 14 of 20 caught | 28, 18 (30, 19 with the bench after release 1.0) | 29, 20 | sign-off mutants, runs/bench-2.rst |
 | planted faults caught | | 5 of 5 | sign-off faults |
 | no control output unknown after reset | | 67 outputs, none unknown | four-state reset check |
 | scan shift through every chain | 4 chains | 32 chains | scan shift check |
@@ -149,7 +149,11 @@ Closed:
   (runs/release-1.0.rst);
 - the full sign-off of A0 and B0 at the tile and the cluster in one clean run,
   and the own checks listed in [checks/README.rst](checks/README.rst);
-- the design review's cases T1 to T6, each with its test.
+- the design review's cases T1 to T6, each with its test;
+- after release 1.0, four bench cases on tile 0 (first-line rate, a 70-line
+  frame, the frame event after a long frame kernel, scratchpad stores across a
+  core reset) for the tile's mutant survivors, and the four configurations
+  signed off again with them at 99c4896 (runs/bench-2.rst).
 
 Open:
 

@@ -1,7 +1,7 @@
 # checks of every landing, in the order of their cost
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-checks
+.PHONY: ci ci-model ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-barred-cells ci-checks
 
 ci: ci-model ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-checks
 	@echo "ci: every step passed"
@@ -25,7 +25,11 @@ ci-early: ci-flow
 	signoff run signoff/topaz_tile.toml --early $(FLOW_WORK)/topaz_tile/placed.def --out $(CI_OUT)/topaz_tile-early
 	signoff run signoff/topaz_cluster.toml --early $(FLOW_WORK)/topaz_cluster/placed.def --out $(CI_OUT)/topaz_cluster-early
 
-ci-floorplan: ci-flow check-floorplan check-floorplan-bad
+ci-floorplan: ci-flow check-floorplan check-floorplan-bad ci-barred-cells
+
+# the placed netlists of both levels against the flow's barred masters
+ci-barred-cells: ci-flow
+	$(MAKE) --no-print-directory check-barred-cells CHECK_STAGE=placed CHECKS_WORK=$(CI_OUT)/checks-placed
 
 # the project's own sign-off scripts, each on its bad input
 ci-checks: own-checks-selftest

@@ -21,6 +21,8 @@ CHECK_TILE_WORK ?= $(FLOW_WORK)/topaz_tile
 CHECK_CLUSTER_WORK ?= $(FLOW_WORK)/topaz_cluster
 CHECK_TILE_DEF ?= $(CHECK_TILE_WORK)/$(CHECK_STAGE).def
 CHECK_CLUSTER_DEF ?= $(CHECK_CLUSTER_WORK)/$(CHECK_STAGE).def
+CHECK_TILE_NETLIST ?= $(CHECK_TILE_WORK)/$(CHECK_STAGE).v
+CHECK_CLUSTER_NETLIST ?= $(CHECK_CLUSTER_WORK)/$(CHECK_STAGE).v
 CHECK_TILE_LEF ?= $(CHECK_TILE_WORK)/abstract/topaz_tile.lef
 CHECK_TILE_REPORT ?= $(CHECK_TILE_WORK)/report
 CHECK_CLUSTER_REPORT ?= $(CHECK_CLUSTER_WORK)/report
@@ -56,7 +58,7 @@ $(CHECKS_WORK)/topaz_cluster_flat.dump: $(CHECK_TILE_WORK)/final.def $(CHECK_CLU
 	$(timing_dump)
 
 .PHONY: own-checks own-checks-layout own-checks-b0 check-eco-changes own-checks-selftest check-flat-timing check-clock-tree check-clock-transition
-.PHONY: check-utilization check-hold-buffers check-slvt-share check-placed-cells
+.PHONY: check-utilization check-hold-buffers check-slvt-share check-placed-cells check-barred-cells
 
 # each check keeps its output in build/checks/NAME.log and fails on a miss, and make -k runs the rest
 check_run = @mkdir -p $(CHECKS_WORK); status=0; $(2) > $(CHECKS_WORK)/$(1).log 2>&1 || status=$$?; \
@@ -64,7 +66,7 @@ check_run = @mkdir -p $(CHECKS_WORK); status=0; $(2) > $(CHECKS_WORK)/$(1).log 2
 
 own-checks: own-checks-layout check-xprop-reset
 own-checks-layout: check-flat-timing check-clock-tree check-clock-transition check-utilization check-hold-buffers \
-  check-slvt-share check-placed-cells scan-shift
+  check-slvt-share check-placed-cells check-barred-cells scan-shift
 
 # the layout checks on the B0 layouts, with the B0 constraints
 own-checks-b0: eco
@@ -104,6 +106,11 @@ check-slvt-share: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF)
 check-placed-cells: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF)
 	$(call check_run,placed_cells,python3 checks/placed_cells.py --tile-def $< --cluster-def $(word 2,$^) --block topaz_tile $(CHECK_LEFS))
 
+# the netlist of each stage is written with its DEF, and the barred masters are the flow's own list
+check-barred-cells: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF)
+	$(call check_run,barred_cells,python3 checks/barred_cells.py --barred '$(FLOW_DONT_USE)' \
+	  --netlist topaz_tile=$(CHECK_TILE_NETLIST) --netlist topaz_cluster=$(CHECK_CLUSTER_NETLIST))
+
 # every check on its bad input: a miss must end with exit code 1 and an input that can't be read with 2,
 # each with the line that tells why
 CHECK_CASES := tests/cases/checks
@@ -142,5 +149,7 @@ own-checks-selftest: $(CHECK_SELFTEST_WORK)/topaz_tile.dump $(CHECK_SELFTEST_WOR
 	$(call expect_exit,1,hold_buffers,python3 checks/hold_buffers.py --def topaz_tile=$(CHECK_CASE_LAYOUT)/tile.def --def topaz_cluster=$(CHECK_CASE_LAYOUT)/cluster.def $(CHECK_CASE_LEFS),topaz_tile hold buffers .*: MISS$$)
 	$(call expect_exit,1,slvt_share,python3 checks/slvt_share.py --def topaz_tile=$(CHECK_CASE_LAYOUT)/tile.def $(CHECK_CASE_LEFS),SLVT .*: MISS$$)
 	$(call expect_exit,1,eco_changes,python3 checks/eco_changes.py --level topaz_tile --start $(CHECK_CASE_LAYOUT)/tile.def --final $(CHECK_CASE_LAYOUT)/tile_eco.def $(CHECK_CASE_LEFS),macros and taps changed 1 of 1 .*: MISS$$)
+	$(call expect_exit,1,barred_cells,python3 checks/barred_cells.py --barred '$(FLOW_DONT_USE)' --netlist topaz_tile=$(CHECK_CASES)/netlist/tile.v,topaz_tile barred cells that synthesis or a repair chose 1 (1 master). target 0: MISS$$)
+	$(call expect_exit,2,barred_cells_broken,python3 checks/barred_cells.py --barred '$(FLOW_DONT_USE)' --netlist topaz_tile=$(CHECK_CASES)/netlist/broken.v,unreadable statement at always)
 	$(call expect_exit,2,placed_cells,python3 checks/placed_cells.py --tile-def $(CHECK_CASE_LAYOUT)/short.def --cluster-def $(CHECK_CASE_LAYOUT)/cluster.def --block topaz_tile $(CHECK_CASE_LEFS),COMPONENTS declares)
 	@echo "own-checks-selftest: every check fails on its bad input"

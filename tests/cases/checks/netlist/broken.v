@@ -1,0 +1,7 @@
+module topaz_tile (clk, d, q);
+  input clk;
+  input d;
+  output reg q;
+
+  always @(posedge clk) q <= d;
+endmodule

@@ -58,7 +58,8 @@ $(CHECKS_WORK)/topaz_cluster_flat.dump: $(CHECK_TILE_WORK)/final.def $(CHECK_CLU
 	$(timing_dump)
 
 .PHONY: own-checks own-checks-layout own-checks-b0 check-eco-changes own-checks-selftest check-flat-timing check-clock-tree check-clock-transition
-.PHONY: check-utilization check-hold-buffers check-slvt-share check-placed-cells check-barred-cells
+.PHONY: check-utilization check-hold-buffers check-slvt-share check-placed-cells check-barred-cells check-spare-cells
+.PHONY: check-spare-changes
 
 # each check keeps its output in build/checks/NAME.log and fails on a miss, and make -k runs the rest
 check_run = @mkdir -p $(CHECKS_WORK); status=0; $(2) > $(CHECKS_WORK)/$(1).log 2>&1 || status=$$?; \
@@ -66,7 +67,7 @@ check_run = @mkdir -p $(CHECKS_WORK); status=0; $(2) > $(CHECKS_WORK)/$(1).log 2
 
 own-checks: own-checks-layout check-xprop-reset
 own-checks-layout: check-flat-timing check-clock-tree check-clock-transition check-utilization check-hold-buffers \
-  check-slvt-share check-placed-cells check-barred-cells scan-shift
+  check-slvt-share check-placed-cells check-barred-cells check-spare-cells scan-shift
 
 # the layout checks on the B0 layouts, with the B0 constraints
 own-checks-b0: eco
@@ -75,7 +76,7 @@ own-checks-b0: eco
 	  SCAN_TILE_WORK=$(FLOW_WORK)/topaz_tile_b0 SCAN_CLUSTER_WORK=$(FLOW_WORK)/topaz_cluster_b0 \
 	  CHECK_TILE_SDC=constraints/topaz_tile_b0.func.sdc CHECK_TILE_SHIFT_SDC=constraints/topaz_tile_b0.shift.sdc \
 	  CHECK_CLUSTER_SDC=constraints/topaz_cluster_b0.func.sdc CHECK_CLUSTER_SHIFT_SDC=constraints/topaz_cluster_b0.shift.sdc
-	$(MAKE) --no-print-directory check-eco-changes CHECKS_WORK=build/checks-b0 \
+	$(MAKE) --no-print-directory check-eco-changes check-spare-changes CHECKS_WORK=build/checks-b0 \
 	  CHECK_TILE_WORK=$(FLOW_WORK)/topaz_tile_b0 CHECK_CLUSTER_WORK=$(FLOW_WORK)/topaz_cluster_b0
 
 # cells that the ECO added, resized, moved and removed against the A0 layouts
@@ -84,6 +85,13 @@ check-eco-changes: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF) $(FLOW_WORK)/topaz_til
 	  --start $(FLOW_WORK)/topaz_tile/final.def --final $< $(CHECK_LEFS))
 	$(call check_run,eco_changes_cluster,python3 checks/eco_changes.py --level topaz_cluster \
 	  --start $(FLOW_WORK)/topaz_cluster/final.def --final $(word 2,$^) $(CHECK_LEFS))
+
+# spare cells that the ECO moved, changed or connected against the A0 layouts
+check-spare-changes: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF) $(FLOW_WORK)/topaz_tile/final.def $(FLOW_WORK)/topaz_cluster/final.def
+	$(call check_run,spare_changes_tile,python3 checks/spare_changes.py --level topaz_tile \
+	  --start $(FLOW_WORK)/topaz_tile/final.def --final $<)
+	$(call check_run,spare_changes_cluster,python3 checks/spare_changes.py --level topaz_cluster \
+	  --start $(FLOW_WORK)/topaz_cluster/final.def --final $(word 2,$^))
 
 check-flat-timing: $(CHECKS_WORK)/topaz_tile.dump $(CHECKS_WORK)/topaz_cluster_flat.dump
 	$(call check_run,flat_timing,python3 checks/flat_timing.py --tile-dump $< --cluster-dump $(word 2,$^))
@@ -110,6 +118,10 @@ check-placed-cells: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF)
 check-barred-cells: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF)
 	$(call check_run,barred_cells,python3 checks/barred_cells.py --barred '$(FLOW_DONT_USE)' \
 	  --netlist topaz_tile=$(CHECK_TILE_NETLIST) --netlist topaz_cluster=$(CHECK_CLUSTER_NETLIST))
+
+check-spare-cells: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF)
+	$(call check_run,spare_cells,python3 checks/spare_cells.py --tile-def $< --cluster-def $(word 2,$^) \
+	  --block topaz_tile --registers u_ahb_slave $(CHECK_LEFS))
 
 # every check on its bad input: a miss must end with exit code 1 and an input that can't be read with 2,
 # each with the line that tells why
@@ -151,5 +163,9 @@ own-checks-selftest: $(CHECK_SELFTEST_WORK)/topaz_tile.dump $(CHECK_SELFTEST_WOR
 	$(call expect_exit,1,eco_changes,python3 checks/eco_changes.py --level topaz_tile --start $(CHECK_CASE_LAYOUT)/tile.def --final $(CHECK_CASE_LAYOUT)/tile_eco.def $(CHECK_CASE_LEFS),macros and taps changed 1 of 1 .*: MISS$$)
 	$(call expect_exit,1,barred_cells,python3 checks/barred_cells.py --barred '$(FLOW_DONT_USE)' --netlist topaz_tile=$(CHECK_CASES)/netlist/tile.v,topaz_tile barred cells that synthesis or a repair chose 1 (1 master). target 0: MISS$$)
 	$(call expect_exit,2,barred_cells_broken,python3 checks/barred_cells.py --barred '$(FLOW_DONT_USE)' --netlist topaz_tile=$(CHECK_CASES)/netlist/broken.v,unreadable statement at always)
+	$(call expect_exit,1,spare_cells_tile,python3 checks/spare_cells.py --tile-def $(CHECK_CASE_LAYOUT)/spare_tile.def $(CHECK_CASE_LEFS),spare pins off their group.s tie net 1 (spare_g00_xor0/B on data). target 0: MISS$$)
+	$(call expect_exit,1,spare_cells_fixed,python3 checks/spare_cells.py --tile-def $(CHECK_CASE_LAYOUT)/spare_tile.def $(CHECK_CASE_LEFS),spare cells not FIXED 1 (spare_g00_nor1 PLACED). target 0: MISS$$)
+	$(call expect_exit,1,spare_cells_cluster,python3 checks/spare_cells.py --cluster-def $(CHECK_CASE_LAYOUT)/spare_cluster.def --block topaz_tile --registers u_ahb_slave $(CHECK_CASE_LEFS),u_tile1: groups in its half of the spine 0. .*: MISS$$)
+	$(call expect_exit,1,spare_changes,python3 checks/spare_changes.py --level topaz_tile --start $(CHECK_CASE_LAYOUT)/spare_tile.def --final $(CHECK_CASE_LAYOUT)/spare_tile_eco.def,spare connections changed 1 (spare_g00_inv1/Y no net to out). target 0: MISS$$)
 	$(call expect_exit,2,placed_cells,python3 checks/placed_cells.py --tile-def $(CHECK_CASE_LAYOUT)/short.def --cluster-def $(CHECK_CASE_LAYOUT)/cluster.def --block topaz_tile $(CHECK_CASE_LEFS),COMPONENTS declares)
 	@echo "own-checks-selftest: every check fails on its bad input"

@@ -46,21 +46,30 @@ def read_file(path):
     return file
 
 
-# size and class of every LEF macro, and the height of every site
+# size, class and pin directions of every LEF macro, and the height of every site
 def read_lef(paths):
     masters = {}
     sites = {}
     for path in paths:
         kind = None
         name = None
+        pin = None
         for number, line in enumerate(read_file(path).read_text().splitlines(), 1):
             words = line.split()
             if not words:
                 continue
             if words[0] in ("MACRO", "SITE") and len(words) == 2:
                 kind, name = words
-                entry = {"size": None, "class": None}
+                pin = None
+                entry = {"size": None, "class": None, "pins": {}}
                 (masters if kind == "MACRO" else sites)[name] = entry
+            elif name and kind == "MACRO" and words[0] == "PIN" and len(words) == 2:
+                pin = words[1]
+                entry["pins"][pin] = {"direction": None, "use": None}
+            elif pin and words[0] in ("DIRECTION", "USE") and len(words) >= 2:
+                entry["pins"][pin][words[0].lower()] = words[1]
+            elif pin and words[0] == "END" and len(words) == 2 and words[1] == pin:
+                pin = None
             elif name and words[0] == "SIZE":
                 if len(words) < 4 or words[2] != "BY":
                     raise CannotRun(f"{path}:{number}: unreadable SIZE")
@@ -147,6 +156,59 @@ def read_def(path):
     if declared != len(design["components"]):
         raise CannotRun(f"{path}: COMPONENTS declares {declared} and lists {len(design['components'])}")
     return design
+
+
+# pins of every net in the NETS section, as (instance, pin) with PIN for a port, whose count must
+# agree with the section's head
+def read_nets(path):
+    nets = {}
+    declared = None
+    name = None
+    words = []
+    with open(read_file(path)) as lines:
+        for number, line in enumerate(lines, 1):
+            text = line.strip()
+            if declared is None:
+                if text.startswith("NETS "):
+                    match = re.match(r"NETS\s+(\d+)\s*;$", text)
+                    if not match:
+                        raise CannotRun(f"{path}:{number}: unreadable NETS head")
+                    declared = int(match.group(1))
+                continue
+            if text.startswith("END NETS"):
+                if name is not None:
+                    raise CannotRun(f"{path}:{number}: net {name} not ended")
+                break
+            if name is None:
+                if not text.startswith("- "):
+                    continue
+                head = text.split()
+                name = head[1]
+                words = head[2:]
+            else:
+                words += text.split()
+
+            # the pins come first, and the net's options and wiring after the first + or ;
+            end = next((index for index, word in enumerate(words) if word in ("+", ";")), None)
+            if end is None:
+                continue
+            pins = []
+            index = 0
+            while index < end:
+                close = next((later for later in range(index, end) if words[later] == ")"), None)
+                if words[index] != "(" or close is None or close < index + 3:
+                    raise CannotRun(f"{path}:{number}: unreadable pins of net {name}")
+                pins.append((words[index + 1], words[index + 2]))
+                index = close + 1
+            if name in nets:
+                raise CannotRun(f"{path}:{number}: net {name} listed twice")
+            nets[name] = pins
+            name = None
+    if declared is None:
+        raise CannotRun(f"{path}: no NETS section")
+    if declared != len(nets):
+        raise CannotRun(f"{path}: NETS declares {declared} and lists {len(nets)}")
+    return nets
 
 
 def core_area(design, sites):

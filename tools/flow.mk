@@ -51,7 +51,7 @@ $(call flow_results,$(1))/1_synth.odb: $(call flow_stamps,$(1))/1_synth.sha
 
 $(eval $(call flow_stage,$(1),2_1_floorplan,$(call flow_results,$(1))/1_synth.odb,$(FLOORPLAN_INPUTS_$(1))))
 $(eval $(call flow_stage,$(1),2_2_floorplan_macro,$(call flow_results,$(1))/2_1_floorplan.odb,$(MACRO_INPUTS_$(1))))
-$(eval $(call flow_stage,$(1),2_3_floorplan_tapcell,$(call flow_results,$(1))/2_2_floorplan_macro.odb,))
+$(eval $(call flow_stage,$(1),2_3_floorplan_tapcell,$(call flow_results,$(1))/2_2_floorplan_macro.odb,$(TAPCELL_INPUTS_$(1))))
 $(eval $(call flow_stage,$(1),2_4_floorplan_pdn,$(call flow_results,$(1))/2_3_floorplan_tapcell.odb,$(PDN_INPUTS_$(1)),do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call flow_stage,$(1),3_1_place_gp_skip_io,$(call flow_results,$(1))/2_4_floorplan_pdn.odb,))
 $(eval $(call flow_stage,$(1),3_2_place_iop,$(call flow_results,$(1))/3_1_place_gp_skip_io.odb,))

@@ -19,9 +19,10 @@ views_files = $(addprefix $(call views_dir,$(1),$(2))/,$(1).gds $(1).lef $(1).v 
 
 # GDS and constraints of level $(1) at revision $(2), and the read-backs of its views
 define views_level
-$(call views_dir,$(1),$(2))/$(1).gds: $(call views_gds,$(1),$(2))
+$(call views_dir,$(1),$(2))/$(1).gds: $(call views_gds,$(1),$(2)) flow/gds_dates.py
 	@mkdir -p $$(@D)
 	cp $$< $$@
+	python3 flow/gds_dates.py --check $$@
 
 # a B0 file sources its A0 file, which the copy holds in its place
 $(call views_dir,$(1),$(2))/$(1).%.sdc: $(call views_constraints,$(1),$(2),%) constraints/$(1).%.sdc
@@ -104,7 +105,7 @@ views: views-a0 views-b0
 	  sed -n "s|^readback: clock|$$log: clock|p" $$log; done
 
 # each read-back once on a bad copy of the A0 tile's views: a LEF without a pin, a GDS past its
-# outline with an empty child cell, and a SPEF without some nets
+# outline with an empty child cell and dated headers, and a SPEF without some nets
 VIEWS_BAD := $(VIEWS_DIR)/selftest
 VIEWS_GOOD := $(call views_dir,topaz_tile,A0)
 views-selftest: $(call views_files,topaz_tile,A0)
@@ -118,6 +119,8 @@ views-selftest: $(call views_files,topaz_tile,A0)
 	python3 flow/pin_order.py --lef $(VIEWS_BAD)/topaz_tile.lef --macro topaz_tile --out $(VIEWS_BAD)/pin_order.csv
 	! diff -q doc/pin_order_topaz_tile.csv $(VIEWS_BAD)/pin_order.csv
 	$(PYTHON_EXE) tests/views/bad_views.py grow-gds $(VIEWS_GOOD)/topaz_tile.gds $(VIEWS_BAD)/topaz_tile.gds
+	! python3 flow/gds_dates.py --check $(VIEWS_BAD)/topaz_tile.gds > $(VIEWS_BAD)/gds_dates.log
+	grep "headers carry a date" $(VIEWS_BAD)/gds_dates.log
 	! $(PYTHON_EXE) flow/gds_readback.py --gds $(VIEWS_BAD)/topaz_tile.gds --lef $(VIEWS_GOOD)/topaz_tile.lef --macro topaz_tile \
 	  --allow-empty '$(VIEWS_GDS_EMPTY)' > $(VIEWS_BAD)/readback_gds.log 2>&1
 	grep "is not the LEF outline" $(VIEWS_BAD)/readback_gds.log
@@ -127,4 +130,4 @@ views-selftest: $(call views_files,topaz_tile,A0)
 	  READBACK_SDC=$(VIEWS_GOOD)/topaz_tile.func.sdc READBACK_PINS=doc/pin_order_topaz_tile.csv READBACK_LIBS="$(FLAT_SLOW_LIBS)" \
 	  sta -no_splash -exit flow/scripts/readback_netlist.tcl > $(VIEWS_BAD)/readback_netlist.log 2>&1
 	grep "the SPEF misses [0-9]* nets" $(VIEWS_BAD)/readback_netlist.log
-	@echo "views-selftest: the bad LEF, pin table, GDS and SPEF are refused"
+	@echo "views-selftest: the bad LEF, pin table, GDS, GDS dates and SPEF are refused"

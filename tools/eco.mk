@@ -46,8 +46,10 @@ $(call b0_work,$(1))/report/$(1).rpt: $(call b0_results,$(1))/6_final.odb flow/s
 	$$(call b0_call,$(1)) run RUN_SCRIPT=flow/scripts/level_report.tcl RUN_LOG_NAME_STEM=level_report \
 	  REPORT_DB=$$< REPORT_DIR=$$(@D) > $$(@D)/level_report.log 2>&1 || { tail -20 $$(@D)/level_report.log; exit 1; }
 
-$(call b0_work,$(1))/final.gds: $(call b0_work,$(1))/final.def $(2)
+# dates set to zero as for A0
+$(call b0_work,$(1))/final.gds: $(call b0_work,$(1))/final.def $(2) flow/gds_dates.py
 	$$(call b0_call,$(1)) do-gds > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	python3 flow/gds_dates.py $(call b0_results,$(1))/6_1_merged.gds $(call b0_results,$(1))/6_final.gds
 	cp $(call b0_results,$(1))/6_final.gds $$@
 endef
 

@@ -88,8 +88,11 @@ $(FLOW_WORK)/$(1)/report/$(1).rpt: $(call flow_results,$(1))/6_final.odb flow/sc
 	  REPORT_DB=$$< REPORT_DIR=$$(@D) > $$(@D)/level_report.log 2>&1 || { tail -20 $$(@D)/level_report.log; exit 1; }
 
 # GDS merged by KLayout with the cells' and blocks' own GDS
-$(FLOW_WORK)/$(1)/final.gds: $(FLOW_WORK)/$(1)/final.def $(GDS_INPUTS_$(1))
+# the writer puts the time of writing into every library and structure header, so the dates are
+# set to zero to give two builds of one commit the same bytes
+$(FLOW_WORK)/$(1)/final.gds: $(FLOW_WORK)/$(1)/final.def $(GDS_INPUTS_$(1)) flow/gds_dates.py
 	$$(call flow_call,$(1)) do-gds > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	python3 flow/gds_dates.py $(call flow_results,$(1))/6_1_merged.gds $(call flow_results,$(1))/6_final.gds
 	cp $(call flow_results,$(1))/6_final.gds $$@
 endef
 

@@ -14,22 +14,22 @@ SHIFT_SDC_topaz_cluster ?= constraints/topaz_cluster.shift.sdc
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # scripts each stage reads
-FLOORPLAN_INPUTS_topaz_tile := flow/scripts/tile_pins.tcl flow/scripts/scan_swap.tcl
+FLOORPLAN_INPUTS_topaz_tile := flow/scripts/tile_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/legal_cells.tcl
 MACRO_INPUTS_topaz_tile := flow/scripts/tile_macros.tcl
 PDN_INPUTS_topaz_tile := flow/scripts/tile_pdn.tcl
 PLACE_INPUTS_topaz_tile := flow/scripts/global_place_done.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl
 REPORT_INPUTS_topaz_tile := flow/scripts/place_report.tcl
-ROUTE_INPUTS_topaz_tile := flow/scripts/route_done.tcl $(SDC_topaz_tile) $(SHIFT_SDC_topaz_tile)
-CTS_INPUTS_topaz_tile := flow/scripts/tile_clock.tcl flow/scripts/clock_util.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_done.tcl flow/scripts/clock_report.tcl flow/scripts/clock_stages.tcl
+ROUTE_INPUTS_topaz_tile := flow/scripts/route_done.tcl flow/scripts/legal_cells.tcl $(SDC_topaz_tile) $(SHIFT_SDC_topaz_tile)
+CTS_INPUTS_topaz_tile := flow/scripts/tile_clock.tcl flow/scripts/legal_cells.tcl flow/scripts/clock_util.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_done.tcl flow/scripts/clock_report.tcl flow/scripts/clock_stages.tcl
 
-FLOORPLAN_INPUTS_topaz_cluster := flow/scripts/cluster_pins.tcl flow/scripts/scan_swap.tcl
+FLOORPLAN_INPUTS_topaz_cluster := flow/scripts/cluster_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/legal_cells.tcl
 MACRO_INPUTS_topaz_cluster := flow/scripts/cluster_tiles.tcl
 PDN_INPUTS_topaz_cluster := flow/scripts/cluster_pdn.tcl
 PLACE_INPUTS_topaz_cluster := flow/scripts/global_place_done.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl
 REPORT_INPUTS_topaz_cluster := flow/scripts/place_report.tcl
 GRT_INPUTS_topaz_cluster := flow/scripts/cluster_route_layers.tcl
-ROUTE_INPUTS_topaz_cluster := flow/scripts/route_done.tcl $(SDC_topaz_cluster) $(SHIFT_SDC_topaz_cluster)
-CTS_INPUTS_topaz_cluster := flow/scripts/cluster_clock.tcl flow/scripts/clock_util.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_done.tcl flow/scripts/clock_report.tcl flow/scripts/clock_stages.tcl
+ROUTE_INPUTS_topaz_cluster := flow/scripts/route_done.tcl flow/scripts/legal_cells.tcl $(SDC_topaz_cluster) $(SHIFT_SDC_topaz_cluster)
+CTS_INPUTS_topaz_cluster := flow/scripts/cluster_clock.tcl flow/scripts/legal_cells.tcl flow/scripts/clock_util.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_done.tcl flow/scripts/clock_report.tcl flow/scripts/clock_stages.tcl
 
 include tools/flow.mk
 

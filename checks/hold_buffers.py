@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import re
+from collections import Counter
 
 from common import classify, level_files, read_def, read_lef, run
 
@@ -26,6 +27,9 @@ def main(report):
         share = 100.0 * hold_area / cell_area
         report.say(f"{level}: {len(named)} buffers of the hold repair and {len(delay)} further delay cells, "
                    f"{hold_area:.1f} of {cell_area:.1f} um2 of standard cells ({path})")
+        kinds = Counter(component["master"] for component, _ in named + delay)
+        report.say(f"{level}: hold cells by kind " + (", ".join(f"{master} {count}" for master, count in sorted(kinds.items()))
+                                                     or "none"))
         report.judge(f"{level} hold buffers {share:.2f}% of the cell area, target under {HOLD_SHARE:.0f}%",
                      share < HOLD_SHARE)
     return report.finish()

@@ -358,6 +358,19 @@ Tiles route signals on M1 to M6, with power straps on M5 and M6 and power pins
 on M6. The top routes signals on M1 to M7 and carries power on M8 and M9, joined
 to the tile pins through M7.
 
+Cell use
+--------
+
+Every cell of either level is taken from the RVT, LVT and SLVT libraries of the
+slow corner, less the cells that the flow bars: drive strengths below x1 and the
+fractional ones (``*xp*``, ``*x1p*``, the HB delay cells among them), the
+integrated clock gates, and DFFHQx4, which has no scan twin. Synthesis, every
+repair and every buffer insertion of the flow and of the B0 ECO apply that list.
+The clock gates are the one deliberate use of a barred cell, since the RTL
+instantiates ICGx1 in each gate. Hold is therefore padded with ordinary buffers
+(BUFx2 and up), and the hold buffers must stay under 8% of the standard-cell
+area at each level.
+
 Power and IR drop
 -----------------
 

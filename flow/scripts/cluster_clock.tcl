@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] clock_util.tcl]
+source [file join [file dirname [info script]] legal_cells.tcl]
 set block [ord::get_db_block]
 
 # clock wires estimated on M6, where the trunk runs along the spine

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] clock_util.tcl]
+source [file join [file dirname [info script]] legal_cells.tcl]
 
 # hold against the extracted wires, since the tree's routed wires move the clock by some
 # picoseconds from the estimates that the earlier repairs used

@@ -21,6 +21,8 @@ export TILE_CHANNEL = 11.664
 export SPINE_HEIGHT = 28.08
 export FOOTPRINT_TCL = $(SCRIPTS)/cluster_pins.tcl
 export POST_FLOORPLAN_TCL = $(SCRIPTS)/scan_swap.tcl
+# the floorplan's repair sizes cells before any stage bars them
+export PRE_FLOORPLAN_TCL = $(SCRIPTS)/legal_cells.tcl
 
 # tiles and their keep-outs
 export MACRO_PLACEMENT_TCL = $(SCRIPTS)/cluster_tiles.tcl

@@ -20,6 +20,8 @@ export DIE_AREA = 0 0 181.872 125.28
 export CORE_AREA = 1.08 1.08 180.792 124.2
 export FOOTPRINT_TCL = $(SCRIPTS)/tile_pins.tcl
 export POST_FLOORPLAN_TCL = $(SCRIPTS)/scan_swap.tcl
+# the floorplan's repair sizes cells before any stage bars them
+export PRE_FLOORPLAN_TCL = $(SCRIPTS)/legal_cells.tcl
 
 # macros and their keep-outs
 export MACRO_PLACEMENT_TCL = $(SCRIPTS)/tile_macros.tcl

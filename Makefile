@@ -16,6 +16,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # scripts each stage reads
 FLOORPLAN_INPUTS_topaz_tile := flow/scripts/tile_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/legal_cells.tcl
 MACRO_INPUTS_topaz_tile := flow/scripts/tile_macros.tcl
+TAPCELL_INPUTS_topaz_tile := flow/scripts/spare_cells.tcl
 PDN_INPUTS_topaz_tile := flow/scripts/tile_pdn.tcl
 PLACE_INPUTS_topaz_tile := flow/scripts/global_place_done.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl
 REPORT_INPUTS_topaz_tile := flow/scripts/place_report.tcl
@@ -24,6 +25,7 @@ CTS_INPUTS_topaz_tile := flow/scripts/tile_clock.tcl flow/scripts/legal_cells.tc
 
 FLOORPLAN_INPUTS_topaz_cluster := flow/scripts/cluster_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/legal_cells.tcl
 MACRO_INPUTS_topaz_cluster := flow/scripts/cluster_tiles.tcl
+TAPCELL_INPUTS_topaz_cluster := flow/scripts/spare_cells.tcl
 PDN_INPUTS_topaz_cluster := flow/scripts/cluster_pdn.tcl
 PLACE_INPUTS_topaz_cluster := flow/scripts/global_place_done.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl
 REPORT_INPUTS_topaz_cluster := flow/scripts/place_report.tcl

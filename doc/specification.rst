@@ -371,6 +371,74 @@ instantiates ICGx1 in each gate. Hold is therefore padded with ordinary buffers
 (BUFx2 and up), and the hold buffers must stay under 8% of the standard-cell
 area at each level.
 
+Spare cells
+-----------
+
+Spare cells let a later functional fix be made in the metal layers alone. They
+are placed in groups, each with enough logic to build a function of about four
+inputs with a register next to any register of the tile or of the top's register
+block, loader and switch. A group holds the following cells, all RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+   * - inverter
+     - INVx1
+     - 2
+   * - buffer
+     - BUFx2
+     - 1
+   * - two-input NAND
+     - NAND2x1
+     - 2
+   * - two-input NOR
+     - NOR2x1
+     - 2
+   * - AND-OR
+     - AO21x1
+     - 1
+   * - OR-AND
+     - OA21x2
+     - 1
+   * - XOR
+     - XOR2x1
+     - 1
+   * - 2:1 mux
+     - AO22x1, with one of the inverters for the select
+     - 1
+   * - D flip-flop
+     - DFFHQNx1
+     - 2
+   * - tie-low
+     - TIELOx1
+     - 1
+
+The kit has no mux cell, so the mux is an AO22 fed with the select and its
+complement. A group is 15 cells in two adjacent rows, the gates in the lower one
+and the mux, flip-flops and tie cell in the upper one, 3.24 um long and
+1.633 um2. The
+amount is about 1% of each level's standard-cell area: 28 groups in the tile
+(45.7 um2 against about 4,640 um2 of cells) and 16 in the top (26.1 um2
+against about 2,600 um2). In the tile the groups spread over the free rows
+between the SRAMs, each placed where the rows are farthest from the groups
+before it, so that every standard cell has a group within 40 um. A group fits
+in the channels between the line buffer SRAMs. In the top two
+groups sit in the spine beside each tile, on that tile's side of the spine
+centre, and four at the register block at the spine's west end. The tile's 54%
+utilization and both outlines hold with the spares in place.
+
+Every input of a group, the flip-flops' clock and data included, is tied low
+through the group's own tie cell, and every output is left open. The spare
+flip-flops are plain flip-flops outside the scan chains, and full scan of the
+functional registers is unchanged. The spares are named
+``spare_gNN_KINDi`` (group ``NN`` from 00, ``KIND`` as inv, buf, nand, nor, ao,
+oa, xor, mux, dff and tie), placed after the tap cells and before global
+placement, fixed, and marked dont-touch with their tie nets, so that no repair
+removes, resizes or moves them. The B0 ECO leaves them in place and unused.
+
 Power and IR drop
 -----------------
 

@@ -5,8 +5,28 @@ set faults {}
 # every endpoint timed
 # an endpoint that only a set_max_delay bounds, such as the first stage of a reset
 # synchronizer, is listed as unconstrained and counts as timed when it has a slack
-if {![check_setup -verbose -no_clock]} {
-  lappend faults "unclocked registers (see check_setup above)"
+# spare flip-flops have their clocks tied off, and are the only registers allowed without a clock
+set listing $::env(REPORTS_DIR)/unclocked_registers.rpt
+check_setup -verbose -no_clock > $listing
+set channel [open $listing]
+set unclocked {}
+set spare_clocks 0
+foreach line [split [read $channel] \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Warning* $name] || [string match "*generated-by*" $name]} continue
+  if {[string match spare_g*_dff*/CLK $name]} {
+    incr spare_clocks
+  } else {
+    lappend unclocked $name
+  }
+}
+close $channel
+if {[llength $unclocked]} {
+  lappend faults "[llength $unclocked] unclocked registers, such as [lrange $unclocked 0 4]"
+}
+set spare_registers [llength [get_cells -quiet spare_g*_dff*]]
+if {$spare_clocks != $spare_registers} {
+  lappend faults "the listing of unclocked registers names $spare_clocks of $spare_registers spare flip-flops"
 }
 set listing $::env(REPORTS_DIR)/unconstrained_endpoints.rpt
 check_setup -verbose -unconstrained_endpoints > $listing

@@ -30,6 +30,12 @@ export MACRO_ROWS_HALO_X = 1.08
 # two rows kept free along the tiles leave their pins room to escape into the spine
 export MACRO_ROWS_HALO_Y = 2.16
 
+# spare cells, fixed before placement: two groups in the spine beside each tile and four
+# at the register block's west end, 16 groups of 1.63 um2 for about 1% of the cell area
+export POST_TAPCELL_TCL = $(SCRIPTS)/spare_cells.tcl
+export SPARE_TILE_GROUPS = 2
+export SPARE_WEST_X = 8 30
+
 # power grid
 export PDN_TCL = $(SCRIPTS)/cluster_pdn.tcl
 

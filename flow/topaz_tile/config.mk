@@ -28,6 +28,10 @@ export MACRO_PLACEMENT_TCL = $(SCRIPTS)/tile_macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
+# spare cells, fixed before placement, 28 groups of 1.63 um2 for about 1% of the cell area
+export POST_TAPCELL_TCL = $(SCRIPTS)/spare_cells.tcl
+export SPARE_GROUPS = 28
+
 # power grid
 export PDN_TCL = $(SCRIPTS)/tile_pdn.tcl
 

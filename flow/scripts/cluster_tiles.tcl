@@ -40,3 +40,26 @@ foreach tile $tiles {
   $tile setPlacementStatus FIRM
   incr index
 }
+
+# the register block and the hclk synchronizers held at the spine's west end, as planned,
+# since placement otherwise pulls them into the first channel after the status counters
+set core [$block getCoreArea]
+set halo [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set region [odb::dbRegion_create $block register_block]
+odb::dbBox_create $region [$core xMin] [expr {round(($south + $tile_height) * $dbu) + $halo}] \
+  [expr {[$core xMin] + round($::env(REGISTER_REGION_WIDTH) * $dbu)}] [expr {round($north * $dbu) - $halo}]
+set group [odb::dbGroup_create $region register_block]
+set members 0
+foreach inst [$block getInsts] {
+  foreach pattern $::env(REGISTER_REGION_CELLS) {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+      break
+    }
+  }
+}
+if {!$members} {
+  error "cluster tiles: no cell for the register block's region"
+}
+puts "cluster tiles: $members cells held in the register block's region"

@@ -29,6 +29,9 @@ export MACRO_PLACEMENT_TCL = $(SCRIPTS)/cluster_tiles.tcl
 export MACRO_ROWS_HALO_X = 1.08
 # two rows kept free along the tiles leave their pins room to escape into the spine
 export MACRO_ROWS_HALO_Y = 2.16
+# the register block's region at the spine's west end
+export REGISTER_REGION_WIDTH = 60
+export REGISTER_REGION_CELLS = u_ahb_slave.* u_cross_hclk.* u_hclk_reset.*
 
 # spare cells, fixed before placement: two groups in the spine beside each tile and four
 # at the register block's west end, 16 groups of 1.63 um2 for about 1% of the cell area

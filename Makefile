@@ -166,7 +166,7 @@ signoff: layout own-checks eco own-checks-b0 views
 	signoff run signoff/topaz_tile_b0.toml $(SIGNOFF_ARGS)
 	signoff run signoff/topaz_cluster_b0.toml $(SIGNOFF_ARGS)
 
-# small routed pictures for the documents, committed
+# small routed pictures for the documents, committed, and the tile's cells with its spare groups highlighted
 .PHONY: doc-pictures
 doc-pictures: $(FLOW_WORK)/topaz_tile/final.def $(FLOW_WORK)/topaz_cluster/final.def flow/scripts/picture.tcl
 	PICTURE_LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(LEF_DIR)/fakeram*.lef)" \
@@ -175,3 +175,7 @@ doc-pictures: $(FLOW_WORK)/topaz_tile/final.def $(FLOW_WORK)/topaz_cluster/final
 	PICTURE_LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) $(TILE_ABSTRACT)/topaz_tile.lef" \
 	  PICTURE_DEF=$(FLOW_WORK)/topaz_cluster/final.def PICTURE_PNG=doc/topaz_cluster.png PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/scripts/picture.tcl > build/doc_cluster_picture.log 2>&1
+	PICTURE_LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(LEF_DIR)/fakeram*.lef)" \
+	  PICTURE_DEF=$(FLOW_WORK)/topaz_tile/final.def PICTURE_PNG=doc/topaz_tile_spares.png PICTURE_WIDTH=1000 \
+	  PICTURE_HIGHLIGHT='spare_*' QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/scripts/picture.tcl > build/doc_tile_spares_picture.log 2>&1

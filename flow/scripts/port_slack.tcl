@@ -50,3 +50,34 @@ proc report_port_slack {} {
   }
   return $timed
 }
+
+# worst setup and hold slack of each port in ps at one scene or all, or "constant" or "untimed" in their place
+proc port_slacks {{scene ""}} {
+  set clock_ports [lmap clock [all_clocks] {get_name [get_property $clock sources]}]
+  set scenes {}
+  if {$scene ne ""} {
+    set scenes [list -scenes $scene]
+  }
+  set slacks {}
+  foreach port [get_ports *] {
+    set name [get_name $port]
+    if {$name in $clock_ports} continue
+    if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
+      dict set slacks $name {constant constant}
+      continue
+    }
+    set row {}
+    foreach side {max min} {
+      set worst untimed
+      foreach end [find_timing_paths -through $port -path_delay $side {*}$scenes] {
+        set slack [get_property $end slack]
+        if {$worst eq "untimed" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      lappend row $worst
+    }
+    dict set slacks $name $row
+  }
+  return $slacks
+}

@@ -118,8 +118,8 @@ handed over for a flat analysis.
      - one extraction of the routed wires
    * - constraints
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - functional mode and scan shift
-     - the level's sign-off constraints with the port budgets of "Port timing", the B0 files with the A0 file that they source written in place
+     - functional mode and scan shift, registers resolved at slow
+     - the level's sign-off constraints as the timer holds them on the routed netlist with its parasitics at slow, written out by the timer with the port budgets of "Port timing" counted from named registers, and with the comment of each exception
    * - pin order
      - ``doc/pin_order_topaz_cluster.csv``, ``doc/pin_order_topaz_tile.csv``
      -
@@ -143,15 +143,24 @@ cluster's models leave out the exceptions that its constraints name with
 between the clocks is timed tighter in a model than in the sign-off. The
 kit gives its SRAM macros no layout, so their cells in the GDS are empty.
 
-The constraints count every port budget from the register nearest the mean
-clock arrival. The SDC finds that register on the routed netlist with the
-helper of the sign-off installation (``/opt/signoff/sdc.tcl``), which it
-sources, so a timer outside that installation needs the helper or the register
-named in its place. A timing model cannot carry that reference, and at the
-ports of a clock whose registers spread in arrival its slack differs from the
-flat figure. On the A0 views the models read more slack than the netlist with
-its parasitics at the ``clk`` inputs of both levels. The sign-off figures are
-the flat ones.
+The project's constraints count every port budget from the register nearest
+the mean clock arrival, which the helper of the sign-off installation
+(``/opt/signoff/sdc.tcl``) finds on the routed tree. The handed-over SDC names
+that register as the ``-reference_pin`` of each input and output delay, so it
+sources nothing and any timer reads it without the installation. It is written
+by OpenROAD in a session with the level's LEF views, routed netlist, SPEF and
+slow libraries and the project's constraints, in which the helper leaves the
+SRAMs and the tiles out of the registers, as it does in the sign-off. The SDC
+sets the clocks propagated, because the reference only holds on the built
+tree. The registers are those of the slow corner. At fast the sign-off finds
+registers of its own, so at fast the port slacks of the SDC differ from those
+of the project's constraints by up to 1.1 ps on the tile and 5.1 ps on the
+cluster (run sdc-1).
+
+A timing model cannot carry the reference, and at the ports of a clock whose
+registers spread in arrival its slack differs from the flat figure. On the A0
+views the models read more slack than the netlist with its parasitics at the
+``clk`` inputs of both levels. The sign-off figures are the flat ones.
 
 The SoC balances its clock tree to the cluster's clock pins with the insertion
 delay that the cluster's models carry, from the earliest to the latest clock
@@ -200,22 +209,42 @@ run or finds a mismatch stops ``make views``.
 
 - The timer (OpenROAD) reads each LEF and timing model, holds their pins to
   each other by name and direction, places the block as the one cell of a
-  wrapper, applies the mode's SDC at the wrapper's ports, and prints each
-  clock's insertion and the worst slack of each port group from the model
-  alone (``readback_model_MODE_CORNER.log``).
+  wrapper, applies the mode's SDC at the wrapper's ports without its reference
+  pins and propagated clocks, for which the wrapper has no register and no
+  tree, and prints each clock's insertion and the worst slack of each port
+  group from the model alone (``readback_model_MODE_CORNER.log``).
 - The timer (OpenSTA) reads the netlist with the SRAM or tile models, counts the
   SRAMs or tiles, holds the ports to the pin order table, reads the SPEF, which
   must annotate every net with a load, applies the functional SDC and prints
   the worst slack of each port group at the slow corner
   (``readback_netlist.log``).
+- The timer (OpenSTA) reads each SDC in a session whose ``PATH`` and Tcl
+  library path hold nothing of the sign-off installation, after checking
+  that the text sources no file, names none of the helper's procedures and
+  has a comment in the paragraph of every exception and case analysis. It
+  writes the constraints back, which must give the same lines, and times every
+  port and the level on the netlist and SPEF at slow and fast. At slow every
+  setup and hold slack must lie within 0.1 ps of the slack that the project's
+  own constraints give on the same netlist and parasitics, with the helper
+  resolving the registers in OpenROAD. The difference at fast is printed and
+  not held to a limit (``readback_sdc_MODE.log``). The writer itself stops if
+  an exception of the project's constraints is missing from what the timer
+  holds, if the timer holds an exception that no commented constraint gives,
+  or if a kind of constraint is not written at all (``write_sdc_MODE.log``).
 - KLayout reads the GDS, holds its one top cell to the level's name and its
   bounding box to the LEF outline, and refuses an empty child cell other than
   the SRAMs' (``readback_gds.log``).
 
 ``make views-selftest`` shows each read-back failing once on a bad copy of the
 A0 tile's views: a LEF without one pin, which the pin order table also shows, a
-GDS with a shape past its outline and an empty child cell, and a SPEF without
-some nets.
+GDS with a shape past its outline and an empty child cell, a SPEF without some
+nets, and functional SDCs that source the helper, lack the comment of the case
+analysis, name a register 13 ps after the mean as reference, leave one port
+without delays, hold a constraint that the timer ignores or do not say that
+they are generated. The SDC read-back also fails once with the sign-off
+installation on its ``PATH`` and Tcl library path, and the writer once on
+constraints with an uncommented exception, an exception that a later one
+replaces and a constraint that the timer ignores.
 
 Revisions
 ---------
@@ -229,8 +258,10 @@ A0 under ``build/flow/topaz_tile`` and ``build/flow/topaz_cluster``, and
 ``build/flow/topaz_tile_b0`` and ``build/flow/topaz_cluster_b0``. Each
 revision has its own views (see "Hand-off views"). Their GDS, netlists,
 parasitics and timing models differ by the cells that the ECO added and
-resized, and their SDC by the two B0 limits. The abstracts of both revisions
-give the same pin order. Software and the register map are the same in both.
+resized, and their SDC by the two B0 limits and by the cluster's reference
+register of ``hclk``, which the ECO's changes moved to another register. The
+abstracts of both revisions give the same pin order. Software and the register
+map are the same in both.
 
 Software
 --------

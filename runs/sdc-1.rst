@@ -111,13 +111,10 @@ Not checked
   was not timed.
 - The comparison is on the views' netlist and SPEF. The sign-off extracts its
   own parasitics, and its SS sessions on the same A0 layouts (the main
-  checkout's ``build/signoff``) named other registers. On the A0 views' SPEF,
-  in a probe session set up as the writer's, the tile's
-  ``u_nbr.u_window.window[227]`` sits 1.79 ps before the mean, the cluster's
-  ``u_switch.gen_sink[5].u_slice.skid_data[6]`` 5.04 ps before the mean of
-  ``clk`` and ``u_cross_hclk.held_wdata[30]`` 0.14 ps after that of ``hclk``.
-  The written SDC was not run through the sign-off, which reads the project's
-  constraints.
+  checkout's ``build/signoff``) named other reference registers, so the
+  sign-off's own port slacks can differ from the written SDC's by a few
+  picoseconds. The written SDC was not run through the sign-off, which reads
+  the project's constraints.
 - The survival of constraints is checked by kind (every SDC command of the
   source is written), by the exceptions one by one, by reading the SDC back
   and writing it again, and by the slacks. A changed value that moves no slack

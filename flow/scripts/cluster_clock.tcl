@@ -133,6 +133,7 @@ foreach net $::trunk_nets {
 foreach inst $::trunk_cells {
   $inst setDoNotTouch 1
 }
+source [file join [file dirname [info script]] trunk_parasitics.tcl]
 
 # the tree builder works below the register taps, and on hclk from its port
 lappend tree_nets [[[$block findBTerm hclk] getNet] getName]

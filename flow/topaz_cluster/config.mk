@@ -77,10 +77,14 @@ export CLOCK_LINE_OFFSET = 50
 export CLOCK_TREE_DISTANCE = 60
 export TILE_CLOCK_VIEW = $(TILE_ABSTRACT)/topaz_tile_slow.lib
 export TILE_CLOCK_REPORT = $(TILE_ABSTRACT)/../report/clock_tree.rpt
+# the trunk's wire per um of distance between its pins, escapes included, as extraction gives it
+# on the routed trunk: ohms and fF along x (M6), then along y (M7)
+export CLOCK_TRUNK_WIRE = 4.3 0.25 4.5 0.24
 
 # routing: setup alone at global route, whose estimates move the clock by tens of picoseconds,
 # and hold with its margin on the extracted wires after detailed routing
 export HOLD_SLACK_MARGIN = -1000
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/trunk_parasitics.tcl
 export POST_DETAIL_ROUTE_TCL = $(SCRIPTS)/route_done.tcl
 export ROUTE_HOLD_MARGIN = 10
 

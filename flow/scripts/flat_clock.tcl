@@ -58,11 +58,15 @@ foreach clock_name {clk hclk} {
         dict lappend groups all_registers [list [expr {($early + $late) / 2.0}] $late]
       }
     }
-    foreach pin [get_pins -of_objects $tiles -filter "name == clk"] {
-      set arrival [rise_arrival $pin $corner]
-      if {[llength $arrival]} {
-        dict lappend groups tile_pins [list [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}] [lindex $arrival 1]]
+    # the timer has no arrival at a block's own pin, so each tile clock pin is read at the input
+    # of the tile's first clock cell, behind the tile's short wire from the pin
+    foreach tile [expr {$clock_name eq "clk" ? $tiles : {}}] {
+      set name [get_full_name $tile]
+      set loads [get_pins -quiet -of_objects [get_nets $name/clk] -filter "direction == input"]
+      if {[llength $loads] != 1 || ![llength [set arrival [rise_arrival [lindex $loads 0] $corner]]]} {
+        error "flat clock: no single clock cell behind $name/clk"
       }
+      dict lappend groups tile_pins [list [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}] [lindex $arrival 1]]
     }
     dict for {kind entries} $groups {
       set mids [lmap entry $entries { lindex $entry 0 }]

@@ -38,7 +38,7 @@ proc write_trunk_parasitics {file} {
 
     set name [$net getName]
     lassign [pin_center $driver] driver_x driver_y
-    set caps {}
+    set capacitors {}
     set resistors {}
     set node 0
     set total 0.0
@@ -53,11 +53,11 @@ proc write_trunk_parasitics {file} {
       for {set section 1} {$section < $sections} {incr section} {
         set here "$name:[incr node]"
         lappend resistors [list $previous $here $resistance]
-        lappend caps [list $here $capacitance]
+        lappend capacitors [list $here $capacitance]
         set previous $here
       }
       lappend resistors [list $previous [pin_node $load] $resistance]
-      lappend caps [list [pin_node $load] $capacitance]
+      lappend capacitors [list [pin_node $load] $capacitance]
       set total [expr {$total + $sections * $capacitance}]
     }
 
@@ -67,7 +67,7 @@ proc write_trunk_parasitics {file} {
     }
     puts $channel "*CAP"
     set index 0
-    foreach entry $caps {
+    foreach entry $capacitors {
       puts $channel [format "%d %s %.5f" [incr index] {*}$entry]
     }
     puts $channel "*RES"
@@ -91,9 +91,10 @@ if {[info commands estimate_parasitics_alone] eq ""} {
   proc estimate_parasitics {args} {
     set result [estimate_parasitics_alone {*}$args]
     set file [file join $::env(OBJECTS_DIR) clock_trunk.spef]
-    if {[write_trunk_parasitics $file]} {
-      read_spef $file
+    if {![write_trunk_parasitics $file]} {
+      error "trunk parasitics: no net of the clock_trunk rule"
     }
+    read_spef $file
     return $result
   }
 }

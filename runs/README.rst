@@ -328,3 +328,14 @@ with ideal clocks. The records below the table give the cause and the fix.
      - 0
      - tile mutants 30 of 30, 19 of 20
      - bench-2.rst
+   * - trunk-2
+     - 1ec05b8, flat report 50d2414
+     - cluster
+     - routed, flat timing
+     - +58.5, flat +60.0
+     - 0
+     - +12.6, flat +11.5
+     - 1 track (global routing)
+     - 0
+     - flat insertion 514.3 ps, one clock pin at 98.1 ps
+     - trunk-2.rst

@@ -17,13 +17,82 @@ foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# A0 wires extracted, one reading for each corner
-set spef $out/eco_start.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+# sizes and places of the standard cells now
+proc cell_states {block} {
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $states
 }
+
+# the wires extracted, one reading for each corner; a file is read once, so each reading has its own
+proc read_wires {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# only new and resized cells may move; a repair that shifted an unchanged cell is undone,
+# and the nets of the changed cells are routed again
+proc place_and_route_changes {block before} {
+  set locked {}
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] was_master was_location
+      if {$was_master eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setLocation {*}$was_location
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # a cell that legalization moved has its nets routed again as well
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 1] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  file mkdir $::env(REPORTS_DIR)
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+  return [dict size $touched]
+}
+
+set spef $out/eco_start.spef
+read_wires $spef
 set ::clock_tree_built 1
 
 remove_fillers
@@ -45,31 +114,37 @@ foreach sdc [list $::env(LEVEL_SHIFT_SDC) $::env(LEVEL_SDC)] {
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin 0 -verbose
+set rerouted [place_and_route_changes $block $start]
 
-# only new and resized cells may move; a repair that shifted an unchanged cell is undone
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  lassign [dict get $start $name] was_master was_location
-  if {$was_master eq [[$inst getMaster] getName]} {
-    $inst setLocation {*}$was_location
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# The repairs judged the A0 wires, and some nets that the ECO routed anew came out longer than that,
+# past the transition limit. Transition is repaired again on the ECO's own wires, up to three times.
+# The fill cells add some coupling to the extracted wires, so they are in place for each reading.
+for {set pass 2} {$pass <= 4} {incr pass} {
+  filler_placement $::env(FILL_CELLS)
+  read_wires $out/eco_pass$pass.spef
+  source $::env(LEVEL_SDC)
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+  set violations [sta::max_slew_violation_count]
+  puts "eco: $violations transition violations on the routed ECO before pass $pass"
+  if {!$violations || $pass == 4} break
+  remove_fillers
+  set before [cell_states $block]
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+  foreach sdc [list $::env(LEVEL_SHIFT_SDC) $::env(LEVEL_SDC)] {
+    source $sdc
+    set_propagated_clock [all_clocks]
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   }
+  incr rerouted [place_and_route_changes $block $before]
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 # changes against A0
 set added 0
 set resized 0
 set moved 0
 set removed 0
-set touched [dict create]
 set channel [open $out/eco.rpt w]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -80,23 +155,13 @@ foreach inst [$block getInsts] {
     puts $channel "added   $name $master"
   } else {
     lassign [dict get $start $name] was_master was_location
-    set changed 0
     if {$was_master ne $master} {
       incr resized
-      set changed 1
       puts $channel "resized $name $was_master $master"
     }
     if {$was_location ne [$inst getLocation]} {
       incr moved
-      set changed 1
       puts $channel "moved   $name $was_location [$inst getLocation]"
-    }
-    if {!$changed} continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
     }
   }
 }
@@ -108,26 +173,14 @@ foreach name [dict keys $start] {
 }
 set existing [llength [dict keys $start]]
 puts $channel [format "eco: %d cells at start, %d added, %d resized, %d moved (%.2f%%), %d removed, %d nets rerouted" \
-  $existing $added $resized $moved [expr {100.0 * $moved / $existing}] $removed [dict size $touched]]
+  $existing $added $resized $moved [expr {100.0 * $moved / $existing}] $removed $rerouted]
 close $channel
 puts [format "eco: %d added, %d resized, %d moved (%.2f%% of %d), %d removed, %d nets rerouted" \
-  $added $resized $moved [expr {100.0 * $moved / $existing}] $existing $removed [dict size $touched]]
+  $added $resized $moved [expr {100.0 * $moved / $existing}] $existing $removed $rerouted]
 
-# the nets of changed cells routed again
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-file mkdir $::env(REPORTS_DIR)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-
-filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-file delete $spef
+file delete {*}[glob -nocomplain $out/eco_*.spef]
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -347,6 +347,55 @@ The top's own worst setup path in trunk-2 is the port path from ``scan_in[18]``
 to ``u_tile4``, whose input delay counts from the mean clock arrival (503.8 ps
 there).
 
+On the layouts with legal cells and spare cells
+-----------------------------------------------
+
+The model was then taken into the flow with the legal cells, the spare cells
+and the register block's region (runs/legal-1.rst), and the top laid out
+again from its netlist with and without it (FLOW_CORES=4 and 8, the same
+placement in both). Tile clock pins, late arrival at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - u_tile0
+     - u_tile1
+     - u_tile2
+     - largest difference from the routed top
+   * - without the model (8f6b3ad): tree stage
+     - 199.1
+     - 198.2
+     - 194.6
+     - 25.9 ps early
+   * - without the model: routed top
+     - 225.0
+     - 216.7
+     - 217.5
+     -
+   * - with the model (9d32e19): tree stage
+     - 247.6
+     - 249.3
+     - 242.9
+     - 15.9 ps late
+   * - with the model: routed top
+     - 232.5
+     - 236.6
+     - 227.0
+     -
+
+The north row reads the same as the south row to 0.2 ps. With the model the
+latest tile pin reads 236.6 ps in the routed top and 237.1 ps flat (late, the
+flat report's tile pin row); the other pins were not compared one by one. With the model the tree stage misses by at most
+15.9 ps, against 25.9 ps without it, so the model is kept as the best of the
+three attempts, and the 10 ps target stays open at the tree stage. Its values
+come from route-4's trunk, which the router laid on M6 and M7, and on this
+layout the trunk came out faster than the model: the remaining error follows
+the router's layers and lengths on each trunk net, which no estimate before
+routing knows. The clock slews on the trunk stay at 50 ps or less in both
+layouts, and the flat figures with the model are insertion 468.8 ps, flat
+setup +62.5 ps and hold +12.8 ps at FF, tile pin spread 8.1 ps at SS.
+
 Open and not checked
 --------------------
 

@@ -3,8 +3,10 @@ Release 1.0
 
 Release 1.0 is the design of commit 78a1743: its RTL, constraints, flow
 scripts and ECO script, laid out and signed off in the clean ``make signoff``
-of signoff-3.rst. The release commit is the one that adds this record (tag
-``release-1.0``). It and the commits between it and 78a1743 change run records,
+of signoff-3.rst. The release commit is the one that adds this record,
+d8a2e44. A tag ``release-1.0`` was made in the project's checkout only and is
+not in the repository, so the release is named by its commit. It and the
+commits between it and 78a1743 change run records,
 the README, the integration notes, one sentence of the specification, the
 routed picture and a comment in the Makefile, so every layout, netlist and
 view of the release is the one that the clean run built. Both revisions, A0

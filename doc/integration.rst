@@ -263,6 +263,22 @@ register of ``hclk``, which the ECO's changes moved to another register. The
 abstracts of both revisions give the same pin order. Software and the register
 map are the same in both.
 
+Spare cells
+-----------
+
+Both levels and both revisions carry spare cells for a metal-only change after
+tapeout: 28 groups in each tile and 16 in the top, each of two inverters, a
+buffer, two NAND2, two NOR2, an AO21, an OA21, an XOR2, an AO22 for a 2:1 mux
+and two D flip-flops, with a tie-low cell that holds every input of the group
+("Topaz-ISP pixel cluster specification", "Spare cells"). They are named
+``spare_gNN_KINDi`` in the netlists, DEF and GDS, are fixed, have open outputs
+and tied clocks, and are outside the scan chains. A change uses them by
+cutting an input off the group's tie net and wiring it in the upper metal
+layers. In the timing models they appear as nothing, since they connect to no
+port. Every cell of both levels, other than the clock gates that the RTL
+instantiates, is a cell that the flow allows ("Cell use" in the
+specification).
+
 Software
 --------
 

@@ -273,7 +273,7 @@ and two D flip-flops, with a tie-low cell that holds every input of the group
 ("Topaz-ISP pixel cluster specification", "Spare cells"). They are named
 ``spare_gNN_KINDi`` in the netlists, DEF and GDS, are fixed, have open outputs
 and tied clocks, and are outside the scan chains. A change uses them by
-cutting an input off the group's tie net and wiring it in the upper metal
+cutting an input off the group's tie net and wiring it in the metal
 layers. In the timing models they appear as nothing, since they connect to no
 port. Every cell of both levels, other than the clock gates that the RTL
 instantiates, is a cell that the flow allows ("Cell use" in the

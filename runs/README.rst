@@ -329,7 +329,7 @@ with ideal clocks. The records below the table give the cause and the fix.
      - tile mutants 30 of 30, 19 of 20
      - bench-2.rst
    * - trunk-2
-     - 1ec05b8, flat report 50d2414
+     - cf3e431 and c3157f7 on the release 1.0 design
      - cluster
      - routed, flat timing
      - +58.5, flat +60.0
@@ -339,3 +339,25 @@ with ideal clocks. The records below the table give the cause and the fix.
      - 0
      - flat insertion 514.3 ps, one clock pin at 98.1 ps
      - trunk-2.rst
+   * - gds-1
+     - fe79d50, cf99aad on the release 1.0 design
+     - tile, cluster
+     - GDS of A0 and B0 written twice
+     -
+     -
+     -
+     -
+     - 0 (tile DRC and LVS on the new GDS)
+     - equal digests in both builds
+     - gds-1.rst
+   * - sdc-1
+     - e73af0f on the release 1.0 design
+     - tile, cluster
+     - hand-off SDC written and read back
+     -
+     -
+     -
+     -
+     -
+     - port slacks at slow within 0.0001 ps
+     - sdc-1.rst

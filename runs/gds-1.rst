@@ -53,7 +53,8 @@ Runs
 
 Both builds started from a copy of the routed layouts of the project's build
 (the DEF digests below) and ran the GDS rules of both levels and revisions and
-the four hand-off copies at 9dd4109, with two threads. Each level's
+the four hand-off copies with the change of commits fe79d50 and cf99aad, on
+the design of release 1.0, with two threads. Each level's
 ``final.def`` and the B0 tile's abstract (its LEF and three Liberty files) were
 held with ``make -o``. Build 2 ran in a clone of the branch in another folder,
 with a build folder of its own, and build 1 ran 18 minutes later in the

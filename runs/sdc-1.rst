@@ -25,7 +25,7 @@ level's worst slacks at slow to within 0.1 ps of the project's constraints.
 Run
 ---
 
-Commit ef826d8, on a copy of the build folder of the main checkout whose eight
+The change of commit e73af0f, on the design of release 1.0, on a copy of the build folder of the main checkout whose eight
 DEF and GDS files have the SHA-256 digests of the release 1.0 record. ``make
 -j4 VIEWS_CORES=1 views``, with ``-o`` on the four ``6_final.odb`` so that no
 layout was rebuilt, wrote the eight SDCs, rebuilt the ten models that read

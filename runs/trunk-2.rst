@@ -168,17 +168,17 @@ Fix
 
 After every estimate at the tree stage and at global routing, the nets of the
 ``clock_trunk`` rule that run from a cell to cells are read as SPEF from a model
-of their wire (flow/scripts/trunk_parasitics.tcl, commit 1ec05b8). Each load
+of their wire (flow/scripts/trunk_parasitics.tcl, commit cf3e431 on the main line). Each load
 gets a ladder of sections of at most 10 um from the driver, with the distance
 between the pins along x and y at the ohms and fF per um of CLOCK_TRUNK_WIRE
 (flow/topaz_cluster/config.mk: 4.3 ohm and 0.25 fF along x, 4.5 ohm and
 0.24 fF along y, from the table above). The tile column nets, which end at the
 tile pins on M5, keep their estimates, which were within 1.2 fF of extraction.
 cluster_clock.tcl sources the script once the trunk is built, and the global
-routing step sources it as PRE_GLOBAL_ROUTE_TCL. Since commit 4da57d7 an
+routing step sources it as PRE_GLOBAL_ROUTE_TCL. Since commit 9d32e19 an
 estimate stops where no net of the rule is found (seen on the placed database,
 before the trunk exists), and the tree stage and global routing of trunk-2 give
-the same databases as at 1ec05b8. The hold repair after detailed routing and
+the same databases as at cf3e431. The hold repair after detailed routing and
 the level report read the extracted wires as before.
 
 Files changed: flow/scripts/trunk_parasitics.tcl (new),
@@ -219,16 +219,17 @@ of the trunk nets against route-4's extraction:
 After the fix
 -------------
 
-Run trunk-2: ``make route-cluster report-cluster`` at commit 1ec05b8 and
-``make report-flat`` at 50d2414 (the flat report's tile pin row), FLOW_CORES=4,
-in a copy of the route-4 build. The cluster ran again from its netlist.
+Run trunk-2: ``make route-cluster report-cluster`` with the model (the change
+that commit cf3e431 brings to the main line, made on the design of release
+1.0) and ``make report-flat`` with the flat report's tile pin row (c3157f7),
+FLOW_CORES=4, in a copy of the route-4 build. The cluster ran again from its netlist.
 Floorplan and placement came out the same as route-4's (same database digest),
 and the layout differs from the tree stage on.
 
 .. list-table::
    :header-rows: 1
 
-   * - trunk-2, 1ec05b8
+   * - trunk-2, with the model
      - u_tile0
      - u_tile1
      - u_tile2

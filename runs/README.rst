@@ -361,3 +361,14 @@ with ideal clocks. The records below the table give the cause and the fix.
      -
      - port slacks at slow within 0.0001 ps
      - sdc-1.rst
+   * - legal-1
+     - 0c183e1
+     - tile, cluster
+     - A0 and B0 routed, own checks
+     - +40.6, +97.2, flat +62.5 (A0)
+     - 0
+     - +13.8, +13.8 (A0); flat +8.8 (B0)
+     - 0
+     - 0
+     - no barred cell; 28 and 16 spare groups
+     - legal-1.rst

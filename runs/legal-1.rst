@@ -16,6 +16,15 @@ release 1.0 netlists (the DEF digests of runs/release-1.0.rst) it failed:
    barred_cells: topaz_tile barred cells that synthesis or a repair chose 2,575 (11 masters), target 0: MISS
    barred_cells: topaz_cluster barred cells that synthesis or a repair chose 25 (3 masters), target 0: MISS
 
+The spare-cell check (``make check-spare-cells``) failed on the same layouts
+with 12 misses, among them:
+
+.. code-block:: text
+
+   spare_cells: topaz_tile spare groups 0 (no cell named spare_gNN_KINDi), target at least one: MISS
+   spare_cells: topaz_cluster u_tile0: groups in its half of the spine 0, y 129.60 to 143.64 um, x 4.75 to 186.62 um, target at least 1: MISS
+   spare_cells: FAIL, 12 missed
+
 Cause
 -----
 

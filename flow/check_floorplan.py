@@ -9,6 +9,7 @@ import tomllib
 TILE_UTILIZATION = 0.54
 TILE_CHANNEL_MAX = 12.0
 SPINE_MAX = 30.0
+SPARE_FLOP = re.compile(r"^spare_g\d+_dff\d+$")
 CHAINS = {"topaz_tile": 4, "topaz_cluster": 32}
 BLOCK_CHAINS = {"topaz_cluster": ("topaz_tile", 4)}
 
@@ -298,8 +299,12 @@ def cluster_floorplan(design, boxes, check):
 
 def scan(design, level, check):
     components = design["components"]
-    flops = {name for name, component in components.items() if re.match(r"(SDF|DFF|DHL|DLL|ASYNC)", component["master"])}
+    # spare flip-flops have their clocks tied off and stay outside the chains by design
+    spares = {name for name in components if SPARE_FLOP.match(name)}
+    flops = {name for name, component in components.items()
+             if re.match(r"(SDF|DFF|DHL|DLL|ASYNC)", component["master"]) and name not in spares}
     plain = sorted(name for name in flops if not components[name]["master"].startswith("SDFH"))
+    check.passes.append(f"{len(spares)} spare flip-flops left out of the chains")
     check.expect(not plain, f"{len(flops)} flip-flops, all mux-scan", f"{len(plain)} flip-flops without scan, such as {plain[:3]}")
     chains = CHAINS[level]
     inputs = [name for name in design["pins"] if name.startswith("scan_in")]

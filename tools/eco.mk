@@ -4,7 +4,9 @@ B0_SHIFT_SDC_topaz_tile := constraints/topaz_tile_b0.shift.sdc
 B0_SDC_topaz_cluster := constraints/topaz_cluster_b0.func.sdc
 B0_SHIFT_SDC_topaz_cluster := constraints/topaz_cluster_b0.shift.sdc
 ECO_HOLD_MARGIN ?= 5
-ECO_SLEW_MARGIN ?= 10
+# the sign-off's extraction reads the ECO's buffered long nets up to 18% slower than the router's,
+# so transition is repaired to 80 ps in the router's reading
+ECO_SLEW_MARGIN ?= 20
 
 b0_work = $(FLOW_WORK)/$(1)_b0
 b0_results = $(call b0_work,$(1))/results/asap7/$(1)/base
@@ -24,7 +26,7 @@ b0_call = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # ECO, final report, netlist, timing report and GDS of level $(1), with $(2) the files its ECO also reads
 define b0_level
-$(call b0_results,$(1))/6_1_fill.odb: $(call flow_results,$(1))/6_final.odb flow/scripts/eco_b0.tcl \
+$(call b0_results,$(1))/6_1_fill.odb: $(call flow_results,$(1))/6_final.odb flow/scripts/eco_b0.tcl tools/eco.mk \
   $(B0_SDC_$(1)) $(B0_SHIFT_SDC_$(1)) $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(2)
 	@mkdir -p $$(@D) $(call b0_work,$(1))/eco
 	$$(call b0_call,$(1)) run RUN_SCRIPT=flow/scripts/eco_b0.tcl RUN_LOG_NAME_STEM=eco_b0 \

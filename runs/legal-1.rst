@@ -202,8 +202,34 @@ an HB1xp67, and the tile's hold cells take 78.5 um2 against 61.2 um2. The
 top's hold cells grew from 29 to 258 (0.80% of its cell area); the paths that
 they pad were not traced one by one.
 
-Not checked
------------
+B0 with the ECO's transition margin of 20%
+-------------------------------------------
+
+The ECO's transition margin was raised from 10% to 20% at 1ec18d1
+(runs/signoff-4.rst). On the same A0 databases the B0 figures are then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile B0
+     - top B0
+   * - barred cells chosen by synthesis or a repair
+     - 0
+     - 0
+   * - hold cells
+     - 993: 730 BUFx2, 263 BUFx4, 1.69% of the cell area
+     - 263: 227 BUFx2, 36 BUFx4, 0.80%
+   * - ECO cells added, resized, moved
+     - 559, 298, 9 (0.027%)
+     - 683, 415, 15 (0.084%)
+   * - spare cells against A0
+     - unchanged
+     - unchanged
+   * - flat setup at SS, hold at FF (10 ps uncertainty)
+     -
+     - +63.2 ps, +7.6 ps
+
 
 - The spare cells were not used in a trial metal-only change; that a group
   can build a function of four inputs with a register rests on the mix.

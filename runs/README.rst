@@ -372,3 +372,14 @@ with ideal clocks. The records below the table give the cause and the fix.
      - 0
      - no barred cell; 28 and 16 spare groups
      - legal-1.rst
+   * - signoff-4
+     - ba4e066 (A0, clean run); 915e3f9 (B0)
+     - tile, cluster
+     - A0 and B0 sign-off with ``--record``
+     - +36.5, +103.9 (A0); +36.7, +102.8 (B0)
+     - 0
+     - +13.6, +13.2 (A0); +8.7, +7.3 (B0)
+     - 0
+     - 0
+     - B0 of the clean run failed one pin at 100.5 ps; fixed
+     - signoff-4.rst

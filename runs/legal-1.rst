@@ -205,7 +205,7 @@ they pad were not traced one by one.
 B0 with the ECO's transition margin of 20%
 -------------------------------------------
 
-The ECO's transition margin was raised from 10% to 20% at 1ec18d1
+The ECO's transition margin was raised from 10% to 20% at 915e3f9
 (runs/signoff-4.rst). On the same A0 databases the B0 figures are then:
 
 .. list-table::

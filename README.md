@@ -15,68 +15,86 @@ The routed cluster: six tiles in two rows facing the spine, the north row mirror
 clock at the southwest corner, stream input west and output east at the spine.
 
 Both revisions pass the full sign-off (`SIGNOFF PASS`) at both levels, with
-the project's own checks, in one clean `make signoff` of commit 78a1743: a
-fresh clone with an empty build folder, built from the RTL to GDS, the B0 ECO,
-the hand-off views and the four sign-off runs (runs/signoff-3.rst). The RTL
-was frozen at 43f51c1 and changed once since, at c989c48, for the cases T1 to
-T5 of the design review (stopping and rerouting tiles of a fork, dummy
-pixels), and is frozen at that commit.
+the project's own checks. A clean `make signoff` of commit ba4e066 (a fresh
+clone with an empty build folder beside the locked limits) built both levels
+from the RTL to GDS with legal cells and spare cells, the B0 ECO and the
+hand-off views, and signed off topaz_tile, topaz_cluster and topaz_tile_b0;
+topaz_cluster_b0 failed one pin of its 100 ps transition limit by 0.5 ps
+(runs/signoff-4.rst). The ECO's transition margin was raised at 915e3f9, and
+both B0 configurations were signed off on the ECO run again from the same A0
+databases in the project's checkout. The RTL was frozen at 43f51c1 and changed
+once since, at c989c48, for the cases T1 to T5 of the design review (stopping
+and rerouting tiles of a fork, dummy pixels), and is frozen at that commit.
 
-Release 1.0 is commit d8a2e44 (tag `release-1.0`): the design of commit 78a1743
-in both revisions at both levels, with `signoff run --release` ending
-`SIGNOFF PASS` for topaz_tile, topaz_cluster, topaz_tile_b0 and
-topaz_cluster_b0 on the committed record of the clean run
-([runs/release-1.0.rst](runs/release-1.0.rst)). The items still open at the
-release are listed under "Status".
+Release 1.1 (legal cells only, spare cells, the trunk model, the standalone
+hand-off SDC and GDS without dates) is not yet released: its one clean
+`make signoff` of the final commit and the four `signoff run --release` runs
+on that record are still to be run.
+
+Release 1.0 is commit d8a2e44: the design of commit 78a1743, signed off with
+`signoff run --release` for all four configurations
+([runs/release-1.0.rst](runs/release-1.0.rst)). It carries barred delay and
+inverter cells and no spare cells, and is rebuilt by `make signoff` in a clone
+checked out at d8a2e44, beside the locked limits. Its layouts' DEF digests are
+in its record; its GDS digests name the files of that build only, since its GDS
+headers carry the time of writing.
 
 ## Targets and results
 
-Every figure below comes from the clean run signoff-3 of commit 78a1743: the
-sign-off runs of both levels and revisions and the project's own checks on the
-same layouts (`make own-checks`, `make own-checks-b0`). Flat figures are
+The A0 figures below come from the clean run signoff-4 of commit ba4e066, and
+the B0 figures from the B0 runs of the same record at 915e3f9: the sign-off
+runs of both levels and revisions and the project's own checks on the same
+layouts (`make own-checks`, `make own-checks-b0`). Flat figures are
 timing of the routed cluster with each tile's routed netlist and parasitics, at
 SS with 5% OCV unless a corner is named.
 
 | target (specification) | tile | cluster | check |
 | --- | --- | --- | --- |
-| clock 800 MHz at SS, setup with 30 ps uncertainty and 5% OCV | +44.7 ps | +98.6 ps, flat +60.0 ps | sign-off slack, flat timing |
-| hold at SS and FF, 5 ps uncertainty | +12.5 ps | +12.5 ps, flat +12.7 ps | sign-off slack, flat timing |
+| clock 800 MHz at SS, setup with 30 ps uncertainty and 5% OCV | +36.5 ps | +103.9 ps, flat +62.5 ps | sign-off slack, flat timing |
+| hold at SS and FF, 5 ps uncertainty | +13.6 ps | +13.2 ps, flat +13.8 ps | sign-off slack, flat timing |
 | AHB-Lite clock 400 MHz, scan shift 100 MHz, both modes | met | met | sign-off slack |
-| clock insertion: tile 350 ps (270 planned), cluster 595 ps (560 planned) | 255.9 ps | 492.6 ps flat (312.0 ps at FF) | clock-tree check |
-| top's share of the insertion, 290 ps | | about 241 ps to the tile pins | flat clock path (runs/trunk-1.rst) |
-| skew: tile 80 ps (65 planned), cluster 100 ps flat | 29.8 ps | 41.5 ps flat | clock-tree check |
-| tile clock pins spread at most 30 ps | | 10.5 ps (SS), 15.4 ps (FF) | clock-tree check |
-| max transition: data 150 ps, clock 80 ps | 131.0 ps, 72.8 ps | 106.8 ps, 72.8 ps | sign-off electrical, clock-transition check |
-| hold buffers under 8% of cell area | 1.32% | 0.07% | hold-buffer check |
-| SLVT at most 35% of cells | 1.6% | 14.3% | SLVT check |
-| utilization 54% per tile | 53.1% | | utilization check |
+| clock insertion: tile 350 ps (270 planned), cluster 595 ps (560 planned) | 226.2 ps | 468.8 ps flat (296.4 ps at FF) | clock-tree check |
+| top's share of the insertion, 290 ps | | 237.1 ps to the latest tile pin | flat clock report |
+| skew: tile 80 ps (65 planned), cluster 100 ps flat | 29.9 ps | 49.6 ps flat | clock-tree check |
+| tile clock pins spread at most 30 ps | | 8.1 ps (SS), 4.3 ps (FF) | clock-tree check |
+| max transition: data 150 ps, clock 80 ps | 132.7 ps, 55.2 ps | 120.2 ps, 55.2 ps | sign-off electrical, clock-transition check |
+| hold buffers under 8% of cell area | 1.67% | 0.80% | hold-buffer check |
+| SLVT at most 35% of cells | 2.5% | 7.2% | SLVT check |
+| utilization 54% per tile | 53.4% | | utilization check |
 | outline: tile 23,000 um2, cluster 168,000 um2 | 22,785 um2 | 166,177 um2 | sign-off goals |
 | channels between tiles at most 12 um | | 11.664 um | utilization check |
 | layers: tile M1-M6, top M1-M7, power M8-M9 | met | met | sign-off routing, floorplan check |
 | static IR drop: 0.8% tile, 1.7% top (2.5% together) | 0.55% | 1.39% (VDD), 1.46% (VSS) | sign-off IR drop |
 | throughput at least 133 Msample/s | | 133.59 | testbench, workload run |
-| about 180,000 placed cells (plan corrected to 219,000) | 32,646 | 215,141 in all | placed-cell check |
+| about 180,000 placed cells (plan corrected to 219,000) | 32,870 and 392 spares | 214,838 in all, and 2,576 spares | placed-cell check |
+| only cells that the flow allows | none barred (9 clock gates of the RTL) | none barred | barred-cell check |
+| spare cells, about 1% of the cell area | 28 groups, 392 cells, 45.72 um2 (0.98%) | 16 groups, 224 cells, 26.13 um2 (1.07%) | spare-cell check |
 | 42 SRAMs | 7 | 42 | sign-off |
 | coverage 90% of lines and branches | 100%, 99.8% | 99.8%, 99.6% | sign-off coverage |
-| mutants 26 of 30 and 14 of 20 caught | 28, 18 (30, 19 with the bench after release 1.0) | 29, 20 | sign-off mutants, runs/bench-2.rst |
+| mutants 26 of 30 and 14 of 20 caught | 30 of 30, 19 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
 | planted faults caught | | 5 of 5 | sign-off faults |
 | no control output unknown after reset | | 67 outputs, none unknown | four-state reset check |
 | scan shift through every chain | 4 chains | 32 chains | scan shift check |
 
-Revision B0, the hold and transition ECO on the routed A0 databases
-(runs/eco-b0-2.rst for the ECO's fix):
+Revision B0, the hold and transition ECO on the routed A0 databases:
 
 | B0 target | tile | cluster | check |
 | --- | --- | --- | --- |
-| hold at SS and FF, 10 ps uncertainty | +7.8 ps | +7.5 ps, flat +7.7 ps | sign-off slack, flat timing |
-| data transition at most 100 ps | 89.4 ps | 89.0 ps | sign-off electrical |
-| setup with 30 ps uncertainty | +44.7 ps | +98.4 ps, flat +56.7 ps | sign-off slack, flat timing |
+| hold at SS and FF, 10 ps uncertainty | +8.7 ps | +7.3 ps, flat +7.6 ps | sign-off slack, flat timing |
+| data transition at most 100 ps | 79.8 ps | 85.9 ps | sign-off electrical |
+| setup with 30 ps uncertainty | +36.7 ps | +102.8 ps, flat +63.2 ps | sign-off slack, flat timing |
 | logic equal to A0 | proved | proved | sign-off equivalence |
 | clock tree, ports, pins and outline frozen | met | met | sign-off frozen |
-| at most 3% of A0 standard cells moved, SRAMs and tiles in place | 5 moved (0.015%) | none moved | ECO-change check |
-| cells added and resized | 85, 22 | 65, 64 | ECO-change check |
-| hold buffers under 8%, SLVT at most 35% | 1.34%, 1.6% | 0.07%, 14.3% | hold-buffer and SLVT checks |
-| clock insertion and skew, flat | | 493.2 ps, 42.1 ps | clock-tree check |
+| at most 3% of A0 standard cells moved, SRAMs and tiles in place | 9 moved (0.027%) | 15 moved (0.084%) | ECO-change check |
+| cells added and resized | 559, 298 | 683, 415 | ECO-change check |
+| spare cells unchanged and unused | met | met | spare-change check |
+| hold buffers under 8%, SLVT at most 35% | 1.69%, 2.6% | 0.80%, 7.7% | hold-buffer and SLVT checks |
+| clock insertion and skew, flat | | 468.7 ps, 49.5 ps | clock-tree check |
+
+![routed tile with its spare groups](doc/topaz_tile_spares.png)
+
+The routed tile's cells, with its 28 spare groups highlighted, between the
+line buffer and scratchpad SRAMs.
 
 ## Documents
 
@@ -121,7 +139,7 @@ both levels and revisions ("Topaz-ISP pixel cluster integration notes",
 ## Status
 
 The figures of every run are in [runs/](runs/README.rst), with the report
-lines of the clean sign-off run in runs/signoff-3.rst. `make signoff`
+lines of the clean sign-off run in runs/signoff-4.rst. `make signoff`
 rebuilds both levels from the RTL to GDS, runs the own checks on them, runs
 the B0 ECO and the own checks on B0, writes and reads back the hand-off views
 of both levels and revisions, and runs the sign-off of the four
@@ -134,48 +152,61 @@ Closed:
   self-checking testbench (12 runs, 133.59 Msample/s on the workload run);
 - constraints of both levels in both modes, floorplan, power grid, scan
   stitching (4 chains a tile, 32 at the cluster), clock trees, routing and GDS;
-- the cluster's clock trunk rebuilt inside the top's 290 ps share: flat
-  insertion 492.6 ps against 586.0 ps before, with the spine registers clocked
-  to the tile registers' mean (runs/trunk-1.rst);
-- the B0 flat setup loss traced to barred delay cells placed by the ECO, and
-  fixed in the ECO script: +56.7 ps flat against +35.3 ps before
-  (runs/eco-b0-2.rst);
+- the cluster's clock trunk rebuilt inside the top's 290 ps share
+  (runs/trunk-1.rst);
 - the shortest `hresetn`, two clk cycles plus two hclk cycles as well as 8
   hclk cycles, stated in the interface manual and the integration notes and
   run at exactly that width with clk at 6.4 hclk periods (review case T6);
 - the hand-off views of both levels and revisions (`make views`) with their
   read-backs, and the pin order tables;
-- release 1.0: `signoff run --release` passed for all four configurations
-  (runs/release-1.0.rst);
-- the full sign-off of A0 and B0 at the tile and the cluster in one clean run,
-  and the own checks listed in [checks/README.rst](checks/README.rst);
-- the design review's cases T1 to T6, each with its test;
-- after release 1.0, four bench cases on tile 0 (first-line rate, a 70-line
-  frame, the frame event after a long frame kernel, scratchpad stores across a
-  core reset) for the tile's mutant survivors, and the four configurations
-  signed off again with them at 99c4896 (runs/bench-2.rst).
+- release 1.0 (runs/release-1.0.rst);
+- only cells that the flow allows, in every session that sizes or buffers:
+  the barred-cell check found 2,575 barred cells in the release 1.0 tile and 25
+  in its top, and finds none now, with hold padded by BUFx2 and BUFx4 cells
+  (runs/legal-1.rst);
+- spare cells planned in the specification and placed as a stage of the flow,
+  28 groups in the tile and 16 in the top, fixed, tied, outside the chains and
+  unchanged by the B0 ECO, with their own check (runs/legal-1.rst);
+- the register block held at the spine's west end by a region, as the
+  specification places it;
+- the B0 ECO repairs transition again on its own routed wires until none is
+  over 100 ps;
+- the handed-over SDC of each level, mode and revision is written by the timer
+  and reads without the sign-off installation, with the port slacks of the
+  sign-off at SS (runs/sdc-1.rst);
+- GDS written without dates, so that two builds of one commit give the same
+  bytes: the clean run and the project's checkout built the same DEF and GDS
+  at all four layouts of ba4e066 (runs/gds-1.rst, runs/signoff-4.rst);
+- the full sign-off of A0 at both levels in the clean run of ba4e066 and of
+  B0 at both levels in the project's checkout at 915e3f9, and the own checks
+  listed in [checks/README.rst](checks/README.rst) (runs/signoff-4.rst);
+- the design review's cases T1 to T6, each with its test.
 
 Open:
 
-- the hold repair after detailed routing of A0 runs without the flow's list
-  of barred cells and pads with HB1xp67 and HB2xp67 delay cells (892 and 104 in
-  the tile); they are signed off, and were not replaced;
-- the flow's own timer reads the clock trunk 53 to 60 ps earlier than flat
-  timing with sta; the clock decisions rest on the flat figures;
+- release 1.1: one clean `make signoff` of the final commit with `--record`,
+  then `signoff run --release` on the four configurations; the clean run of
+  ba4e066 stopped at topaz_cluster_b0's transition limit, fixed since;
+- the flow's reading of the cluster's clock trunk before routing, which the
+  top's clock balancing and its repairs after the tree use, is up to 15.9 ps
+  late against flat timing with the trunk model (25.9 ps early without it),
+  over the 10 ps target; on the routed top the latest tile pin reads 0.5 ps
+  from flat timing.
+  The error follows the router's layers and lengths on each trunk net, and
+  three attempts are recorded (runs/trunk-2.rst);
+- the handed-over SDC holds the reference registers that the sign-off's helper
+  resolves at SS; at FF its port slacks differ from the project's constraints
+  by up to 1.1 ps on the tile and 5.1 ps on the cluster (runs/sdc-1.rst);
 - the cluster's timing models read more slack at the `clk` inputs than flat
   timing and leave out the clk-hclk bounds ("Topaz-ISP pixel cluster
   integration notes", "Hand-off views");
 - mutant survivors: the cluster's draw leaves one of 30 (a synchronizer
   stage stuck at 1 in `topaz_sync2.sv`) and the tile's default draw one of 20
   control mutants (`topaz_tile_regs.sv` line 224), both with their reasons in
-  tb/README.rst, after the bench gained a line rate, a tall frame and a frame
-  event case for the tile's other three; the tile's draw with seed 2 leaves
-  one of 30 and one of 20 (`topaz_nbr_input.sv` line 44 and
-  `topaz_nbr_window.sv` line 141), neither of which can change a port, with
-  their reasons in the same notes, after scratchpad stores across a core
-  reset caught the third (`topaz_pe_lsu.sv` line 135);
-- the deeper register trees of the new trunk cost 2.6% more clock-network
-  power in the top than before (runs/trunk-1.rst);
+  tb/README.rst; the tile's draw with seed 2 leaves one of 30 and one of 20
+  (`topaz_nbr_input.sv` line 44 and `topaz_nbr_window.sv` line 141), with
+  their reasons in the same notes (runs/bench-2.rst);
+- the spare cells were not tried in a metal-only change;
 - the SRAM views are typical-only, so timing through the SRAMs, power and IR
   drop are estimates;
 - the planned size of about 180,000 placed cells was corrected to 219,000 from

@@ -40,6 +40,7 @@ TILE_LIB := $(TILE_ABSTRACT)/topaz_tile_slow.lib
 include tools/synth.mk
 include tools/scan.mk
 include tools/eco.mk
+include tools/spare_eco.mk
 
 TILE_VIEWS := $(TILE_ABSTRACT)/topaz_tile.lef $(foreach corner,slow fast typical,$(TILE_ABSTRACT)/topaz_tile_$(corner).lib)
 TILE_GDS := $(FLOW_WORK)/topaz_tile/final.gds

@@ -75,7 +75,7 @@ spare-eco-signoff: $(SPARE_WORK)/final.def $(SPARE_WORK)/final.gds
 SPARE_BAD_WORK := build/spare-eco-bad
 SPARE_BAD_CELL := spare_g15_xor0
 spare-eco-compare-bad: $(SPARE_WORK)/final.def
-	@mkdir -p $(call spare_results,$(SPARE_BAD_WORK))
+	@mkdir -p $(call spare_results,$(SPARE_BAD_WORK)) $(SPARE_BAD_WORK)/logs/asap7/topaz_tile/base
 	awk '$$1 == "-" && $$2 == "$(SPARE_BAD_CELL)" { x = $$7; sub(" " x " ", " " x + 54 " ") } { print }' \
 	  $(SPARE_WORK)/final.def > $(call spare_results,$(SPARE_BAD_WORK))/6_final.def
 	$(call spare_call,$(SPARE_BAD_WORK)) do-gds > $(SPARE_BAD_WORK)/gds.log 2>&1 || { tail -20 $(SPARE_BAD_WORK)/gds.log; exit 1; }

@@ -279,6 +279,20 @@ port. Every cell of both levels, other than the clock gates that the RTL
 instantiates, is a cell that the flow allows ("Cell use" in the
 specification).
 
+A change of this kind was made once on the routed A0 tile (run spare-1), with
+a NOR2, an OA21 and a flip-flop of one group in front of a register's D input,
+and routed without any cell moving or base layer changing. The spares and
+their tie net are dont-touch, so the mark must be lifted for the edit and set
+again after it. The spare flip-flop's clock can be joined to the leaf clock
+net of the register beside it. Only the nets that lose a pin are routed again
+from scratch. A net that only gains a pin keeps its wires and the router adds
+a branch, which left the leaf's worst transition 1.1 ps higher. Routing the
+whole leaf again raised it by 4.7 ps and widened the spread of its arrivals
+from 2.1 to 6.1 ps. The registers have only QN, and a register's QN also
+drives the scan input of the next register in its chain, so a spare driven
+from a register loads a scan chain net. The spare-cell check fails on any
+such change by design, since it expects every spare to be tied and unused.
+
 Software
 --------
 

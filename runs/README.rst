@@ -383,3 +383,14 @@ with ideal clocks. The records below the table give the cause and the fix.
      - 0
      - B0 of the clean run failed one pin at 100.5 ps; fixed
      - signoff-4.rst
+   * - spare-1
+     - 0ae87e1 on the A0 tile of signoff-4's build
+     - tile
+     - metal-only change with spare cells, routed, DRC and LVS
+     - +40.6 (unchanged)
+     - 0
+     - +32.6 at SS, +13.8 at FF (unchanged)
+     - 0
+     - 0 (sign-off DRC and LVS pass)
+     - no cell moved, base layers equal by XOR; clock leaf transition +1.1 ps
+     - spare-1.rst

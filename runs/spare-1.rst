@@ -73,11 +73,8 @@ Two attempts
 ------------
 
 The spares and their tie net are dont-touch, and the first edit stopped at the
-first pin:
-
-.. code-block:: text
-
-   [ERROR ODB-0370] Attempt to disconnect term A of dont_touch instance spare_g15_nor0
+first pin that it tried to take off the tie net (the message is in the tools
+notes, "Spare-cell trial").
 
 The script now lifts the mark on the three spares and the tie net for the edit
 and sets it again afterwards.
@@ -93,11 +90,8 @@ stock cells break too and is not judged, and the check passed. In the second
 trial only the two nets that lost a pin (``_26916_`` and ``spare_g15_tie``)
 are routed again. The four nets that only gained a pin keep their wires, and
 the router adds a branch to each. The leaf lost only the one wire where its
-branch joins. The router said so:
-
-.. code-block:: text
-
-   [INFO DRT-9862] 1 nets go on from parts of the wires that an incremental global route took off.
+branch joins, and the router reported one net continued from the wires that
+the incremental global route had kept.
 
 The committed script is the second trial, and its figures are the results of
 this run.

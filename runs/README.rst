@@ -394,3 +394,14 @@ with ideal clocks. The records below the table give the cause and the fix.
      - 0 (sign-off DRC and LVS pass)
      - no cell moved, base layers equal by XOR; clock leaf transition +1.1 ps
      - spare-1.rst
+   * - release-1.1
+     - be545a0 (clean run), d997c44 (release runs)
+     - tile, cluster
+     - A0 and B0 from an empty build folder, sign-off with ``--record``, then ``--release``
+     - +36.5, +103.9 (A0); +36.7, +102.8 (B0)
+     - 0
+     - +13.6, +13.2 (A0); +8.7, +7.3 (B0)
+     - 0
+     - 0
+     - 22,785 and 166,177 um2; layouts equal to the checkout's
+     - release-1.1.rst

@@ -15,21 +15,19 @@ The routed cluster: six tiles in two rows facing the spine, the north row mirror
 clock at the southwest corner, stream input west and output east at the spine.
 
 Both revisions pass the full sign-off (`SIGNOFF PASS`) at both levels, with
-the project's own checks. A clean `make signoff` of commit ba4e066 (a fresh
-clone with an empty build folder beside the locked limits) built both levels
-from the RTL to GDS with legal cells and spare cells, the B0 ECO and the
-hand-off views, and signed off topaz_tile, topaz_cluster and topaz_tile_b0;
-topaz_cluster_b0 failed one pin of its 100 ps transition limit by 0.5 ps
-(runs/signoff-4.rst). The ECO's transition margin was raised at 915e3f9, and
-both B0 configurations were signed off on the ECO run again from the same A0
-databases in the project's checkout. The RTL was frozen at 43f51c1 and changed
-once since, at c989c48, for the cases T1 to T5 of the design review (stopping
-and rerouting tiles of a fork, dummy pixels), and is frozen at that commit.
+the project's own checks. The RTL was frozen at 43f51c1 and changed once
+since, at c989c48, for the cases T1 to T5 of the design review (stopping and
+rerouting tiles of a fork, dummy pixels), and is frozen at that commit.
 
-Release 1.1 (legal cells only, spare cells, the trunk model, the standalone
-hand-off SDC and GDS without dates) is not yet released: its one clean
-`make signoff` of the final commit and the four `signoff run --release` runs
-on that record are still to be run.
+Release 1.1 is the commit that adds its record: the design of commit be545a0, with legal cells
+only, spare cells in both levels, the trunk model, the hand-off SDC written by
+the timer and GDS without dates. A clean `make signoff` of be545a0 (a fresh
+clone with an empty build folder beside the locked limits) built both levels
+from the RTL to GDS, the B0 ECO, every own check and the hand-off views, and
+signed off all four configurations with `--record`; `signoff run --release`
+then passed on all four ([runs/release-1.1.rst](runs/release-1.1.rst)). It is
+rebuilt by `make signoff` in a clone of the release commit beside the locked
+limits, and its DEF and GDS digests are in its record.
 
 Release 1.0 is commit d8a2e44: the design of commit 78a1743, signed off with
 `signoff run --release` for all four configurations
@@ -41,12 +39,12 @@ headers carry the time of writing.
 
 ## Targets and results
 
-The A0 figures below come from the clean run signoff-4 of commit ba4e066, and
-the B0 figures from the B0 runs of the same record at 915e3f9: the sign-off
-runs of both levels and revisions and the project's own checks on the same
-layouts (`make own-checks`, `make own-checks-b0`). Flat figures are
-timing of the routed cluster with each tile's routed netlist and parasitics, at
-SS with 5% OCV unless a corner is named.
+The figures below come from the clean run of release 1.1 (commit be545a0,
+runs/release-1.1.rst): the sign-off runs of both levels and revisions and the
+project's own checks on the same layouts (`make own-checks`,
+`make own-checks-b0`). Flat figures are timing of the routed cluster with each
+tile's routed netlist and parasitics, at SS with 5% OCV unless a corner is
+named.
 
 | target (specification) | tile | cluster | check |
 | --- | --- | --- | --- |
@@ -139,7 +137,8 @@ both levels and revisions ("Topaz-ISP pixel cluster integration notes",
 ## Status
 
 The figures of every run are in [runs/](runs/README.rst), with the report
-lines of the clean sign-off run in runs/signoff-4.rst. `make signoff`
+lines of the clean sign-off run and the release runs in
+runs/release-1.1.rst. `make signoff`
 rebuilds both levels from the RTL to GDS, runs the own checks on them, runs
 the B0 ECO and the own checks on B0, writes and reads back the hand-off views
 of both levels and revisions, and runs the sign-off of the four
@@ -159,7 +158,8 @@ Closed:
   run at exactly that width with clk at 6.4 hclk periods (review case T6);
 - the hand-off views of both levels and revisions (`make views`) with their
   read-backs, and the pin order tables;
-- release 1.0 (runs/release-1.0.rst);
+- release 1.0 (runs/release-1.0.rst) and release 1.1
+  (runs/release-1.1.rst);
 - only cells that the flow allows, in every session that sizes or buffers:
   the barred-cell check found 2,575 barred cells in the release 1.0 tile and 25
   in its top, and finds none now, with hold padded by BUFx2 and BUFx4 cells
@@ -177,16 +177,17 @@ Closed:
 - GDS written without dates, so that two builds of one commit give the same
   bytes: the clean run and the project's checkout built the same DEF and GDS
   at all four layouts of ba4e066 (runs/gds-1.rst, runs/signoff-4.rst);
-- the full sign-off of A0 at both levels in the clean run of ba4e066 and of
-  B0 at both levels in the project's checkout at 915e3f9, and the own checks
-  listed in [checks/README.rst](checks/README.rst) (runs/signoff-4.rst);
+- the full sign-off of both levels and revisions in the clean run of
+  be545a0 and again with `--release`, and the own checks listed in
+  [checks/README.rst](checks/README.rst) (runs/release-1.1.rst);
+- one metal-only change with a spare group of the A0 tile (a NOR2, an OA21
+  and the spare flip-flop in front of a register), routed with no cell moved
+  and the base layers equal by XOR, and passing the sign-off's DRC and LVS
+  (runs/spare-1.rst);
 - the design review's cases T1 to T6, each with its test.
 
 Open:
 
-- release 1.1: one clean `make signoff` of the final commit with `--record`,
-  then `signoff run --release` on the four configurations; the clean run of
-  ba4e066 stopped at topaz_cluster_b0's transition limit, fixed since;
 - the flow's reading of the cluster's clock trunk before routing, which the
   top's clock balancing and its repairs after the tree use, is up to 15.9 ps
   late against flat timing with the trunk model (25.9 ps early without it),
@@ -206,7 +207,8 @@ Open:
   tb/README.rst; the tile's draw with seed 2 leaves one of 30 and one of 20
   (`topaz_nbr_input.sv` line 44 and `topaz_nbr_window.sv` line 141), with
   their reasons in the same notes (runs/bench-2.rst);
-- the spare cells were not tried in a metal-only change;
+- the top's spare cells were not tried in a metal-only change, and the
+  tile's trial changed no RTL, so no changed function was simulated or proved;
 - the SRAM views are typical-only, so timing through the SRAMs, power and IR
   drop are estimates;
 - the planned size of about 180,000 placed cells was corrected to 219,000 from

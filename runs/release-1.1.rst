@@ -7,7 +7,7 @@ levels, the register block held at the spine's west end, the trunk model
 before global routing, the hand-off SDC written by the timer and GDS without
 dates, and B0 redone by the ECO script on the new A0 databases with its
 transition margin of 20%. The release commit is the one that adds this
-record. The commits between be545a0 and it add the
+record, 1b2aa8e. No tag is made, so the release is named by its commit. The commits between be545a0 and it add the
 metal-only trial with the tile's spares (runs/spare-1.rst), whose make
 targets lie outside ``make signoff``, a paragraph on it in the integration
 notes, run records and the README, so every layout, netlist and view of the

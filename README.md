@@ -19,7 +19,7 @@ the project's own checks. The RTL was frozen at 43f51c1 and changed once
 since, at c989c48, for the cases T1 to T5 of the design review (stopping and
 rerouting tiles of a fork, dummy pixels), and is frozen at that commit.
 
-Release 1.1 is the commit that adds its record: the design of commit be545a0, with legal cells
+Release 1.1 is commit 1b2aa8e: the design of commit be545a0, with legal cells
 only, spare cells in both levels, the trunk model, the hand-off SDC written by
 the timer and GDS without dates. A clean `make signoff` of be545a0 (a fresh
 clone with an empty build folder beside the locked limits) built both levels

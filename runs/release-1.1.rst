@@ -2,16 +2,16 @@ Release 1.1
 ===========
 
 Release 1.1 is the design of commit be545a0: release 1.0's RTL and
-constraints, laid out again with legal cells only, spare cells in both
-levels, the register block held at the spine's west end, the trunk model
-before global routing, the hand-off SDC written by the timer and GDS without
-dates, and B0 redone by the ECO script on the new A0 databases with its
-transition margin of 20%. The release commit is the one that adds this
-record, 1b2aa8e. No tag is made, so the release is named by its commit. The commits between be545a0 and it add the
-metal-only trial with the tile's spares (runs/spare-1.rst), whose make
-targets lie outside ``make signoff``, a paragraph on it in the integration
-notes, run records and the README, so every layout, netlist and view of the
-release is the one that the clean run built. Both revisions, A0
+constraints, laid out again with legal cells only, spare cells in both levels,
+the register block held at the spine's west end, the trunk model before global
+routing, the hand-off SDC written by the timer and GDS without dates, and B0
+redone by the ECO script on the new A0 databases with its transition margin of
+20%. The release commit is the one that adds this record, 1b2aa8e. No tag is
+made, so the release is named by its commit. The commits between be545a0 and
+it add the metal-only trial with the tile's spares (runs/spare-1.rst), whose
+make targets lie outside ``make signoff``, a paragraph on it in the
+integration notes, run records and the README, so every layout, netlist and
+view of the release is the one that the clean run built. Both revisions, A0
 and the hold and transition ECO B0, are released at both levels.
 
 Clean run
@@ -57,9 +57,9 @@ the clean run:
 
 Each run passed ``lock`` and ``record``: every recorded figure was measured
 again with the value that the clean run recorded. They took 17, 28, 12 and 24
-minutes, the first two with the project's CI sharing the machine. ``frozen`` applies to B0 alone,
-``levels`` to the cluster and ``faults`` to topaz_cluster. The kit has no
-antenna rules, and no view is listed as rebuilt.
+minutes, the first two with the project's CI sharing the machine. ``frozen``
+applies to B0 alone, ``levels`` to the cluster and ``faults`` to
+topaz_cluster. The kit has no antenna rules, and no view is listed as rebuilt.
 
 Main figures
 ------------

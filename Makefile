@@ -152,6 +152,7 @@ include tools/xprop.mk
 include ci.mk
 
 # hand-off views of both levels and revisions, each read back once
+include b1.mk
 include tools/views.mk
 include handoff.mk
 

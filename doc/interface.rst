@@ -267,7 +267,8 @@ four cycles from one tile's output to the next tile's input.
 Interrupt
 ~~~~~~~~~
 
-IRQ_STATUS collects events, one bit for each tile t:
+IRQ_STATUS collects events, one bit for each tile t and, in revision B1, one
+for the stream input:
 
 .. list-table::
    :header-rows: 1
@@ -280,11 +281,25 @@ IRQ_STATUS collects events, one bit for each tile t:
      - tile t set an error flag
    * - 16 + t
      - tile t stopped
+   * - 24 (B1 only)
+     - INPUT_SOF: a start of frame entered at the stream input
 
-A bit is set by its event and cleared by writing 1 to it. An event in the same
-cycle as the clearing write wins. ``irq`` is high while any bit of IRQ_STATUS
-and the same bit of IRQ_MASK are both 1. It is synchronized into hclk, so it
-follows IRQ_STATUS after up to four hclk cycles.
+IRQ_MASK has the same bits, bit 24 in B1 only. A bit is set by its event and
+cleared by writing 1 to it. An event in the same cycle as the clearing write
+wins. ``irq`` is high while any bit of IRQ_STATUS and the same bit of IRQ_MASK
+are both 1. It is synchronized into hclk, so it follows IRQ_STATUS after up to
+four hclk cycles. In A0 and B0 bits 24 to 31 of both registers read 0 and ignore
+writes, and in B1 bits 25 to 31 do.
+
+INPUT_SOF is set by each transfer with TUSER = 1 at the stream input, in the clk
+cycle in which ``s_axis_tvalid``, ``s_axis_tready`` and ``s_axis_tuser`` are all
+1, whatever sinks the input feeds. A start of frame that a fork delivers to
+several tiles sets it once. A start of frame that waits in the input slice for a
+stopped or stalled sink has set it already, and one that the input refuses
+(``s_axis_tready`` = 0) sets it in the cycle in which it is taken. The bit reads
+1 from the second clk cycle after the transfer. It gives a frame-start event
+about one frame's processing earlier than the tiles' frame events. A reset of
+the clk domain clears INPUT_SOF and its mask bit.
 
 Status counters
 ~~~~~~~~~~~~~~~
@@ -358,7 +373,7 @@ Tile registers
      - STATUS
      - RO
      - 1
-     - bit 0 STOPPED
+     - bit 0 STOPPED; bit 1 WAITING (B1 only)
    * - 0x002
      - ERROR
      - W1C
@@ -490,6 +505,47 @@ wait at the source, and the next start of frame goes to the new route. A sample
 without TUSER that follows the last frame of a stopping tile, which only a
 malformed input sends, may wait at the sink and is dropped with NO_SOF when the
 tile runs again.
+
+In revision B1, STATUS bit 1 (WAITING) tells a running tile that waits for input
+from one that is busy. WAITING is 1 while the tile runs (ENABLE = 1, STOPPED = 0
+and no ABORT flush in progress) and every unit is idle: no frame in progress, no
+sample in the neighborhood controller's input register or queue, no bundle in
+the sequencer or the elements, and the output FIFO empty. It is 0 in every other
+state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - STOPPED
+     - WAITING
+   * - stopped, after reset or a stop
+     - 1
+     - 0
+   * - ENABLE written to 1, no start of frame taken yet
+     - 0
+     - 1
+   * - in a frame, its frame kernel or the drain of its output FIFO
+     - 0
+     - 0
+   * - between frames, with the next start of frame not yet taken
+     - 0
+     - 1
+   * - ENABLE cleared, until STOPPED rises
+     - 0
+     - 0
+   * - ABORT flush
+     - 0
+     - 0
+
+WAITING follows the tile's input by up to two clk cycles, one in the switch
+sink's register slice and one in the controller's idle register. A read that is
+answered in the cycle after the sink takes a start of frame can therefore still
+return WAITING = 1. No read through the register crossing can observe a shorter
+interval. A sample without TUSER that reaches a waiting tile, which only a
+malformed input or a tile enabled in mid-frame sends, is dropped with NO_SOF and
+makes WAITING 0 in the cycles in which it passes the tile's input. WAITING is
+never 1 together with STOPPED, so a stopping tile never reads as waiting.
 
 Processing
 ----------

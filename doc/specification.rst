@@ -417,7 +417,7 @@ block, loader and switch. A group holds the following cells, all RVT.
      - 1
 
 The kit has no mux cell, so the mux is an AO22 fed with the select and its
-complement. A group is 15 cells in two adjacent rows, the gates in the lower one
+complement. A group is 14 cells in two adjacent rows, the gates in the lower one
 and the mux, flip-flops and tie cell in the upper one, 3.24 um long and
 1.633 um2. The
 amount is about 1% of each level's standard-cell area: 28 groups in the tile
@@ -491,3 +491,108 @@ ports, clock tree, logic, pins, pin order and outline to A0 in a ``[frozen]``
 table. A resized cell may move, so the project's check of ECO changes holds the
 cells moved to 3% of the A0 standard cells and every macro and tap in its A0
 place, and reports the cells added and resized.
+
+Revision B1
+-----------
+
+B1 is a functional change of B0 made in the metal layers alone, with the spare
+cells, so that the B0 base-layer masks are reused. It adds two functions that
+the driver needs, specified in the interface manual:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - register
+     - bit
+     - access, reset
+     - meaning
+   * - tile
+     - STATUS (word 0x001)
+     - 1 WAITING
+     - RO, 0
+     - the tile runs (its ``enable``) and every unit is idle
+   * - top
+     - IRQ_STATUS (0x0140)
+     - 24 INPUT_SOF
+     - W1C, 0
+     - a transfer with TUSER = 1 at the stream input's handshake
+   * - top
+     - IRQ_MASK (0x0144)
+     - 24
+     - RW, 0
+     - 1 enables INPUT_SOF onto ``irq``
+
+Nothing else of the function changes. WAITING lets software tell a running tile
+that waits for input from one that is busy in one read, where STOPPED and the
+counters alone need several. INPUT_SOF gives per-frame driver work an event at
+the cluster input.
+
+A metal-only change follows these rules at both levels:
+
+- no cell is added, removed, resized or moved, and every instance keeps its
+  master, place, orientation and placement status;
+- taps, fill, decap, the power grid, the SRAMs and the tile placements are
+  unchanged, and the GDS layers below M1 equal B0's;
+- the ports, pins, pin order, outline and clock tree cells are B0's;
+- only spare cells take new functions, each spare input is taken off its tie
+  net before it is used, and only the nets that change are routed again.
+
+B1 keeps every A0 target and B0's rules: hold uncertainty 10 ps at SS and FF,
+a data transition limit of 100 ps, and setup uncertainty 30 ps, at both levels
+and in flat timing, in both modes. If the spares within reach cannot meet a
+target, the miss is recorded with its figure and cause, and no base-layer
+change is made in B1.
+
+In the tile, WAITING is the AND of the tile's ``enable`` and the units' idle
+state, taken into bit 1 of the read data register when STATUS is read. It needs
+no flip-flop, so the tile's scan chains are unchanged.
+
+In the top, four spare flip-flops become registers, each on a clk leaf and none
+on an hclk one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - D
+     - placed beside
+   * - INPUT_SOF event
+     - ``s_axis_tvalid`` AND ``s_axis_tuser`` AND the registered
+       ``s_axis_tready``, cleared in reset
+     - the input slice's port registers, on their clock leaf
+   * - IRQ_STATUS bit 24
+     - set by the event, cleared by a write of 1 (the event wins) and by reset
+     - the status unit's interrupt registers
+   * - IRQ_MASK bit 24
+     - loaded by a write of IRQ_MASK, cleared by reset
+     - the status unit's interrupt registers
+   * - IRQ read bit 24
+     - bit 24 of IRQ_MASK or IRQ_STATUS, as the read address selects, loaded every
+       cycle and used in the cycle after an access
+     - the status unit's read registers
+
+The event register is a port register of the stream input, so it is held to
+the 550 ps input budget and to the skew rule at port registers like the input
+slice's own. The interrupt level register takes bit 24 into its OR, and the read
+data register of the status unit takes the read bit when the IRQ registers are
+read, so ``irq`` keeps its synchronizer and latency. Each register's reset and
+load enable are built from spare gates. A spare flip-flop has no scan input, so
+each new register gets a spare AO22 as its scan mux, with ``scan_en`` and its
+complement as selects, and is spliced into the nearest chain of the top: full
+scan holds, and the chain lengths, the scan shift simulation and shift-mode hold
+include the new registers.
+
+The ECO (``make eco-b1``) starts from the routed B0 databases of the tile and
+the top. It finds the nets by their function and the spares by their distance
+from the logic they join, cuts the spare inputs that it uses off their tie
+nets, makes the new connections, and routes only the changed nets. It stops if
+any instance differs from B0 in master, place, orientation or status, and it
+writes its GDS without a date. The B1 top uses the B1 tile. The RTL, model and
+testbench changes are patches in ``eco/`` that the build applies to a copy,
+and each B1 netlist is proved equal to the resynthesized patched RTL. The
+sign-off configurations ``signoff/topaz_tile_b1.toml`` and
+``signoff/topaz_cluster_b1.toml`` have the same limits as A0 and B0, B0's
+uncertainty and constraints, and a ``[frozen]`` table that starts at the B0
+layouts and keeps base layers, ports, pins, pin order, outline and clock tree,
+with the used spare flip-flops excepted as new clock sinks.

@@ -405,3 +405,14 @@ with ideal clocks. The records below the table give the cause and the fix.
      - 0
      - 22,785 and 166,177 um2; layouts equal to the checkout's
      - release-1.1.rst
+   * - slew-1
+     - d8a2e44 and be545a0, each rebuilt
+     - cluster
+     - routed, and the global-route stage run again with and without the trunk model
+     -
+     -
+     -
+     -
+     -
+     - ``load_slew`` cells 2,411 and 636; 1,319 buffers more at 1.1's global routing without the trunk model
+     - slew-1.rst

@@ -41,6 +41,8 @@ include tools/synth.mk
 include tools/scan.mk
 include tools/eco.mk
 include tools/spare_eco.mk
+include b1.mk
+include tools/eco_b1.mk
 
 TILE_VIEWS := $(TILE_ABSTRACT)/topaz_tile.lef $(foreach corner,slow fast typical,$(TILE_ABSTRACT)/topaz_tile_$(corner).lib)
 TILE_GDS := $(FLOW_WORK)/topaz_tile/final.gds
@@ -152,7 +154,6 @@ include tools/xprop.mk
 include ci.mk
 
 # hand-off views of both levels and revisions, each read back once
-include b1.mk
 include tools/views.mk
 include handoff.mk
 

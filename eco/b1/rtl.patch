@@ -53,7 +53,7 @@
    output logic        valid,
    output logic [31:0] rdata,
  
-@@ -38,13 +39,14 @@
+@@ -38,9 +39,9 @@
    logic [5:0]       stopped_event;
    logic             status_write;
    logic             mask_write;
@@ -66,13 +66,7 @@
    logic             irq_level;
    logic             irq_seen;
    logic [5:0][31:0] tile_read;
--  logic [31:0]      irq_read;
-+  logic [23:0]      irq_read;
-+  logic             irq_read_sof;
-   logic             read_counter;
-   logic [2:0]       read_tile;
-   logic             read_valid;
-@@ -93,9 +95,9 @@
+@@ -93,9 +94,9 @@
      end
    end
  
@@ -84,7 +78,7 @@
    assign status_write = access && write && addr == 8'h50;
    assign mask_write = access && write && addr == 8'h51;
  
-@@ -113,7 +115,7 @@
+@@ -113,7 +114,7 @@
          irq_status <= irq_status | irq_event;
        end
        if (mask_write) begin
@@ -93,34 +87,15 @@
        end
        irq_level <= |(irq_status & irq_mask);
      end
-@@ -145,12 +147,17 @@
+@@ -145,7 +146,7 @@
            end
          end
        end
 -      irq_read <= addr[0] ? {8'b0, irq_mask} : {8'b0, irq_status};
-+      irq_read <= addr[0] ? irq_mask[23:0] : irq_status[23:0];
++      irq_read <= addr[0] ? {7'b0, irq_mask} : {7'b0, irq_status};
        read_counter <= addr[7];
        read_tile <= addr[5:3];
      end
-   end
- 
-+  // bit 24 loads in every cycle, and only its value after an access is read
-+  always_ff @(posedge clk) begin
-+    irq_read_sof <= addr[0] ? irq_mask[24] : irq_status[24];
-+  end
-+
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-       read_valid <= 1'b0;
-@@ -163,7 +170,7 @@
- 
-   always_ff @(posedge clk) begin
-     if (read_valid) begin
--      rdata <= irq_read;
-+      rdata <= {7'b0, irq_read_sof, irq_read};
-       if (read_counter) begin
-         for (int t = 0; t < TILES; t++) begin
-           if (read_tile == 3'(t)) begin
 --- a/rtl/topaz_tile_regs.sv
 +++ b/rtl/topaz_tile_regs.sv
 @@ -184,6 +184,11 @@

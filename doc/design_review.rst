@@ -6,7 +6,9 @@ by working concrete cases through it. The findings R1 to R7 were fixed in the
 plan. S1 to S7 were found while the interface manual was written, T1 to T5 in a
 second reading of the plan against the requirements after the first full
 pass, and T6 in a reading of the register crossing against the reset rules of
-the interface manual. Each row names
+the interface manual. B1-1 to B1-5 came from a review of the revision B1 plan
+(the "Revision B1" section of the specification) against the requirements and
+the released B0 design. Each row names
 the testbench run (``+test=NAME`` of the cluster testbench) or the flow run that
 covers it. A row whose run has not been made yet says so.
 
@@ -119,3 +121,28 @@ covers it. A row whose run has not been made yet says so.
      - With hclk more than three and a half times as fast as clk, an ``hresetn`` of 8 hclk cycles falls while the clk side finishes an access. The clk side sees the request through two synchronizer stages, so it acknowledges the abandoned access after the hclk side has last sampled the acknowledge before it launches the replayed transfer. The replayed transfer takes the abandoned one's answer: a read returns another register's value, and a write ends with the other access's response and can be lost.
      - Design unchanged. ``hresetn`` must stay asserted for at least two clk cycles plus two hclk cycles as well as 8 hclk cycles, with ``clk`` running, as the interface manual and the integration note state. The acknowledge of an abandoned access then passes the hclk side's synchronizer before the replayed request rises.
      - ``bus_reset`` (``hresetn`` of exactly that width, 37 ns with clk at 16 ns, at 512 phases of an abandoned route read or write). One hclk cycle shorter (``+short_hresetn``, not a listed run) the run failed at three phases with the default seed
+   * - B1-1
+     - high
+     - WAITING built from STOPPED and the units' idle state: a tile whose ENABLE was cleared in mid-frame reads STOPPED = 0 and WAITING = 1 in the cycle in which its units first become idle, before STOPPED rises, and so does the last cycle of an ABORT flush. A driver polling for the stop sees a running tile that waits for input.
+     - WAITING is the tile's ``enable`` (ENABLE = 1, STOPPED = 0, no flush) AND every unit idle, so it is 0 while the tile stops. Its value while a sample without TUSER passes is what the idle state gives.
+     - ``waiting`` (every state, stopping from mid-frame and from a wait, ABORT, samples without TUSER), the fault of WAITING built from STOPPED in ``signoff/topaz_cluster_b1.toml``, equivalence of the B1 tile to the patched RTL in its sign-off
+   * - B1-2
+     - high
+     - INPUT_SOF taken from the input slice's register cannot be built: the slice loads from the ports, so a register-only event fires when the sample leaves the slice. With tile 0 stopping, its sink refuses the TUSER sample, it waits in the input slice, and INPUT_SOF stays 0 until tile 0 is enabled again.
+     - The event is defined at the input handshake. Its register is a port register of the stream input on the input slice's clock leaf, held to the 550 ps input budget, to hold with 10 ps and to the skew rule at port registers in both modes.
+     - ``input_sof`` (one tile, a fork, a stopping and a stalled sink), the fault of the event taken from the slice in ``signoff/topaz_cluster_b1.toml``, port budgets and port-register skew of the ``topaz_cluster_b1`` sign-off
+   * - B1-3
+     - high
+     - The new flip-flops come from spares outside the chains, so full scan breaks: a stuck-at-0 on the status bit's D can be neither set nor observed, and the project's scan check skips spare flip-flops by name.
+     - Each used spare flip-flop gets a spare AO22 as scan mux on ``scan_en`` and is spliced into the nearest chain of the top. The chain lengths, the scan shift simulation and shift-mode hold include it.
+     - Scan shift simulation through every B1 chain with the new lengths, shift-mode hold at 10 ps in the B1 sign-off, the spare-cell check counting used spare flip-flops as functional registers
+   * - B1-4
+     - high
+     - The register block's four spare groups lie in the hclk region, and the status unit's interrupt registers sit far east of them on clk leaves. A clock branch of that length with no new cell misses the 80 ps clock transition, and an hclk leaf would make a crossing.
+     - Spares are chosen by measurement on the B0 database, every new register is on a clk leaf, and the run record gives distances, branch lengths, leaf transition at SS and TT, arrival spread and the transitions of new data nets. A miss is recorded with its figure, and no base-layer change is made.
+     - runs/eco-b1-1.rst, clock transition, crossings and timing of the ``topaz_cluster_b1`` sign-off and the B1 own checks
+   * - B1-5
+     - low
+     - WAITING lags the sink by up to two cycles, so a read answered in the cycle after the sink takes a start of frame still returns 1.
+     - The interface manual states the lag and the testbench allows it. No read through the register crossing can observe it.
+     - ``waiting`` (reads around the start of frame)

@@ -548,7 +548,7 @@ In the tile, WAITING is the AND of the tile's ``enable`` and the units' idle
 state, taken into bit 1 of the read data register when STATUS is read. It needs
 no flip-flop, so the tile's scan chains are unchanged.
 
-In the top, four spare flip-flops become registers, each on a clk leaf and none
+In the top, three spare flip-flops become registers, each on a clk leaf and none
 on an hclk one:
 
 .. list-table::
@@ -557,7 +557,7 @@ on an hclk one:
    * - register
      - D
      - placed beside
-   * - INPUT_SOF event
+   * - INPUT_SOF event (``input_sof``)
      - ``s_axis_tvalid`` AND ``s_axis_tuser`` AND the registered
        ``s_axis_tready``, cleared in reset
      - the input slice's port registers, on their clock leaf
@@ -567,21 +567,20 @@ on an hclk one:
    * - IRQ_MASK bit 24
      - loaded by a write of IRQ_MASK, cleared by reset
      - the status unit's interrupt registers
-   * - IRQ read bit 24
-     - bit 24 of IRQ_MASK or IRQ_STATUS, as the read address selects, loaded every
-       cycle and used in the cycle after an access
-     - the status unit's read registers
 
 The event register is a port register of the stream input, so it is held to
 the 550 ps input budget and to the skew rule at port registers like the input
-slice's own. The interrupt level register takes bit 24 into its OR, and the read
-data register of the status unit takes the read bit when the IRQ registers are
-read, so ``irq`` keeps its synchronizer and latency. Each register's reset and
-load enable are built from spare gates. A spare flip-flop has no scan input, so
-each new register gets a spare AO22 as its scan mux, with ``scan_en`` and its
-complement as selects, and is spliced into the nearest chain of the top: full
-scan holds, and the chain lengths, the scan shift simulation and shift-mode hold
-include the new registers.
+slice's own. The interrupt level register takes bit 24 into its OR, so ``irq``
+keeps its synchronizer and latency. The status unit's IRQ read register has
+32 bits in A0 and B0, of which bits 24 to 31 load 0 on every read. In B1 the
+flip-flop of bit 24 loads bit 24 of IRQ_MASK or IRQ_STATUS in every cycle, as the read address
+selects, through spare gates in front of its D, and the read data path behind
+it is unchanged. Each new register's reset and load enable are built from spare
+gates. A spare flip-flop has no scan input, so each new register gets a spare
+AO22 as its scan mux, with ``scan_en`` and its complement as selects, and is
+spliced into the chain of a register beside it on the same clock leaf: full
+scan holds, and the chain lengths, the scan shift simulation and shift-mode
+hold include the new registers.
 
 The ECO (``make eco-b1``) starts from the routed B0 databases of the tile and
 the top. It finds the nets by their function and the spares by their distance

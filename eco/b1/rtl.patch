@@ -87,15 +87,22 @@
        end
        irq_level <= |(irq_status & irq_mask);
      end
-@@ -145,7 +146,7 @@
+@@ -145,10 +146,14 @@
            end
          end
        end
 -      irq_read <= addr[0] ? {8'b0, irq_mask} : {8'b0, irq_status};
-+      irq_read <= addr[0] ? {7'b0, irq_mask} : {7'b0, irq_status};
++      irq_read[23:0] <= addr[0] ? irq_mask[23:0] : irq_status[23:0];
++      irq_read[31:25] <= '0;
        read_counter <= addr[7];
        read_tile <= addr[5:3];
      end
++
++    // bit 24 loads in every cycle, and only its value after an access is read
++    irq_read[24] <= addr[0] ? irq_mask[24] : irq_status[24];
+   end
+ 
+   always_ff @(posedge clk) begin
 --- a/rtl/topaz_tile_regs.sv
 +++ b/rtl/topaz_tile_regs.sv
 @@ -184,6 +184,11 @@

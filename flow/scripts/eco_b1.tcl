@@ -84,7 +84,11 @@ proc query {name polarity place} {
     if {$driver eq "NULL"} {
       continue
     }
+    # a register's own output also carries its scan path, so a buffered copy within 30 um is taken first
     set length [distance [centre $driver] $place]
+    if {[[$driver getMaster] isSequential]} {
+      set length [expr {$length + 30.0}]
+    }
     if {$length < $best_distance} {
       set best [$net getName]
       set best_distance $length
@@ -98,29 +102,29 @@ proc query {name polarity place} {
 
 # spare groups, free until the change takes one, chosen by distance
 set used_groups {}
-proc nearest_group {place} {
+proc free_groups {place} {
   global used_groups
-  set best {}
-  set best_distance 1e12
+  set groups {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^(spare_g\d+)_tie0$} [$inst getName] -> group]} {
-      continue
-    }
-    if {$group in $used_groups} {
-      continue
-    }
-    set length [distance [centre $inst] $place]
-    if {$length < $best_distance} {
-      set best $group
-      set best_distance $length
+    if {[regexp {^(spare_g\d+)_tie0$} [$inst getName] -> group] && $group ni $used_groups} {
+      lappend groups [list $group [distance [centre $inst] $place]]
     }
   }
-  if {$best eq ""} {
+  if {![llength $groups]} {
     error "eco b1: no free spare group"
   }
-  lappend used_groups $best
-  puts [format "eco b1: group %s, %.1f um from the logic it joins" $best $best_distance]
-  return $best
+  return [lsort -real -index 1 $groups]
+}
+
+proc take_group {group place} {
+  lappend ::used_groups $group
+  puts [format "eco b1: group %s, %.1f um from the logic it joins" $group \
+    [distance [centre [inst_of ${group}_tie0]] $place]]
+  return $group
+}
+
+proc nearest_group {place} {
+  return [take_group [lindex [free_groups $place] 0 0] $place]
 }
 
 proc place_of {args} {
@@ -132,6 +136,16 @@ proc place_of {args} {
     set y [expr {$y + $cy}]
   }
   return [list [expr {$x / [llength $args]}] [expr {$y / [llength $args]}]]
+}
+
+# the instance that drives a net
+proc driver_of {name} {
+  foreach iterm [[net_of $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "eco b1: $name has no driving instance"
 }
 
 # the clock net of a register's clock pin
@@ -174,6 +188,24 @@ proc chain_of {inst} {
   error "eco b1: no chain start found"
 }
 
+# a register whose scan input comes from another scan flip-flop, so that a new one fits in between
+proc spliceable {inst} {
+  set si [$inst findITerm SI]
+  if {$si eq "NULL" || [string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set net [$si getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [expr {[[$term getInst] findITerm SI] ne "NULL"}]
+    }
+  }
+  return 0
+}
+
 # a scan flip-flop on the given clock net, nearest to a place, whose scan input comes from
 # another flip-flop of the chain, so that a new register can be spliced in front of it
 proc chain_link {leaf place} {
@@ -181,21 +213,7 @@ proc chain_link {leaf place} {
   set best_distance 1e12
   foreach iterm [[net_of $leaf] getITerms] {
     set inst [$iterm getInst]
-    set si [$inst findITerm SI]
-    if {$si eq "NULL" || [string match spare_* [$inst getName]]} {
-      continue
-    }
-    set net [$si getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} {
-      continue
-    }
-    set from NULL
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set from [$term getInst]
-      }
-    }
-    if {$from eq "NULL" || [$from findITerm SI] eq "NULL"} {
+    if {![spliceable $inst]} {
       continue
     }
     set length [distance [centre $inst] $place]
@@ -210,6 +228,33 @@ proc chain_link {leaf place} {
   set chain [chain_of $best]
   puts [format "eco b1: chain link %s on %s, %.1f um away, chain %s" [$best getName] $leaf $best_distance $chain]
   lappend ::spliced $chain
+  return $best
+}
+
+# the register nearest to a place among those on the given clock nets, or on any net whose name
+# matches a pattern, that can take a new register in front of it in its chain
+proc nearest_register {place pattern} {
+  set best NULL
+  set best_distance 1e12
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match $pattern [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![spliceable $inst]} {
+        continue
+      }
+      set length [distance [centre $inst] $place]
+      if {$length < $best_distance} {
+        set best $inst
+        set best_distance $length
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco b1: no register on $pattern"
+  }
   return $best
 }
 

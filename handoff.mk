@@ -12,10 +12,10 @@ VIEWS_BLOCKS_topaz_tile := fakeram_256x128:4 fakeram_256x64:1 fakeram7_256x32:2
 VIEWS_BLOCKS_topaz_cluster := topaz_tile:6
 VIEWS_CELL_LEFS := $(VIEWS_TECH_LEF) $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-views_gds = $(if $(filter B0,$(2)),$(call b0_work,$(1)),$(FLOW_WORK)/$(1))/final.gds
-views_constraints = constraints/$(1)$(if $(filter B0,$(2)),_b0).$(3).sdc
+views_gds = $(if $(filter B0,$(2)),$(call b0_work,$(1)),$(if $(filter B1,$(2)),$(call b1_work,$(1)),$(FLOW_WORK)/$(1)))/final.gds
+views_constraints = constraints/$(1)$(if $(filter B0 B1,$(2)),_b0).$(3).sdc
 views_driver_lib = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))_nldm_220122.lib.gz
-views_pins = $(if $(filter B0,$(2)),$(call views_dir,$(1),B0)/pin_order.csv,doc/pin_order_$(1).csv)
+views_pins = $(if $(filter B0 B1,$(2)),$(call views_dir,$(1),$(2))/pin_order.csv,doc/pin_order_$(1).csv)
 views_lefs = $(VIEWS_CELL_LEFS) $(if $(filter topaz_cluster,$(1)),$(call views_dir,topaz_tile,$(2))/topaz_tile.lef,\
   $(foreach block,$(VIEWS_BLOCKS_topaz_tile),$(LEF_DIR)/$(word 1,$(subst :, ,$(block))).lef))
 views_sta_libs = $(if $(filter fast,$(4)),$(FLAT_FAST_LIBS),$(FLAT_SLOW_LIBS)) \
@@ -126,9 +126,9 @@ $(call views_dir,topaz_cluster,$(1))/topaz_tile.v: $(call views_dir,topaz_tile,$
 	cp $$< $$@
 endef
 
-$(foreach revision,A0 B0,$(eval $(call views_tile,$(revision)))$(foreach level,$(VIEWS_LEVELS),$(eval $(call views_level,$(level),$(revision)))))
+$(foreach revision,A0 B0 B1,$(eval $(call views_tile,$(revision)))$(foreach level,$(VIEWS_LEVELS),$(eval $(call views_level,$(level),$(revision)))))
 
-# pin order table of level $(1), committed from A0, and B0 held to it
+# pin order table of level $(1), committed from A0, and B0 and B1 held to it
 define views_pin_order
 doc/pin_order_$(1).csv: $(call views_dir,$(1),A0)/$(1).lef flow/pin_order.py
 	python3 flow/pin_order.py --lef $$< --macro $(1) --out $$@
@@ -137,15 +137,23 @@ $(call views_dir,$(1),B0)/pin_order.csv: $(call views_dir,$(1),B0)/$(1).lef doc/
 	python3 flow/pin_order.py --lef $$< --macro $(1) --out $$@.new
 	@diff doc/pin_order_$(1).csv $$@.new || { echo "views: the B0 pins of $(1) differ from A0"; exit 1; }
 	mv $$@.new $$@
+
+# B1 changes metal inside the level only, so its abstract is B0's
+$(call views_dir,$(1),B1)/pin_order.csv: $(call views_dir,$(1),B1)/$(1).lef $(call views_dir,$(1),B0)/$(1).lef doc/pin_order_$(1).csv flow/pin_order.py
+	python3 flow/pin_order.py --lef $$< --macro $(1) --out $$@.new
+	@diff doc/pin_order_$(1).csv $$@.new || { echo "views: the B1 pins of $(1) differ from A0"; exit 1; }
+	@cmp $$< $(call views_dir,$(1),B0)/$(1).lef || { echo "views: the B1 abstract of $(1) differs from B0's"; exit 1; }
+	mv $$@.new $$@
 endef
 
 $(foreach level,$(VIEWS_LEVELS),$(eval $(call views_pin_order,$(level))))
 
-.PHONY: views views-a0 views-b0 views-selftest
+.PHONY: views views-a0 views-b0 views-b1 views-selftest
 views-a0: $(foreach level,$(VIEWS_LEVELS),$(call views_files,$(level),A0))
 views-b0: $(foreach level,$(VIEWS_LEVELS),$(call views_files,$(level),B0))
-views: views-a0 views-b0
-	@for log in $(foreach revision,A0 B0,$(foreach model,$(VIEWS_MODELS),\
+views-b1: $(foreach level,$(VIEWS_LEVELS),$(call views_files,$(level),B1))
+views: views-a0 views-b0 views-b1
+	@for log in $(foreach revision,A0 B0 B1,$(foreach model,$(VIEWS_MODELS),\
 	  $(call views_dir,topaz_cluster,$(revision))/logs/readback_model_$(model).log)); do \
 	  sed -n "s|^readback: clock|$$log: clock|p" $$log; done
 

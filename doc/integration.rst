@@ -263,6 +263,19 @@ register of ``hclk``, which the ECO's changes moved to another register. The
 abstracts of both revisions give the same pin order. Software and the register
 map are the same in both.
 
+B1 is a metal-only change of B0 that adds STATUS bit 1 WAITING in each tile and
+IRQ_STATUS and IRQ_MASK bit 24 INPUT_SOF at the top ("Topaz-ISP pixel cluster
+interface"). It keeps B0's cells, places, pins, outline, clock tree, tile
+placements and base layers, and B0's constraints. ``make eco-b1`` builds it
+from the routed B0 databases under ``build/flow/topaz_tile_b1`` and
+``build/flow/topaz_cluster_b1``, and ``make views`` writes its views under
+``build/views/LEVEL/B1``. Its abstracts are B0's, byte for byte, so a chip that
+instantiates B0 takes B1 with no change of floorplan or pin assignment. Its
+netlists hold B0's cells with new connections, its GDS differs from B0's in M1
+and above only, and its timing models and parasitics change only around the
+spares that it uses. Software that reads STATUS bit 1 or bit 24 of the
+interrupt registers must check the revision first, since A0 and B0 read 0 there.
+
 Spare cells
 -----------
 

@@ -94,4 +94,5 @@ uncertainty_ns = [0.010, 0.030]
 [frozen]
 start = "build/flow/topaz_cluster_b0/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "B1 is a metal-only change of the routed B0 top: base layers, ports, pins, pin order, outline and clock tree stay as they are"
+except = ["spare_g01_dff0", "spare_g02_dff0", "spare_g07_dff0"]
+reason = "B1 is a metal-only change of the routed B0 top: base layers, ports, pins, pin order, outline and clock tree stay as they are; the three spare flip-flops that become the INPUT_SOF event, IRQ_STATUS bit 24 and IRQ_MASK bit 24 registers join existing clk leaves as new clock sinks, with no clock cell added or moved"

@@ -4,8 +4,8 @@ VIEWS_CORES ?= 3
 
 views_dir = $(VIEWS_DIR)/$(1)/$(2)
 views_work = $(VIEWS_DIR)/work/$(1)_$(2)
-views_db = $(if $(filter B0,$(2)),$(call b0_results,$(1)),$(call flow_results,$(1)))/6_final.odb
-views_tile_abstract = $(if $(filter B0,$(1)),$(B0_TILE_ABSTRACT),$(TILE_ABSTRACT))
+views_db = $(if $(filter B0,$(2)),$(call b0_results,$(1)),$(if $(filter B1,$(2)),$(call b1_results,$(1)),$(call flow_results,$(1))))/6_final.odb
+views_tile_abstract = $(if $(filter B0,$(1)),$(B0_TILE_ABSTRACT),$(if $(filter B1,$(1)),$(B1_TILE_ABSTRACT),$(TILE_ABSTRACT)))
 views_kit_libs = $(if $(filter slow,$(1)),WC,$(if $(filter fast,$(1)),BC,TC))_NLDM_LIB_FILES
 views_upper = $(subst slow,SLOW,$(subst fast,FAST,$(subst typical,TYPICAL,$(1))))
 
@@ -42,7 +42,7 @@ $(call views_dir,$(1),$(2))/$(1)_$(3)_$(4).lib: $(call views_db,$(1),$(2)) $(cal
 endef
 
 # the tile's functional models are its abstract's; its scan shift model and all the cluster's are made here
-$(foreach revision,A0 B0,\
+$(foreach revision,A0 B0 B1,\
   $(eval $(call views_abstract,$(revision)))\
   $(eval $(call views_model,topaz_tile,$(revision),shift,slow,))\
   $(foreach corner,slow typical fast,\

@@ -87,3 +87,69 @@ build/eco-b1/synth/topaz_cluster/synth.v: tools/synth.tcl constraints/topaz_clus
 
 .PHONY: synth-b1
 synth-b1: build/eco-b1/synth/topaz_tile/synth.v build/eco-b1/synth/topaz_cluster/synth.v
+
+# the B1 change measured beside B0 on the router's extraction, from the ECO's tables and log; B1_REPORT_FLOW
+# may name another build's flow folder, whose databases are then read and never made
+B1_REPORT_DIR ?= build/eco-b1/report
+B1_REPORT_FLOW ?= $(FLOW_WORK)
+B1_REPORT_CORES ?= 3
+b1_report_db = $(B1_REPORT_FLOW)/$(1)_$(2)/results/asap7/$(1)/base/6_final.odb
+
+# the top reads the tile's views of its own revision, and its configuration leaves out the typical corner
+b1_report_views_topaz_cluster = $(foreach corner,slow fast typical,$(B1_REPORT_FLOW)/topaz_tile_$(1)/abstract/topaz_tile_$(corner).lib)
+b1_report_args_topaz_cluster = TILE_ABSTRACT=$(B1_REPORT_FLOW)/topaz_tile_$(1)/abstract \
+  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(B1_REPORT_FLOW)/topaz_tile_$(1)/abstract/topaz_tile_typical.lib'
+
+# level $(1) at revision $(2), in a work folder of its own
+b1_report_call = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(B1_REPORT_DIR)/work/$(1)_$(2) FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(B1_REPORT_CORES) CORNERS='slow fast typical' \
+  SDC_FILE=$(B0_SDC_$(1)) LEVEL_SDC=$(B0_SDC_$(1)) LEVEL_SHIFT_SDC=$(B0_SHIFT_SDC_$(1)) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' $(call b1_report_args_$(1),$(2)) \
+  run RUN_SCRIPT=flow/scripts/eco_b1_report.tcl RUN_LOG_NAME_STEM=eco_b1_report
+
+# B0's figures first, then B1's with the report beside them
+define b1_report_level
+$(B1_REPORT_DIR)/$(1)_b0.figures: $(call b1_report_db,$(1),b0) $(call b1_report_db,$(1),b1) $(call b1_report_views_$(1),b0) \
+  flow/scripts/eco_b1_report.tcl flow/scripts/clock_util.tcl $(B0_SDC_$(1)) $(B0_SHIFT_SDC_$(1)) tools/eco_b1.mk
+	@mkdir -p $$(@D)
+	$$(call b1_report_call,$(1),b0) ECO_REPORT_DB=$$< ECO_REPORT_REVISION=B0 ECO_DIR=$(B1_REPORT_FLOW)/$(1)_b1/eco ECO_REPORT_OUT=$$@.run \
+	  > $(B1_REPORT_DIR)/$(1)_b0.log 2>&1 || { tail -20 $(B1_REPORT_DIR)/$(1)_b0.log; exit 1; }
+	mv $$@.run $$@
+
+$(B1_REPORT_DIR)/$(1).rpt: $(B1_REPORT_DIR)/$(1)_b0.figures $(call b1_report_views_$(1),b1)
+	$$(call b1_report_call,$(1),b1) ECO_REPORT_DB=$(call b1_report_db,$(1),b1) ECO_REPORT_REVISION=B1 ECO_DIR=$(B1_REPORT_FLOW)/$(1)_b1/eco \
+	  ECO_REPORT_BEFORE=$$< ECO_REPORT_OUT=$$@.run > $(B1_REPORT_DIR)/$(1)_b1.log 2>&1 \
+	  || { tail -20 $(B1_REPORT_DIR)/$(1)_b1.log; exit 1; }
+	mv $$@.run $$@
+endef
+
+$(eval $(call b1_report_level,topaz_tile))
+$(eval $(call b1_report_level,topaz_cluster))
+
+.PHONY: eco-b1-report eco-b1-report-bad
+eco-b1-report: $(B1_REPORT_DIR)/topaz_tile.rpt $(B1_REPORT_DIR)/topaz_cluster.rpt
+	@cat $^
+
+# the report stops on an ECO table that names an instance the database lacks, on a log that names a net it lacks,
+# and on a log without its list of rerouted nets
+B1_REPORT_BAD := $(B1_REPORT_DIR)/bad
+eco-b1-report-bad: $(call b1_report_db,topaz_tile,b0) flow/scripts/eco_b1_report.tcl
+	for case in instance net section; do \
+	  mkdir -p $(B1_REPORT_BAD)/$$case; \
+	  cp $(B1_REPORT_FLOW)/topaz_tile_b1/eco/*.tsv $(B1_REPORT_FLOW)/topaz_tile_b1/eco/eco_b1.log $(B1_REPORT_BAD)/$$case; \
+	done
+	sed -i '2s/^spare_g[0-9]*_/spare_g99_/' $(B1_REPORT_BAD)/instance/spares.tsv
+	echo "eco b1 report: no instance spare_g99_" > $(B1_REPORT_BAD)/instance/expected
+	sed -i 's/^eco b1: new pins on /&report_missing_net /' $(B1_REPORT_BAD)/net/eco_b1.log
+	echo "eco b1 report: no net report_missing_net in B0" > $(B1_REPORT_BAD)/net/expected
+	sed -i '/^eco b1: routed again /d' $(B1_REPORT_BAD)/section/eco_b1.log
+	echo "lacks the lines of new pins, nets routed again or connections" > $(B1_REPORT_BAD)/section/expected
+	for case in instance net section; do \
+	  status=0; $(call b1_report_call,topaz_tile,bad_$$case) ECO_REPORT_DB=$< ECO_REPORT_REVISION=B0 ECO_DIR=$(B1_REPORT_BAD)/$$case \
+	    ECO_REPORT_OUT=$(B1_REPORT_BAD)/$$case.figures > $(B1_REPORT_BAD)/$$case.log 2>&1 || status=$$?; \
+	  test $$status -ne 0 || { echo "eco-b1-report-bad: the $$case case passed"; exit 1; }; \
+	  grep "^Error: " $(B1_REPORT_BAD)/$$case.log | grep -F -f $(B1_REPORT_BAD)/$$case/expected \
+	    || { echo "eco-b1-report-bad: the $$case case failed otherwise"; tail -5 $(B1_REPORT_BAD)/$$case.log; exit 1; }; \
+	done
+	@echo "eco-b1-report-bad: every case stops with its error"

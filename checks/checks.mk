@@ -148,6 +148,7 @@ $(CHECK_SELFTEST_WORK)/%.dump: $(wildcard $(CHECK_CASE_TIMING)/*) checks/timing_
 
 CHECK_CASE_DUMPS := --tile-dump $(CHECK_SELFTEST_WORK)/topaz_tile.dump --cluster-dump $(CHECK_SELFTEST_WORK)/topaz_cluster_flat.dump
 CHECK_CASE_LAYOUT := $(CHECK_CASES)/layout
+CHECK_CASE_USED := $(CHECK_CASE_LAYOUT)/spare_b1_spares.tsv $(CHECK_CASE_LAYOUT)/spare_b1_registers.tsv
 
 own-checks-selftest: $(CHECK_SELFTEST_WORK)/topaz_tile.dump $(CHECK_SELFTEST_WORK)/topaz_cluster_flat.dump $(CHECK_SELFTEST_WORK)/lost_parasitics.dump \
   selftest-xprop-reset
@@ -167,5 +168,9 @@ own-checks-selftest: $(CHECK_SELFTEST_WORK)/topaz_tile.dump $(CHECK_SELFTEST_WOR
 	$(call expect_exit,1,spare_cells_fixed,python3 checks/spare_cells.py --tile-def $(CHECK_CASE_LAYOUT)/spare_tile.def $(CHECK_CASE_LEFS),spare cells not FIXED 1 (spare_g00_nor1 PLACED). target 0: MISS$$)
 	$(call expect_exit,1,spare_cells_cluster,python3 checks/spare_cells.py --cluster-def $(CHECK_CASE_LAYOUT)/spare_cluster.def --block topaz_tile --registers u_ahb_slave $(CHECK_CASE_LEFS),u_tile1: groups in its half of the spine 0. .*: MISS$$)
 	$(call expect_exit,1,spare_changes,python3 checks/spare_changes.py --level topaz_tile --start $(CHECK_CASE_LAYOUT)/spare_tile.def --final $(CHECK_CASE_LAYOUT)/spare_tile_eco.def,spare connections changed 1 (spare_g00_inv1/Y no net to out). target 0: MISS$$)
+	$(call expect_exit,1,spare_cells_used,python3 checks/spare_cells.py --tile-def $(CHECK_CASE_LAYOUT)/spare_b1.def $(CHECK_CASE_LEFS) $(CHECK_CASE_USED:%=--used topaz_tile=%),used spares not in use 2 (spare_g00_nor0 drives no load. spare_g00_nor0 has every input on spare_g00_tie). target 0: MISS$$)
+	grep -q "spares off their tie net or with a load that the used list does not name 1 (spare_g00_inv1), target 0: MISS$$" $(CHECK_SELFTEST_WORK)/spare_cells_used.log
+	$(call expect_exit,1,spare_changes_used,python3 checks/spare_changes.py --level topaz_tile --start $(CHECK_CASE_LAYOUT)/spare_b1_start.def --final $(CHECK_CASE_LAYOUT)/spare_b1.def $(CHECK_CASE_USED:%=--used %),spare connections changed outside the used spares 2 (spare_g00_inv1/A spare_g00_tie to data. net spare_g00_tie pins changed (spare_g00_inv1/A)). target 0: MISS$$)
+	grep -q "used spares whose connections did not change 1 (spare_g00_nor0), target 0: MISS$$" $(CHECK_SELFTEST_WORK)/spare_changes_used.log
 	$(call expect_exit,2,placed_cells,python3 checks/placed_cells.py --tile-def $(CHECK_CASE_LAYOUT)/short.def --cluster-def $(CHECK_CASE_LAYOUT)/cluster.def --block topaz_tile $(CHECK_CASE_LEFS),COMPONENTS declares)
 	@echo "own-checks-selftest: every check fails on its bad input"

@@ -3,7 +3,7 @@ import argparse
 import math
 import re
 
-from common import CannotRun, classify, read_def, read_lef, read_nets, run
+from common import CannotRun, classify, level_files, read_def, read_file, read_lef, read_nets, run
 
 # cells of one spare group: kind, count and master
 SPARE_MIX = {
@@ -76,6 +76,31 @@ def spare_groups(design):
     return groups, misnamed
 
 
+# spares that a metal-only change uses: master and driven net from a spares list, and the RTL register
+# that a spare flip-flop implements from a registers list, each file told apart by its head
+USED_HEADS = {("instance", "master", "output"): "spares", ("instance", "register"): "registers"}
+
+
+def read_used(paths):
+    spares = {}
+    registers = {}
+    for path in paths:
+        lines = read_file(path).read_text().splitlines()
+        kind = USED_HEADS.get(tuple(lines[0].split("\t"))) if lines else None
+        if kind is None:
+            raise CannotRun(f"{path}: the head is neither {' nor '.join(' '.join(head) for head in USED_HEADS)}")
+        table = spares if kind == "spares" else registers
+        for number, line in enumerate(lines[1:], 2):
+            fields = line.split("\t")
+            # a used spare without an output net is a miss of the check, not an unreadable line
+            if len(fields) != len(lines[0].split("\t")) or not all(fields[:2]):
+                raise CannotRun(f"{path}:{number}: unreadable line: {line[:80]}")
+            if fields[0] in table:
+                raise CannotRun(f"{path}:{number}: {fields[0]} listed twice")
+            table[fields[0]] = fields[1:] if kind == "spares" else fields[1]
+    return spares, registers
+
+
 # nets that reach a scan input or scan enable, followed back through cells with one input
 def scan_nets(nets, pins_of, components, masters):
     reach = {net for net, pins in nets.items()
@@ -121,7 +146,58 @@ class Nearest:
         return math.hypot(best[0] - x, best[1] - y), best[2]
 
 
-def check_level(report, level, path, masters, block, registers):
+# used spares against their lists, each driving a load from an input off its tie net, and a spare
+# flip-flop that implements a register with its clock and data off it too
+def judge_used(report, level, used, components, groups, pins_of, nets, masters):
+    spares, registers = used
+    members = {component["name"]: (group, kind) for group, found in groups.items()
+               for (kind, _), component in found.items()}
+    wrong = []
+    idle = []
+    floating = []
+    for name in sorted(set(spares) | set(registers)):
+        if name not in members:
+            wrong.append(f"{name} is no spare cell of the level")
+            continue
+        group, kind = members[name]
+        component = components[name]
+        master = masters[component["master"]]
+        connected = pins_of.get(name, {})
+        listed_master, listed_output = spares.get(name, (None, None))
+        if name not in spares:
+            wrong.append(f"{name} implements a register but is not in the spares list")
+        elif listed_master != component["master"]:
+            wrong.append(f"{name} is {component['master']}, listed as {listed_master}")
+        if name in registers and kind != "dff":
+            wrong.append(f"{name} implements {registers[name]} but is no spare flip-flop")
+        tie = tie_net(group)
+        outputs = [connected.get(pin) for pin in signal_pins(master, "OUTPUT")]
+        inputs = {pin: connected.get(pin) for pin in signal_pins(master, "INPUT")}
+        driven = [net for net in outputs if net]
+        if name in spares and listed_output not in (driven or [""]):
+            wrong.append(f"{name} drives {' '.join(driven) or 'no net'}, listed {listed_output or 'no net'}")
+        if not any(len(nets[net]) > 1 for net in driven):
+            idle.append(f"{name} drives no load")
+        if all(net == tie for net in inputs.values()):
+            idle.append(f"{name} has every input on {tie}")
+        floating += [f"{name}/{pin}" for pin, net in sorted(inputs.items()) if net is None]
+        if name in registers:
+            idle += [f"{name}/{pin} on {tie}" for pin, net in sorted(inputs.items()) if net == tie]
+        function = f"drives {' '.join(driven) or 'no net'}"
+        if name in registers:
+            function += f", implements {registers[name]}"
+        report.say(f"{level}: used {name} ({component['master']}) {function}")
+    names = set(spares) | set(registers)
+    touched = sorted({f"g{members[name][0]:02d}" for name in names if name in members})
+    report.say(f"{level}: spare cells that the change uses {len(names)}, in groups {' '.join(touched) or 'none'}")
+    report.judge(f"{level} used spares that are no spare of the level or differ from the list {len(wrong)}"
+                 f"{examples(wrong)}, target 0", not wrong)
+    report.judge(f"{level} used spares not in use {len(idle)}{examples(idle)}, target 0", not idle)
+    report.judge(f"{level} used spare inputs without a net {len(floating)}{examples(floating)}, target 0", not floating)
+    return names
+
+
+def check_level(report, level, path, masters, block, registers, used=None):
     design = read_def(path)
     kinds = classify(design, masters)
     nets = read_nets(path)
@@ -168,6 +244,11 @@ def check_level(report, level, path, masters, block, registers):
         report.judge(f"{level} groups that differ from the mix {len(faults)} of {len(groups)}{examples(faults)}, "
                      "target 0", not faults)
 
+        # a used spare is judged by its listed function, and every other spare by the rules below
+        listed = set()
+        if used is not None:
+            listed = judge_used(report, level, used, components, groups, pins_of, nets, masters)
+
         # tie net, outputs, status and scan
         off_tie = []
         foreign = []
@@ -177,6 +258,8 @@ def check_level(report, level, path, masters, block, registers):
             names = {component["name"] for component in found.values()}
             tie_cell = found.get((TIE_KIND, 0))
             for (kind, _), component in sorted(found.items()):
+                if component["name"] in listed:
+                    continue
                 master = masters[component["master"]]
                 connected = pins_of.get(component["name"], {})
                 if kind == TIE_KIND:
@@ -198,11 +281,16 @@ def check_level(report, level, path, masters, block, registers):
                 foreign.append(f"{tie} {instance}/{pin}")
             if tie not in nets:
                 foreign.append(f"no net {tie}")
-        report.judge(f"{level} spare pins off their group's tie net {len(off_tie)}{examples(off_tie)}, target 0",
+        others = " of the spares that the change does not use" if used is not None else ""
+        report.judge(f"{level} spare pins off their group's tie net{others} {len(off_tie)}{examples(off_tie)}, target 0",
                      not off_tie)
         report.judge(f"{level} tie net pins other than the tie cell and the group's inputs "
                      f"{len(foreign)}{examples(foreign)}, target 0", not foreign)
-        report.judge(f"{level} spare outputs with a load {len(loaded)}{examples(loaded)}, target 0", not loaded)
+        report.judge(f"{level} spare outputs with a load{others} {len(loaded)}{examples(loaded)}, target 0", not loaded)
+        if used is not None:
+            connected = sorted({entry.split("/")[0] for entry in off_tie + loaded})
+            report.judge(f"{level} spares off their tie net or with a load that the used list does not name {len(connected)}"
+                         f"{examples(connected)}, target 0", not connected)
 
         unfixed = [f"{component['name']} {component['status']}" for component in spares
                    if component["status"] != "FIXED"]
@@ -214,10 +302,12 @@ def check_level(report, level, path, masters, block, registers):
             pins = masters[component["master"]]["pins"]
             if "SI" in pins or "SE" in pins:
                 on_scan.append(f"{component['name']} is {component['master']}")
+            if component["name"] in listed:
+                continue
             on_scan += [f"{component['name']}/{pin} on {net}"
                         for pin, net in sorted(pins_of.get(component["name"], {}).items()) if net in scan]
-        report.judge(f"{level} spare cells that are scan cells or on a scan net {len(on_scan)}{examples(on_scan)}, "
-                     "target 0", not on_scan)
+        report.judge(f"{level} spare cells that are scan cells or on a scan net{others} {len(on_scan)}"
+                     f"{examples(on_scan)}, target 0", not on_scan)
     else:
         report.say(f"{level}: no spare cell, so names, connections, status and scan nets are not judged")
 
@@ -316,11 +406,22 @@ def main(report):
     parser.add_argument("--block", help="master of the tile in the cluster")
     parser.add_argument("--registers", help="instance of the register block in the cluster")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--used", action="append", default=[],
+                        help="LEVEL=FILE, spares or registers that a metal-only change uses at the level")
     args = parser.parse_args()
     if not args.tile_def and not args.cluster_def:
         raise CannotRun("no DEF given")
     if args.cluster_def and not (args.block and args.registers):
         raise CannotRun("the cluster needs --block and --registers")
+    used = {}
+    for level, path in level_files(args.used):
+        if level not in ("topaz_tile", "topaz_cluster"):
+            raise CannotRun(f"--used names no level: {level}")
+        used.setdefault(level, []).append(path)
+    used = {level: read_used(paths) for level, paths in used.items()}
+    missing = sorted(level for level in used if not getattr(args, level.replace("topaz_", "") + "_def"))
+    if missing:
+        raise CannotRun(f"--used given for {', '.join(missing)} without its DEF")
     masters, _ = read_lef(args.lef)
     for master in {master for _, master in SPARE_MIX.values()}:
         if master not in masters:
@@ -328,9 +429,10 @@ def main(report):
         if not masters[master]["pins"] or any(entry["direction"] is None for entry in masters[master]["pins"].values()):
             raise CannotRun(f"the LEF of {master} gives no direction for some pin")
     if args.tile_def:
-        check_level(report, "topaz_tile", args.tile_def, masters, None, None)
+        check_level(report, "topaz_tile", args.tile_def, masters, None, None, used.get("topaz_tile"))
     if args.cluster_def:
-        check_level(report, "topaz_cluster", args.cluster_def, masters, args.block, args.registers)
+        check_level(report, "topaz_cluster", args.cluster_def, masters, args.block, args.registers,
+                    used.get("topaz_cluster"))
     return report.finish()
 
 

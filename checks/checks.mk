@@ -172,5 +172,8 @@ own-checks-selftest: $(CHECK_SELFTEST_WORK)/topaz_tile.dump $(CHECK_SELFTEST_WOR
 	grep -q "spares off their tie net or with a load that the used list does not name 1 (spare_g00_inv1), target 0: MISS$$" $(CHECK_SELFTEST_WORK)/spare_cells_used.log
 	$(call expect_exit,1,spare_changes_used,python3 checks/spare_changes.py --level topaz_tile --start $(CHECK_CASE_LAYOUT)/spare_b1_start.def --final $(CHECK_CASE_LAYOUT)/spare_b1.def $(CHECK_CASE_USED:%=--used %),spare connections changed outside the used spares 2 (spare_g00_inv1/A spare_g00_tie to data. net spare_g00_tie pins changed (spare_g00_inv1/A)). target 0: MISS$$)
 	grep -q "used spares whose connections did not change 1 (spare_g00_nor0), target 0: MISS$$" $(CHECK_SELFTEST_WORK)/spare_changes_used.log
+	$(call expect_exit,1,eco_changes_metal_only,python3 checks/eco_changes.py --level topaz_tile --metal-only --start $(CHECK_CASE_LAYOUT)/tile.def --final $(CHECK_CASE_LAYOUT)/tile_b1.def $(CHECK_CASE_LEFS),cells added 1 (eco_0). target 0: MISS$$)
+	for miss in "resized 1 (buffer_0)" "moved 1 (buffer_1)" "removed 1 (hold1)" "with a new placement status 1 (slvt_2)" "fill changed or added 1 of 4 (FILLER_2)"; do \
+	  grep -q "$$miss, target 0: MISS$$" $(CHECK_SELFTEST_WORK)/eco_changes_metal_only.log || { echo "eco_changes_metal_only: no line with $$miss"; exit 1; }; done
 	$(call expect_exit,2,placed_cells,python3 checks/placed_cells.py --tile-def $(CHECK_CASE_LAYOUT)/short.def --cluster-def $(CHECK_CASE_LAYOUT)/cluster.def --block topaz_tile $(CHECK_CASE_LEFS),COMPONENTS declares)
 	@echo "own-checks-selftest: every check fails on its bad input"

@@ -74,6 +74,20 @@ def read_routing(path):
     return nets
 
 
+def read_net_tables(paths):
+    names = set()
+    for path in paths:
+        lines = read_file(path).read_text().splitlines()
+        if not lines or lines[0].split("\t")[0] != "net":
+            raise CannotRun(f"{path}: no head whose first column is net")
+        for number, line in enumerate(lines[1:], 2):
+            name = line.split("\t")[0]
+            if not name or " " in name:
+                raise CannotRun(f"{path}:{number}: unreadable line: {line[:80]}")
+            names.add(name)
+    return names
+
+
 # wires, their length in DEF units, vias and layers of routing statements; a * repeats the last coordinate
 def count_routing(statements):
     wires = 0
@@ -180,6 +194,8 @@ def main(report):
     parser.add_argument("--trial-gds")
     parser.add_argument("--layer-map", help="KLayout technology file with the flow's layer map")
     parser.add_argument("--nets", nargs="*", default=[], help="nets that the change may touch")
+    parser.add_argument("--nets-file", action="append", default=[],
+                        help="table of nets that the change may touch, one a line under a head whose first column is net")
     args = parser.parse_args()
 
     # placement and the fixed sections
@@ -208,7 +224,7 @@ def main(report):
     # nets whose pins or wiring changed
     start_nets = read_routing(args.start_def)
     trial_nets = read_routing(args.trial_def)
-    allowed = set(args.nets)
+    allowed = set(args.nets) | read_net_tables(args.nets_file)
     scale = start["units"]
     touched = sorted(name for name in set(start_nets) | set(trial_nets)
                      if start_nets.get(name) != trial_nets.get(name))

@@ -19,24 +19,36 @@ $(TILE_CHAINS): $(call flow_results,topaz_tile)/3_3_place_gp.odb
 	@test -s $@
 $(CLUSTER_CHAINS): $(call flow_results,topaz_cluster)/3_3_place_gp.odb
 	@test -s $@
-$(SCAN_WORK)/topaz_tile_lengths.hex: $(TILE_CHAINS)
-	@mkdir -p $(@D)
-	awk '$$1 ~ /^[0-9]+$$/ && $$3 ~ /^[0-9]+$$/ { length_of[$$1] = $$3; count++ } \
-	  END { for (chain = 0; chain < count; chain++) printf "%x\n", length_of[chain] }' $< > $@
 
-$(SCAN_WORK)/topaz_cluster_lengths.hex: $(TILE_CHAINS) $(CLUSTER_CHAINS)
+# the chain reports of A0, and the registers that a metal-only change spliced into the chains
+SCAN_TILE_CHAINS ?= $(TILE_CHAINS)
+SCAN_CLUSTER_CHAINS ?= $(CLUSTER_CHAINS)
+SCAN_TILE_ADDED ?=
+SCAN_CLUSTER_ADDED ?=
+
+# lengths and polarities, written together
+$(SCAN_WORK)/topaz_tile_lengths.hex: $(SCAN_TILE_CHAINS) $(SCAN_TILE_ADDED) tests/scan/chain_lengths.py
 	@mkdir -p $(@D)
-	awk 'FNR == 1 { file++ } $$1 ~ /^[0-9]+$$/ && $$3 ~ /^[0-9]+$$/ { if (file == 1) tile[$$1] = $$3; else own[$$1] = $$3 } \
-	  END { for (chain = 0; chain < 32; chain++) printf "%x\n", (chain < 24) ? tile[chain % 4] : own[chain] }' $^ > $@
+	python3 tests/scan/chain_lengths.py --tile $(SCAN_TILE_CHAINS) $(addprefix --tile-added ,$(SCAN_TILE_ADDED)) \
+	  --lengths $@ --inverted $(SCAN_WORK)/topaz_tile_inverted.hex
+
+$(SCAN_WORK)/topaz_cluster_lengths.hex: $(SCAN_TILE_CHAINS) $(SCAN_CLUSTER_CHAINS) $(SCAN_TILE_ADDED) $(SCAN_CLUSTER_ADDED) \
+  tests/scan/chain_lengths.py
+	@mkdir -p $(@D)
+	python3 tests/scan/chain_lengths.py --tile $(SCAN_TILE_CHAINS) --cluster $(SCAN_CLUSTER_CHAINS) \
+	  $(addprefix --tile-added ,$(SCAN_TILE_ADDED)) $(addprefix --cluster-added ,$(SCAN_CLUSTER_ADDED)) \
+	  --lengths $@ --inverted $(SCAN_WORK)/topaz_cluster_inverted.hex
 
 $(SCAN_WORK)/topaz_tile.log: $(SCAN_TILE_WORK)/final.def $(SCAN_WORK)/topaz_tile_lengths.hex $(SCAN_MODELS) tests/scan/scan_shift_tb.sv tests/scan/icg_model.v
-	$(SCAN_SIM) +lengths=$(SCAN_WORK)/topaz_tile_lengths.hex tests/scan/scan_shift_tb.sv tests/scan/icg_model.v \
+	$(SCAN_SIM) +lengths=$(SCAN_WORK)/topaz_tile_lengths.hex +inverted=$(SCAN_WORK)/topaz_tile_inverted.hex \
+	  tests/scan/scan_shift_tb.sv tests/scan/icg_model.v \
 	  $(SCAN_MODELS) $(SRAM_MODELS) $(SCAN_TILE_WORK)/final.v > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
 	grep -q "^scan shift: 4 chains" $@.run
 	mv $@.run $@
 
 $(SCAN_WORK)/topaz_cluster.log: $(SCAN_CLUSTER_WORK)/final.def $(SCAN_TILE_WORK)/final.def $(SCAN_WORK)/topaz_cluster_lengths.hex $(SCAN_MODELS) tests/scan/scan_shift_tb.sv tests/scan/icg_model.v
-	$(SCAN_SIM) -DCLUSTER +lengths=$(SCAN_WORK)/topaz_cluster_lengths.hex tests/scan/scan_shift_tb.sv tests/scan/icg_model.v \
+	$(SCAN_SIM) -DCLUSTER +lengths=$(SCAN_WORK)/topaz_cluster_lengths.hex +inverted=$(SCAN_WORK)/topaz_cluster_inverted.hex \
+	  tests/scan/scan_shift_tb.sv tests/scan/icg_model.v \
 	  $(SCAN_MODELS) $(SRAM_MODELS) $(SCAN_TILE_WORK)/final.v $(SCAN_CLUSTER_WORK)/final.v > $@.run 2>&1 \
 	  || { tail -20 $@.run; exit 1; }
 	grep -q "^scan shift: 32 chains" $@.run
@@ -45,7 +57,22 @@ $(SCAN_WORK)/topaz_cluster.log: $(SCAN_CLUSTER_WORK)/final.def $(SCAN_TILE_WORK)
 # the same bench must fail on a tile netlist with one chain cut
 $(SCAN_WORK)/broken_tile.log: $(SCAN_TILE_WORK)/final.def $(SCAN_WORK)/topaz_tile_lengths.hex $(SCAN_MODELS) tests/scan/scan_shift_tb.sv tests/scan/icg_model.v tests/scan/break_chain.py
 	python3 tests/scan/break_chain.py $(SCAN_TILE_WORK)/final.v $(SCAN_WORK)/broken_tile.v
-	! $(SCAN_SIM) +lengths=$(SCAN_WORK)/topaz_tile_lengths.hex tests/scan/scan_shift_tb.sv tests/scan/icg_model.v \
+	! $(SCAN_SIM) +lengths=$(SCAN_WORK)/topaz_tile_lengths.hex +inverted=$(SCAN_WORK)/topaz_tile_inverted.hex \
+	  tests/scan/scan_shift_tb.sv tests/scan/icg_model.v \
 	  $(SCAN_MODELS) $(SRAM_MODELS) $(SCAN_WORK)/broken_tile.v > $@.run 2>&1
 	grep -q "scan shift: chain" $@.run
+	mv $@.run $@
+
+# the cluster's netlist after a change that spliced registers into its chains, against the A0 chains, must
+# fail at the first chain of the change's table
+$(SCAN_WORK)/unspliced_cluster.log: $(SCAN_CLUSTER_WORK)/final.def $(SCAN_TILE_WORK)/final.def $(SCAN_TILE_CHAINS) $(SCAN_CLUSTER_CHAINS) \
+  $(SCAN_CLUSTER_ADDED) $(SCAN_MODELS) tests/scan/scan_shift_tb.sv tests/scan/icg_model.v tests/scan/chain_lengths.py
+	@test -s "$(SCAN_CLUSTER_ADDED)" || { echo "no table of spliced chains: '$(SCAN_CLUSTER_ADDED)'"; exit 1; }
+	python3 tests/scan/chain_lengths.py --tile $(SCAN_TILE_CHAINS) --cluster $(SCAN_CLUSTER_CHAINS) \
+	  --lengths $(SCAN_WORK)/unspliced_lengths.hex --inverted $(SCAN_WORK)/unspliced_inverted.hex
+	! $(SCAN_SIM) -DCLUSTER +lengths=$(SCAN_WORK)/unspliced_lengths.hex +inverted=$(SCAN_WORK)/unspliced_inverted.hex \
+	  tests/scan/scan_shift_tb.sv tests/scan/icg_model.v \
+	  $(SCAN_MODELS) $(SRAM_MODELS) $(SCAN_TILE_WORK)/final.v $(SCAN_CLUSTER_WORK)/final.v > $@.run 2>&1
+	chain=$$(awk -F'\t' 'NR == 2 { print $$1 }' $(SCAN_CLUSTER_ADDED) | tr -dc '0-9'); test -n "$$chain" \
+	  && grep -q "scan shift: chain $$chain bit" $@.run && grep -m 3 "scan shift: chain $$chain bit" $@.run
 	mv $@.run $@

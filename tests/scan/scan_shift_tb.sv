@@ -61,8 +61,9 @@ module scan_shift_tb;
   );
 `endif
 
-  // expected length of each chain, in flip-flops
+  // expected length of each chain, in flip-flops, and whether it inverts
   int unsigned length [CHAINS];
+  logic inverted [CHAINS];
   logic [LONGEST-1:0] sent [CHAINS];
   int unsigned cycles;
   int unsigned longest = 0;
@@ -70,15 +71,26 @@ module scan_shift_tb;
   int unsigned checked = 0;
   logic [31:0] state [CHAINS];
   string lengths_file;
+  string inverted_file;
 
   initial begin
     if (!$value$plusargs("lengths=%s", lengths_file)) begin
       $fatal(1, "scan shift: no +lengths=FILE");
     end
+    if (!$value$plusargs("inverted=%s", inverted_file)) begin
+      $fatal(1, "scan shift: no +inverted=FILE");
+    end
     $readmemh(lengths_file, length);
+    $readmemh(inverted_file, inverted);
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (length[chain] == 0 || length[chain] >= LONGEST - 128) begin
         $fatal(1, "scan shift: chain %0d has length %0d", chain, length[chain]);
+      end
+      if (inverted[chain] !== 1'b0 && inverted[chain] !== 1'b1) begin
+        $fatal(1, "scan shift: chain %0d has no polarity", chain);
+      end
+      if (inverted[chain]) begin
+        $display("scan shift: chain %0d inverts", chain);
       end
       longest = (length[chain] > longest) ? length[chain] : longest;
       state[chain] = 32'hace1_0000 + chain;
@@ -94,11 +106,11 @@ module scan_shift_tb;
         sent[chain][cycle] = state[chain][0];
         if (cycle >= length[chain]) begin
           checked++;
-          if (scan_out[chain] !== sent[chain][cycle - length[chain]]) begin
+          if (scan_out[chain] !== (sent[chain][cycle - length[chain]] ^ inverted[chain])) begin
             errors++;
             if (errors <= 10) begin
-              $error("scan shift: chain %0d bit %0d came out %b, sent %b", chain, cycle - length[chain],
-                     scan_out[chain], sent[chain][cycle - length[chain]]);
+              $error("scan shift: chain %0d bit %0d came out %b, sent %b%s", chain, cycle - length[chain],
+                     scan_out[chain], sent[chain][cycle - length[chain]], inverted[chain] ? " through an inverting chain" : "");
             end
           end
         end

@@ -31,6 +31,17 @@ CHECK_TILE_SHIFT_SDC ?= constraints/topaz_tile.shift.sdc
 CHECK_CLUSTER_SDC ?= constraints/topaz_cluster.func.sdc
 CHECK_CLUSTER_SHIFT_SDC ?= constraints/topaz_cluster.shift.sdc
 
+# the layouts that an ECO started from, A0 unless a revision names its own, and the tables that a
+# metal-only change writes in each level's eco folder
+CHECK_START_TILE_WORK ?= $(FLOW_WORK)/topaz_tile
+CHECK_START_CLUSTER_WORK ?= $(FLOW_WORK)/topaz_cluster
+CHECK_TILE_ECO ?=
+CHECK_CLUSTER_ECO ?=
+CHECK_TILE_NETS ?= $(CHECK_TILE_ECO)/nets.tsv
+CHECK_CLUSTER_NETS ?= $(CHECK_CLUSTER_ECO)/nets.tsv
+CHECK_ECO_ARGS ?=
+check_used_tables = $(if $(CHECK_$(1)_ECO),$(CHECK_$(1)_ECO)/spares.tsv $(CHECK_$(1)_ECO)/registers.tsv)
+
 # each dump names its design, netlists, parasitics and modes, and the parasitics of each topaz_tile
 timing_dump = @mkdir -p $(@D); DUMP_OUT=$@ DUMP_DESIGN=$(dump_design) DUMP_NETLISTS="$(dump_netlists)" \
   DUMP_SPEF="$(dump_spef)" DUMP_MODES="$(dump_modes)" DUMP_CLOCK_MODE=func DUMP_BLOCK="$(if $(dump_block_spef),topaz_tile)" \
@@ -59,7 +70,7 @@ $(CHECKS_WORK)/topaz_cluster_flat.dump: $(CHECK_TILE_WORK)/final.def $(CHECK_CLU
 
 .PHONY: own-checks own-checks-layout own-checks-b0 check-eco-changes own-checks-selftest check-flat-timing check-clock-tree check-clock-transition
 .PHONY: check-utilization check-hold-buffers check-slvt-share check-placed-cells check-barred-cells check-spare-cells
-.PHONY: check-spare-changes
+.PHONY: check-spare-changes own-checks-b1 check-metal-only scan-shift-b1-selftest
 
 # each check keeps its output in build/checks/NAME.log and fails on a miss, and make -k runs the rest
 check_run = @mkdir -p $(CHECKS_WORK); status=0; $(2) > $(CHECKS_WORK)/$(1).log 2>&1 || status=$$?; \
@@ -79,19 +90,57 @@ own-checks-b0: eco
 	$(MAKE) --no-print-directory check-eco-changes check-spare-changes CHECKS_WORK=build/checks-b0 \
 	  CHECK_TILE_WORK=$(FLOW_WORK)/topaz_tile_b0 CHECK_CLUSTER_WORK=$(FLOW_WORK)/topaz_cluster_b0
 
-# cells that the ECO added, resized, moved and removed against the A0 layouts
-check-eco-changes: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF) $(FLOW_WORK)/topaz_tile/final.def $(FLOW_WORK)/topaz_cluster/final.def
-	$(call check_run,eco_changes_tile,python3 checks/eco_changes.py --level topaz_tile \
-	  --start $(FLOW_WORK)/topaz_tile/final.def --final $< $(CHECK_LEFS))
-	$(call check_run,eco_changes_cluster,python3 checks/eco_changes.py --level topaz_cluster \
-	  --start $(FLOW_WORK)/topaz_cluster/final.def --final $(word 2,$^) $(CHECK_LEFS))
+# revision B1 against B0: the layout checks on the B1 layouts with the B0 constraints and the used spares,
+# the metal-only rules, and the reset check on the patched RTL, with outputs in build/checks-b1. Layouts in
+# another build folder, named by B1_CHECK_FLOW, are read as they are.
+B1_CHECK_FLOW ?= $(FLOW_WORK)
+b1_check_chains = $(B1_CHECK_FLOW)/$(1)/reports/asap7/$(1)/base/scan_chains.rpt
+B1_CHECK_VARS = CHECKS_WORK=build/checks-b1 SCAN_WORK=build/scan-b1 XPROP_WORK=build/xprop-b1 XPROP_RTL_DIR=$(B1_SRC)/rtl \
+  CHECK_TILE_WORK=$(B1_CHECK_FLOW)/topaz_tile_b1 CHECK_CLUSTER_WORK=$(B1_CHECK_FLOW)/topaz_cluster_b1 \
+  CHECK_START_TILE_WORK=$(B1_CHECK_FLOW)/topaz_tile_b0 CHECK_START_CLUSTER_WORK=$(B1_CHECK_FLOW)/topaz_cluster_b0 \
+  CHECK_TILE_ECO=$(B1_CHECK_FLOW)/topaz_tile_b1/eco CHECK_CLUSTER_ECO=$(B1_CHECK_FLOW)/topaz_cluster_b1/eco \
+  CHECK_ECO_ARGS=--metal-only \
+  SCAN_TILE_WORK=$(B1_CHECK_FLOW)/topaz_tile_b1 SCAN_CLUSTER_WORK=$(B1_CHECK_FLOW)/topaz_cluster_b1 \
+  SCAN_TILE_CHAINS=$(call b1_check_chains,topaz_tile) SCAN_CLUSTER_CHAINS=$(call b1_check_chains,topaz_cluster) \
+  SCAN_TILE_ADDED=$(B1_CHECK_FLOW)/topaz_tile_b1/eco/chains.tsv SCAN_CLUSTER_ADDED=$(B1_CHECK_FLOW)/topaz_cluster_b1/eco/chains.tsv \
+  CHECK_TILE_SDC=constraints/topaz_tile_b0.func.sdc CHECK_TILE_SHIFT_SDC=constraints/topaz_tile_b0.shift.sdc \
+  CHECK_CLUSTER_SDC=constraints/topaz_cluster_b0.func.sdc CHECK_CLUSTER_SHIFT_SDC=constraints/topaz_cluster_b0.shift.sdc
 
-# spare cells that the ECO moved, changed or connected against the A0 layouts
-check-spare-changes: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF) $(FLOW_WORK)/topaz_tile/final.def $(FLOW_WORK)/topaz_cluster/final.def
+own-checks-b1: $(if $(filter $(FLOW_WORK),$(B1_CHECK_FLOW)),eco-b1) b1-sources
+	$(MAKE) --no-print-directory own-checks-layout check-eco-changes check-spare-changes check-metal-only check-xprop-reset \
+	  $(B1_CHECK_VARS)
+
+# the B1 cluster's netlist against the A0 chain lengths must fail at a chain that the change spliced
+scan-shift-b1-selftest: $(if $(filter $(FLOW_WORK),$(B1_CHECK_FLOW)),eco-b1)
+	$(MAKE) --no-print-directory build/scan-b1/unspliced_cluster.log $(B1_CHECK_VARS)
+	@echo "scan-shift-b1-selftest: the spliced chain is caught against the A0 lengths"
+
+# cells that the ECO added, resized, moved and removed against the layouts it started from
+check-eco-changes: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF) $(CHECK_START_TILE_WORK)/final.def $(CHECK_START_CLUSTER_WORK)/final.def
+	$(call check_run,eco_changes_tile,python3 checks/eco_changes.py --level topaz_tile $(CHECK_ECO_ARGS) \
+	  --start $(CHECK_START_TILE_WORK)/final.def --final $< $(CHECK_LEFS))
+	$(call check_run,eco_changes_cluster,python3 checks/eco_changes.py --level topaz_cluster $(CHECK_ECO_ARGS) \
+	  --start $(CHECK_START_CLUSTER_WORK)/final.def --final $(word 2,$^) $(CHECK_LEFS))
+
+# spare cells that the ECO moved, changed or connected against the layouts it started from, but for those
+# that a metal-only change lists as used
+check-spare-changes: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF) $(CHECK_START_TILE_WORK)/final.def $(CHECK_START_CLUSTER_WORK)/final.def \
+  $(call check_used_tables,TILE) $(call check_used_tables,CLUSTER)
 	$(call check_run,spare_changes_tile,python3 checks/spare_changes.py --level topaz_tile \
-	  --start $(FLOW_WORK)/topaz_tile/final.def --final $<)
+	  --start $(CHECK_START_TILE_WORK)/final.def --final $< $(addprefix --used ,$(call check_used_tables,TILE)))
 	$(call check_run,spare_changes_cluster,python3 checks/spare_changes.py --level topaz_cluster \
-	  --start $(FLOW_WORK)/topaz_cluster/final.def --final $(word 2,$^))
+	  --start $(CHECK_START_CLUSTER_WORK)/final.def --final $(word 2,$^) $(addprefix --used ,$(call check_used_tables,CLUSTER)))
+
+# a metal-only change against its start: placement, the fixed DEF sections, no net changed but those that
+# the change names, and the GDS base layers by XOR
+CHECK_LAYER_MAP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+metal_only = $(PYTHON_EXE) checks/spare_eco_compare.py --start-def $(CHECK_START_$(1)_WORK)/final.def \
+  --start-gds $(CHECK_START_$(1)_WORK)/final.gds --trial-def $(CHECK_$(1)_WORK)/final.def --trial-gds $(CHECK_$(1)_WORK)/final.gds \
+  --layer-map $(CHECK_LAYER_MAP) --nets-file $(CHECK_$(1)_NETS)
+check-metal-only: $(foreach level,TILE CLUSTER,$(CHECK_$(level)_WORK)/final.def $(CHECK_$(level)_WORK)/final.gds \
+  $(CHECK_START_$(level)_WORK)/final.def $(CHECK_START_$(level)_WORK)/final.gds $(CHECK_$(level)_NETS))
+	$(call check_run,metal_only_tile,$(call metal_only,TILE))
+	$(call check_run,metal_only_cluster,$(call metal_only,CLUSTER))
 
 check-flat-timing: $(CHECKS_WORK)/topaz_tile.dump $(CHECKS_WORK)/topaz_cluster_flat.dump
 	$(call check_run,flat_timing,python3 checks/flat_timing.py --tile-dump $< --cluster-dump $(word 2,$^))
@@ -119,9 +168,10 @@ check-barred-cells: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF)
 	$(call check_run,barred_cells,python3 checks/barred_cells.py --barred '$(FLOW_DONT_USE)' \
 	  --netlist topaz_tile=$(CHECK_TILE_NETLIST) --netlist topaz_cluster=$(CHECK_CLUSTER_NETLIST))
 
-check-spare-cells: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF)
+check-spare-cells: $(CHECK_TILE_DEF) $(CHECK_CLUSTER_DEF) $(call check_used_tables,TILE) $(call check_used_tables,CLUSTER)
 	$(call check_run,spare_cells,python3 checks/spare_cells.py --tile-def $< --cluster-def $(word 2,$^) \
-	  --block topaz_tile --registers u_ahb_slave $(CHECK_LEFS))
+	  --block topaz_tile --registers u_ahb_slave $(CHECK_LEFS) \
+	  $(addprefix --used topaz_tile=,$(call check_used_tables,TILE)) $(addprefix --used topaz_cluster=,$(call check_used_tables,CLUSTER)))
 
 # every check on its bad input: a miss must end with exit code 1 and an input that can't be read with 2,
 # each with the line that tells why

@@ -225,6 +225,6 @@ own-checks-selftest: $(CHECK_SELFTEST_WORK)/topaz_tile.dump $(CHECK_SELFTEST_WOR
 	$(call expect_exit,1,eco_changes_metal_only,python3 checks/eco_changes.py --level topaz_tile --metal-only --start $(CHECK_CASE_LAYOUT)/tile.def --final $(CHECK_CASE_LAYOUT)/tile_b1.def $(CHECK_CASE_LEFS),cells added 1 (eco_0). target 0: MISS$$)
 	for miss in "resized 1 (buffer_0)" "moved 1 (buffer_1)" "removed 1 (hold1)" "with a new placement status 1 (slvt_2)" "fill changed or added 1 of 4 (FILLER_2)"; do \
 	  grep -q "$$miss, target 0: MISS$$" $(CHECK_SELFTEST_WORK)/eco_changes_metal_only.log || { echo "eco_changes_metal_only: no line with $$miss"; exit 1; }; done
-	$(call expect_exit,1,metal_only_nets,python3 checks/spare_eco_compare.py --start-def $(CHECK_CASE_LAYOUT)/spare_b1_start.def --trial-def $(CHECK_CASE_LAYOUT)/spare_b1.def --nets-file $(CHECK_CASE_LAYOUT)/spare_b1_nets.tsv,nets changed beyond the 5 that the change touches 1 (data). target 0: MISS$$)
+	$(call expect_exit,1,metal_only_nets,python3 checks/spare_eco_compare.py --start-def $(CHECK_CASE_LAYOUT)/spare_b1_start.def --trial-def $(CHECK_CASE_LAYOUT)/spare_b1.def --nets-file $(CHECK_CASE_LAYOUT)/spare_b1_nets.tsv,nets with changed pins beyond the 5 that the change touches 1 (data). target 0: MISS$$)
 	$(call expect_exit,2,placed_cells,python3 checks/placed_cells.py --tile-def $(CHECK_CASE_LAYOUT)/short.def --cluster-def $(CHECK_CASE_LAYOUT)/cluster.def --block topaz_tile $(CHECK_CASE_LEFS),COMPONENTS declares)
 	@echo "own-checks-selftest: every check fails on its bad input"

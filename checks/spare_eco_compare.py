@@ -248,8 +248,14 @@ def main(report):
                    f"layers {' '.join(sorted(layers))}")
     report.say(f"nets changed {len(touched)}: removed {totals[0]} wires and {totals[1]} vias, "
                f"added {totals[2]} wires and {totals[3]} vias")
-    others = [name for name in touched if name not in allowed]
-    report.judge(f"nets changed beyond the {len(allowed)} that the change touches {len(others)}{examples(others)}, "
+    # a change connects only the nets that it names, and the router may move a neighbour's wires to make
+    # room, which leaves that net's pins as they were
+    repinned = [name for name in touched if start_nets.get(name, {}).get("pins") != trial_nets.get(name, {}).get("pins")]
+    others = [name for name in repinned if name not in allowed]
+    rerouted = [name for name in touched if name not in allowed and name not in repinned]
+    report.say(f"nets with the same pins whose wires the router moved, not named by the change "
+               f"{len(rerouted)}{examples(rerouted)}")
+    report.judge(f"nets with changed pins beyond the {len(allowed)} that the change touches {len(others)}{examples(others)}, "
                  "target 0", bool(touched) and not others)
 
     if args.start_gds or args.trial_gds:

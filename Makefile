@@ -157,17 +157,19 @@ include ci.mk
 include tools/views.mk
 include handoff.mk
 
-# every level from the netlist to GDS, the B0 ECO of both, the hand-off views, the sign-off of each level and revision
+# every level from the netlist to GDS, the B0 ECO and the B1 change of both, the hand-off views, the sign-off of each level and revision
 # and the project's own checks
 .PHONY: signoff
 # SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv, and --release, in a later run, applies the
 # release bars against them; the command takes the two only apart
 SIGNOFF_ARGS ?=
-signoff: layout own-checks eco own-checks-b0 views
+signoff: layout own-checks eco own-checks-b0 eco-b1 synth-b1 own-checks-b1 views
 	signoff run signoff/topaz_tile.toml $(SIGNOFF_ARGS)
 	signoff run signoff/topaz_cluster.toml $(SIGNOFF_ARGS)
 	signoff run signoff/topaz_tile_b0.toml $(SIGNOFF_ARGS)
 	signoff run signoff/topaz_cluster_b0.toml $(SIGNOFF_ARGS)
+	signoff run signoff/topaz_tile_b1.toml $(SIGNOFF_ARGS)
+	signoff run signoff/topaz_cluster_b1.toml $(SIGNOFF_ARGS)
 
 # small routed pictures for the documents, committed, and the tile's cells with its spare groups highlighted
 .PHONY: doc-pictures

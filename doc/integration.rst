@@ -273,7 +273,10 @@ from the routed B0 databases under ``build/flow/topaz_tile_b1`` and
 instantiates B0 takes B1 with no change of floorplan or pin assignment. Its
 netlists hold B0's cells with new connections, its GDS differs from B0's in M1
 and above only, and its timing models and parasitics change only around the
-spares that it uses. Software that reads STATUS bit 1 or bit 24 of the
+spares that it uses. Scan chain 24 of the top is two registers longer in B1
+(442) and chain 27 one longer (441), and chain 27 inverts from ``scan_in[27]``
+to ``scan_out[27]``, so B1 needs test patterns of its own. Software that reads
+STATUS bit 1 or bit 24 of the
 interrupt registers must check the revision first, since A0 and B0 read 0 there.
 
 Spare cells

@@ -536,7 +536,9 @@ A metal-only change follows these rules at both levels:
   unchanged, and the GDS layers below M1 equal B0's;
 - the ports, pins, pin order, outline and clock tree cells are B0's;
 - only spare cells take new functions, each spare input is taken off its tie
-  net before it is used, and only the nets that change are routed again.
+  net before it is used, and only the nets that change are routed again; the
+  router may move a neighbour's wires to make room, and that net keeps its
+  pins.
 
 B1 keeps every A0 target and B0's rules: hold uncertainty 10 ps at SS and FF,
 a data transition limit of 100 ps, and setup uncertainty 30 ps, at both levels
@@ -573,14 +575,18 @@ the 550 ps input budget and to the skew rule at port registers like the input
 slice's own. The interrupt level register takes bit 24 into its OR, so ``irq``
 keeps its synchronizer and latency. The status unit's IRQ read register has
 32 bits in A0 and B0, of which bits 24 to 31 load 0 on every read. In B1 the
-flip-flop of bit 24 loads bit 24 of IRQ_MASK or IRQ_STATUS in every cycle, as the read address
-selects, through spare gates in front of its D, and the read data path behind
-it is unchanged. Each new register's reset and load enable are built from spare
-gates. A spare flip-flop has no scan input, so each new register gets a spare
-AO22 as its scan mux, with ``scan_en`` and its complement as selects, and is
-spliced into the chain of a register beside it on the same clock leaf: full
-scan holds, and the chain lengths, the scan shift simulation and shift-mode
-hold include the new registers.
+flip-flop of bit 24 loads bit 24 of IRQ_MASK or IRQ_STATUS in every cycle, as
+the read address selects, through spare gates in front of its D, and the read
+data path behind it is unchanged. Each new register's reset and load enable
+are built from spare gates. A spare flip-flop has no scan input, so each new
+register gets a spare AO22 as its scan mux, with ``scan_en`` and its complement
+as selects, and is spliced into a chain in front of the nearest register whose
+scan input comes from another scan flip-flop: full scan holds, and the chain lengths, the scan shift simulation and shift-mode
+hold include the new registers. A spare flip-flop has only QN, where a scan
+flip-flop's chain passes its input on unchanged, so a chain that gains an odd
+number of registers inverts from its scan input to its scan output. In B1 chain
+24 gains two registers (442) and chain 27 gains one (441) and inverts. The
+tester's chain description of B1 carries both.
 
 The ECO (``make eco-b1``) starts from the routed B0 databases of the tile and
 the top. It finds the nets by their function and the spares by their distance

@@ -393,6 +393,15 @@ foreach chain [lsort -unique $spliced] {
   puts $table "$chain\t[llength [lsearch -all -exact $spliced $chain]]"
 }
 close $table
+set table [open $out/nets.tsv w]
+puts $table "net\tchange"
+foreach name [lsort [dict keys $touched]] {
+  puts $table "$name\tnew pin"
+}
+foreach name [lsort [dict keys $cut]] {
+  puts $table "$name\tlost pin"
+}
+close $table
 
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def

@@ -74,13 +74,13 @@
       "+test=errors",
       "+test=malformed",
       "+test=switch",
-      "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=1 +seeds=2",
       "+test=stop",
-      "+test=core_reset",
-      "+test=bus_reset",
+      "+test=resets",
       "+test=ahb",
-      "+test=streams"
+      "+test=streams",
+      "+test=waiting",
+      "+test=input_sof"
     ]
   },
   "spec": "doc/specification.rst",

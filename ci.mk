@@ -1,9 +1,9 @@
 # checks of every landing, in the order of their cost
 CI_OUT := build/ci
 
-.PHONY: ci ci-model ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-barred-cells ci-checks
+.PHONY: ci ci-model ci-bench ci-bench-b1 ci-flow ci-equivalence ci-early ci-floorplan ci-barred-cells ci-checks
 
-ci: ci-model ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-checks
+ci: ci-model ci-bench ci-bench-b1 ci-flow ci-equivalence ci-early ci-floorplan ci-checks
 	@echo "ci: every step passed"
 
 ci-model:
@@ -13,6 +13,10 @@ ci-model:
 ci-bench:
 	signoff run -j 8 signoff/topaz_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/topaz_cluster-bench
 	signoff run signoff/topaz_tile.toml --only lock,design,bench --out $(CI_OUT)/topaz_tile-bench
+
+# the bench of revision B1 on the patched copy of the RTL, model and testbench
+ci-bench-b1: b1-sources
+	signoff run -j 8 signoff/topaz_cluster_b1.toml --only lock,design,bench --out $(CI_OUT)/topaz_cluster_b1-bench
 
 # the tile through placement, which stops on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an unconnected supply, then the top against the placed tile's views

@@ -96,3 +96,12 @@ start = "build/flow/topaz_cluster_b0/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_g01_dff0", "spare_g02_dff0", "spare_g07_dff0"]
 reason = "B1 is a metal-only change of the routed B0 top: base layers, ports, pins, pin order, outline and clock tree stay as they are; the three spare flip-flops that become the INPUT_SOF event, IRQ_STATUS bit 24 and IRQ_MASK bit 24 registers join existing clk leaves as new clock sinks, with no clock cell added or moved"
+
+# faults of the two B1 functions, each caught by its own run
+[[fault]]
+patch = "eco/b1/faults/waiting_from_stopped.patch"
+fails = "bench:run/test=waiting"
+
+[[fault]]
+patch = "eco/b1/faults/input_sof_at_slice_output.patch"
+fails = "bench:run/test=input_sof"

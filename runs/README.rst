@@ -416,3 +416,14 @@ with ideal clocks. The records below the table give the cause and the fix.
      -
      - ``load_slew`` cells 2,411 and 636; 1,319 buffers more at 1.1's global routing without the trunk model
      - slew-1.rst
+   * - eco-b1-1
+     - 74d4d7d on the B0 layouts of release 1.1's design
+     - tile, cluster
+     - B1, metal-only change with spare cells, routed; sign-off in the checkout (the top's DRC not finished)
+     - +36.9, +102.7 (flat +63.2)
+     - 0
+     - +8.7, +7.3 (flat +7.6)
+     - 0
+     - 0 router violations
+     - no cell added, resized or moved, base layers equal by XOR; 7 top pins over 100 ps of data transition (234.8 ps)
+     - eco-b1-1.rst

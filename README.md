@@ -14,8 +14,14 @@ loads programs and tables and reads per-tile status counters. The cluster holds
 The routed cluster: six tiles in two rows facing the spine, the north row mirrored,
 clock at the southwest corner, stream input west and output east at the spine.
 
-Both revisions pass the full sign-off (`SIGNOFF PASS`) at both levels, with
-the project's own checks. The RTL was frozen at 43f51c1 and changed once
+Revisions A0 and B0 pass the full sign-off (`SIGNOFF PASS`) at both levels,
+with the project's own checks. Revision B1, a metal-only change of B0 with the
+spare cells that adds STATUS bit 1 WAITING to each tile and bit 24 INPUT_SOF to
+the cluster's interrupt registers, is built and proved equal to its patched RTL.
+In the project's checkout the tile passed every sign-off check over two runs,
+with only the record of its figures left for the release run, and the cluster
+every check that ran but its transition limit, where two new data nets stay
+over 100 ps (see Status). The RTL was frozen at 43f51c1 and changed once
 since, at c989c48, for the cases T1 to T5 of the design review (stopping and
 rerouting tiles of a fork, dummy pixels), and is frozen at that commit.
 
@@ -89,6 +95,27 @@ Revision B0, the hold and transition ECO on the routed A0 databases:
 | hold buffers under 8%, SLVT at most 35% | 1.69%, 2.6% | 0.80%, 7.7% | hold-buffer and SLVT checks |
 | clock insertion and skew, flat | | 468.7 ps, 49.5 ps | clock-tree check |
 
+Revision B1, the metal-only change of B0 with spare cells. Its figures come
+from the sign-off runs of topaz_tile_b1 and topaz_cluster_b1 in the project's
+checkout on the layouts of commit 74d4d7d, which every later commit of
+the change rebuilds byte for byte, and from `make eco-b1-report` and
+`make own-checks-b1` on the same layouts (runs/eco-b1-1.rst); a clean run has
+not been made yet.
+
+| B1 target | tile | cluster | check |
+| --- | --- | --- | --- |
+| function of the patched RTL | proved | proved | sign-off equivalence |
+| no cell added, removed, resized or moved | 0 of each | 0 of each | ECO-change check, sign-off frozen |
+| base layers, ports, pins, pin order, outline, clock tree as B0 | met | met, 3 spare flip-flops as new clock sinks | sign-off frozen, metal-only check |
+| hold at SS and FF, 10 ps uncertainty | +8.7 ps | +7.3 ps, flat +7.6 ps | sign-off slack, flat timing |
+| setup with 30 ps uncertainty | +36.9 ps | +102.7 ps, flat +63.2 ps | sign-off slack, flat timing |
+| data transition at most 100 ps | 87.3 ps | 234.8 ps (two nets over) | sign-off electrical |
+| clock transition at most 80 ps | 40.0 ps at TT (limit 60) | 40.3 ps at TT, 55.2 ps flat at SS | sign-off clocks, clock-transition check |
+| clock insertion and skew, flat | | 468.9 ps, 50.0 ps | clock-tree check |
+| spares used | 11 cells in groups 09, 13 and 15 | 29 cells in groups 01, 02 and 07 | spare-cell check |
+| scan chains | 4 of 1,183, unchanged | chain 24 at 442, chain 27 at 441 (inverting) | scan shift check |
+| testbench on the patched RTL and both netlists | 12 runs pass on the RTL and both netlists, 133.59 Msample/s | 12 runs pass on the RTL and both netlists; mutants 28 of 30 and 20 of 20, both faults caught | sign-off bench and gate simulation |
+
 ![routed tile with its spare groups](doc/topaz_tile_spares.png)
 
 The routed tile's cells, with its 28 spare groups highlighted, between the
@@ -121,14 +148,17 @@ make ci
 
 `.ci/run` installs what CI needs and calls it. It runs the model's unit tests,
 the testbench on both levels (`signoff run --only lock,design,bench`), the
-coverage and mutants, the tile and the cluster through placement with the checks on
+coverage and mutants, the testbench of revision B1 on its patched copy, the tile and the cluster through placement with the checks on
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected
 supplies, the equivalence proof of the placed tile netlist against the RTL, the
 early sign-off of both levels, the floorplan check, and every own check on its
 bad input.
 
 Other targets: `make place-tile`, `make place-cluster`, `make synth`,
-`make layout`, `make eco`, `make own-checks`, `make own-checks-b0`,
+`make layout`, `make eco`, `make eco-b1`, `make eco-b1-report`,
+`make own-checks`, `make own-checks-b0`, `make own-checks-b1`,
+`make b1-sources` (the patched copy of the RTL, model and testbench under
+`build/eco-b1/src`),
 `make pictures`, `make check-floorplan`, `make views` for the hand-off views of
 both levels and revisions ("Topaz-ISP pixel cluster integration notes",
 "Hand-off views"), and
@@ -184,7 +214,18 @@ Closed:
   and the spare flip-flop in front of a register), routed with no cell moved
   and the base layers equal by XOR, and passing the sign-off's DRC and LVS
   (runs/spare-1.rst);
-- the design review's cases T1 to T6, each with its test.
+- the design review's cases T1 to T6, each with its test;
+- why the top's slew-repair buffers fell from 2,411 in release 1.0 to 636 in
+  release 1.1: the repair after global routing stops buffering the short
+  nets in the spine once the trunk model has been read as SPEF
+  (runs/slew-1.rst);
+- revision B1 specified ("Revision B1" in the specification, the interface
+  manual's register tables), patched (`eco/b1/`: RTL, model, testbench),
+  built as a metal-only change of B0 by `make eco-b1` with no cell added,
+  removed, resized or moved and the base layers equal to B0's, proved equal to
+  the resynthesized patched RTL at both levels, with its own checks
+  (`make own-checks-b1`), views and sign-off configurations
+  (runs/eco-b1-1.rst).
 
 Open:
 
@@ -207,8 +248,16 @@ Open:
   tb/README.rst; the tile's draw with seed 2 leaves one of 30 and one of 20
   (`topaz_nbr_input.sv` line 44 and `topaz_nbr_window.sv` line 141), with
   their reasons in the same notes (runs/bench-2.rst);
-- the top's spare cells were not tried in a metal-only change, and the
-  tile's trial changed no RTL, so no changed function was simulated or proved;
+- B1 at the cluster: two new data nets stay over the 100 ps transition limit
+  (234.8 ps at SS on the event net from the input slice's leaf, 137 ps on the
+  decoded IRQ_MASK write). The spare groups near the input slice lie 103 um
+  from the status unit with none between, and a metal-only change adds no
+  repeater; six attempts are recorded (runs/eco-b1-1.rst) and the item
+  stands in `signoff/pending`;
+- release 1.2 (a clean `make signoff` of all six configurations with
+  `--record`, then `--release`) has not been run; B1's sign-off figures come
+  from runs in the project's checkout, and its DRC at the cluster was not
+  completed there;
 - the SRAM views are typical-only, so timing through the SRAMs, power and IR
   drop are estimates;
 - the planned size of about 180,000 placed cells was corrected to 219,000 from

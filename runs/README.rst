@@ -427,3 +427,14 @@ with ideal clocks. The records below the table give the cause and the fix.
      - 0 router violations
      - no cell added, resized or moved, base layers equal by XOR; 7 top pins over 100 ps of data transition (234.8 ps)
      - eco-b1-1.rst
+   * - release-1.2
+     - 55d8fcf (clean run, partial), 55d8fcf in the checkout (release runs)
+     - tile, cluster
+     - A0, B0 and B1 from an empty build folder; sign-off of B1 with ``--record``; ``--release`` on three A0 and B0 configurations
+     - +36.9 (tile B1)
+     - 0
+     - +8.7 (tile B1), +7.3 (top B1)
+     - 0
+     - 0
+     - layouts equal to the checkout's at all six; topaz_tile_b1 SIGNOFF PASS; topaz_cluster_b1 open on transition, its DRC and faults unfinished at landing
+     - release-1.2.rst

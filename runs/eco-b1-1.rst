@@ -303,11 +303,14 @@ Not checked
 
 - The DRC of the B1 top did not finish in the checkout, and no whole sign-off
   run of either B1 configuration has passed yet. Both wait for the clean run
-  of the release.
+  of the release. (Later: an ``--only drc`` run on the same B1 top passed,
+  and the clean run gave SIGNOFF PASS for topaz_tile_b1; runs/release-1.2.rst.)
 - The cluster's power and IR drop in the ``--only`` run read 4.28 mW and
   0.45%, against 227.5 mW and 1.46% in release 1.1's whole run. Why the
-  partial run reads so little was not traced, and those two figures are not
-  used.
+  partial run reads so little was not traced here, and those two figures are
+  not used. (Later traced in runs/release-1.2.rst: the tile report that the
+  partial run read came from an ``--only`` run without power, so the top was
+  counted without its six tiles; the clean run read 1.39% and 1.46%.)
 - The figures of the attempts are the router's extraction; the sign-off's
   own extraction read the event net at 234.8 ps against 249.5 ps.
 - The tile's spares were chosen by distance only, and no other grouping was

@@ -53,3 +53,16 @@ topaz_tile_b0,setup_slack_ns,0.036664
 topaz_tile_b0,synth_cells,33262
 topaz_tile_b0,timed_endpoints,20154
 topaz_tile_b0,wire_length_um,236640
+topaz_tile_b1,bench_msample_per_s,133.59
+topaz_tile_b1,cell_area_um2,4738.89
+topaz_tile_b1,core_area_um2,22126.1
+topaz_tile_b1,die_area_um2,22784.9
+topaz_tile_b1,excepted_endpoints,0
+topaz_tile_b1,exceptions,2
+topaz_tile_b1,hold_slack_ns,0.008656
+topaz_tile_b1,period_ns,1.25
+topaz_tile_b1,power_mw,37.2412
+topaz_tile_b1,setup_slack_ns,0.036902
+topaz_tile_b1,synth_cells,25368
+topaz_tile_b1,timed_endpoints,20154
+topaz_tile_b1,wire_length_um,236876

@@ -18,12 +18,27 @@ Revisions A0 and B0 pass the full sign-off (`SIGNOFF PASS`) at both levels,
 with the project's own checks. Revision B1, a metal-only change of B0 with the
 spare cells that adds STATUS bit 1 WAITING to each tile and bit 24 INPUT_SOF to
 the cluster's interrupt registers, is built and proved equal to its patched RTL.
-In the project's checkout the tile passed every sign-off check over two runs,
-with only the record of its figures left for the release run, and the cluster
-every check that ran but its transition limit, where two new data nets stay
-over 100 ps (see Status). The RTL was frozen at 43f51c1 and changed once
+In the clean run of release 1.2 the tile gave `SIGNOFF PASS`, and the cluster
+ran every check but `drc` and `faults` (still running when this was landed;
+`drc` passed in an `--only` run on the same layout and `faults` in one on the
+same patched RTL) with one item open,
+its transition limit, where two new data nets stay over 100 ps (see Status).
+The RTL was frozen at 43f51c1 and changed once
 since, at c989c48, for the cases T1 to T5 of the design review (stopping and
 rerouting tiles of a fork, dummy pixels), and is frozen at that commit.
+
+Release 1.2 is not complete. Its design is commit 55d8fcf, and its record is
+[runs/release-1.2.rst](runs/release-1.2.rst). A clean `make signoff
+SIGNOFF_ARGS=--record` of 55d8fcf (a fresh clone with an empty build folder
+beside the locked limits) built A0, B0 and B1 of both levels to GDS, passed
+every own check and built and read back the views of all three revisions; its
+six layouts equal the project's checkout byte for byte. Of its six sign-off
+runs, topaz_tile_b1 gave `SIGNOFF PASS` and topaz_cluster_b1 stood as above when
+this was landed; the four runs of A0 and B0, whose layouts are release 1.1's
+bytes, were not reached. `signoff run --release` passed on topaz_tile, topaz_cluster
+and topaz_tile_b0 on the same layouts, and was not run on the other three;
+topaz_cluster_b1's cannot pass while its transition item is open. Once
+complete, release 1.2 is named by the commit that adds its final record.
 
 Release 1.1 is commit 1b2aa8e: the design of commit be545a0, with legal cells
 only, spare cells in both levels, the trunk model, the hand-off SDC written by
@@ -96,11 +111,12 @@ Revision B0, the hold and transition ECO on the routed A0 databases:
 | clock insertion and skew, flat | | 468.7 ps, 49.5 ps | clock-tree check |
 
 Revision B1, the metal-only change of B0 with spare cells. Its figures come
-from the sign-off runs of topaz_tile_b1 and topaz_cluster_b1 in the project's
-checkout on the layouts of commit 74d4d7d, which every later commit of
-the change rebuilds byte for byte, and from `make eco-b1-report` and
-`make own-checks-b1` on the same layouts (runs/eco-b1-1.rst); a clean run has
-not been made yet.
+from the clean run of release 1.2 (commit 55d8fcf, runs/release-1.2.rst): the
+sign-off run of topaz_tile_b1, the checks of topaz_cluster_b1 that finished
+there, and `make own-checks-b1`. The cluster's setup slack and clock-pin
+transition come from the sign-off runs in the project's checkout on the same
+B1 bytes, and the spares and clock leaves from `make eco-b1-report` on them
+(runs/eco-b1-1.rst).
 
 | B1 target | tile | cluster | check |
 | --- | --- | --- | --- |
@@ -167,12 +183,13 @@ both levels and revisions ("Topaz-ISP pixel cluster integration notes",
 ## Status
 
 The figures of every run are in [runs/](runs/README.rst), with the report
-lines of the clean sign-off run and the release runs in
-runs/release-1.1.rst. `make signoff`
+lines of the clean sign-off runs and the release runs in
+runs/release-1.1.rst and runs/release-1.2.rst. `make signoff`
 rebuilds both levels from the RTL to GDS, runs the own checks on them, runs
-the B0 ECO and the own checks on B0, writes and reads back the hand-off views
-of both levels and revisions, and runs the sign-off of the four
-configurations; `SIGNOFF_ARGS=--record` records their figures. `make layout`
+the B0 ECO and the own checks on B0, the B1 ECO and the own checks on B1,
+writes and reads back the hand-off views of both levels and all three
+revisions, and runs the sign-off of the six configurations;
+`SIGNOFF_ARGS=--record` records their figures. `make layout`
 stops before the ECO, `make eco` builds B0 and `make views` the views.
 
 Closed:
@@ -254,10 +271,12 @@ Open:
   from the status unit with none between, and a metal-only change adds no
   repeater; six attempts are recorded (runs/eco-b1-1.rst) and the item
   stands in `signoff/pending`;
-- release 1.2 (a clean `make signoff` of all six configurations with
-  `--record`, then `--release`) has not been run; B1's sign-off figures come
-  from runs in the project's checkout, and its DRC at the cluster was not
-  completed there;
+- release 1.2 (runs/release-1.2.rst): the clean run of 55d8fcf built every
+  layout, own check and view and gave `SIGNOFF PASS` for topaz_tile_b1; the
+  verdict of topaz_cluster_b1 (its `drc` and `faults` were running at
+  landing), the clean sign-off runs of the four A0 and B0 configurations and
+  `--release` on topaz_cluster_b0, topaz_tile_b1 and topaz_cluster_b1 are
+  still to be made;
 - the SRAM views are typical-only, so timing through the SRAMs, power and IR
   drop are estimates;
 - the planned size of about 180,000 placed cells was corrected to 219,000 from

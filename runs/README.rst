@@ -431,10 +431,10 @@ with ideal clocks. The records below the table give the cause and the fix.
      - 55d8fcf (clean run, partial), 55d8fcf in the checkout (release runs)
      - tile, cluster
      - A0, B0 and B1 from an empty build folder; sign-off of B1 with ``--record``; ``--release`` on three A0 and B0 configurations
-     - +36.9 (tile B1)
+     - +36.9, +102.7 (B1)
      - 0
      - +8.7 (tile B1), +7.3 (top B1)
      - 0
      - 0
-     - layouts equal to the checkout's at all six; topaz_tile_b1 SIGNOFF PASS; topaz_cluster_b1 open on transition, its DRC and faults unfinished at landing
+     - layouts equal to the checkout's at all six; topaz_tile_b1 SIGNOFF PASS; topaz_cluster_b1 SIGNOFF OPEN (transition, pending), DRC passed
      - release-1.2.rst

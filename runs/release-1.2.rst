@@ -17,10 +17,9 @@ here is the one that the clean run built.
   SIGNOFF_ARGS=--record`` in a fresh clone, and built the same bytes as the
   project's checkout at all six layouts;
 - of the six sign-off runs of that clean run, topaz_tile_b1 gave SIGNOFF PASS
-  (29 passed), and topaz_cluster_b1 ran every check but ``drc`` and
-  ``faults`` to its item results (one open item, the rest passed) before this
-  record was landed; its verdict line, and the clean runs of the four A0 and
-  B0 configurations, are not in this record (see "Clean run");
+  (29 passed) and topaz_cluster_b1 SIGNOFF OPEN (30 passed, open:
+  electrical); the clean runs of the four A0 and B0 configurations were not
+  reached before this record was landed (see "Clean run");
 - ``signoff run --release`` passed on topaz_tile, topaz_cluster and
   topaz_tile_b0, in the project's checkout at 55d8fcf on the same layout bytes;
 - topaz_cluster_b1 has one open item, the pending row of its transition limit
@@ -75,21 +74,16 @@ and the B1 top had never had a whole sign-off run. The last lines:
 
     SIGNOFF PASS topaz_tile_b1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-topaz_tile_b1 took 30 minutes and wrote its 13 figures to runs/signoff.csv
-(its first rows there; committed with this record). topaz_cluster_b1 started at
-about 19:10 UTC. At landing its checks stood so, with their seconds from the
-run's start:
+    SIGNOFF OPEN topaz_cluster_b1 (not signed off): 30 passed; open: electrical; not applicable: antenna, rebuilt, record
 
-::
-
-    PASS lock 0; placement 57; size 65; structure 73; parasitics 127
-    OPEN electrical 129   (7 pins over at SS: 234.8 ps at spare_g01_nand0/A, 199.3 ps
-                           at u_cross_clk.access_addr[1]$_DFFE_PP_/SI, on the pending row)
-    PASS slack 132; crossings 133; corners 144; equiv 148; frozen 156; grid 171;
-         bench 172; macros 185; design 211; coverage 248; clocks 267;
-         constrained 267; exceptions 267; sdc 269; gatesim 367; routing 461;
-         rtl 484; power 677; mutants 970; ir 986; lvs 1167
-    running: drc (110 of 337 windows at 19:39 UTC), faults
+topaz_tile_b1 took 30 minutes and topaz_cluster_b1 54 (19:09 to 20:03 UTC);
+they wrote their first rows to runs/signoff.csv (13 and 14 figures), which are
+committed with this record. topaz_cluster_b1's one failing check is the
+pending row: ``electrical`` has 7 pins over at SS (234.8 ps at
+``spare_g01_nand0/A``, 199.3 ps at ``u_cross_clk.access_addr[1]$_DFFE_PP_/SI``,
+the event net and its scan branch; 137 ps on the decoded IRQ_MASK write), 3 at
+TT and 1 at FF. Every other check passed, ``drc`` (2,972 s; 258 rules on 337
+windows) and ``faults`` (both B1 faults caught) among them.
 
 Its power check counted each tile with the 37.24 mW of the topaz_tile_b1 run
 ("each topaz_tile counts with the 37.24 mW of its own run"), and its IR drop
@@ -141,10 +135,8 @@ clean run wrote above; it was not made before landing.
 Main figures
 ------------
 
-B0 beside B1, at SS unless a corner is named. B1's tile figures and the top's
-hold, IR drop and electrical figures come from the clean run's sign-off
-reports; the top's setup slack, port skew and clock slew from the sign-off
-runs in the project's checkout on the same B1 bytes (runs/eco-b1-1.rst); B0's
+B0 beside B1, at SS unless a corner is named. B1's figures come from the
+clean run's sign-off reports; B0's
 tile figures from today's release run, the top's from release 1.1 on the same
 B0 bytes; the flat figures from the clean run's own checks
 (``make own-checks-b0``, ``make own-checks-b1``).
@@ -176,7 +168,7 @@ B0 bytes; the flat figures from the clean run's own checks
      - 195.2, 25.3 ps
      - 195.3, 25.5 ps
      - 451.1, 46.0 ps
-     - not read before landing
+     - 451.2, 46.0 ps
    * - clock pin transition at TT (limit 60 ps)
      - 39.9 ps
      - 40.0 ps
@@ -191,7 +183,7 @@ B0 bytes; the flat figures from the clean run's own checks
      - 37.24 mW
      - 37.24 mW
      - 227.7 mW
-     - not read before landing
+     - 227.7 mW
    * - static IR drop, VDD and VSS
      - 0.55%
      - 0.55%
@@ -201,7 +193,7 @@ B0 bytes; the flat figures from the clean run's own checks
      - 30 of 30, 19 of 20
      - 30 of 30, 19 of 20
      - 29 of 30, 20 of 20
-     - passed, 2 survivors (see above)
+     - 28 of 30, 20 of 20 (survivors above)
    * - flat setup at SS, hold at FF
      -
      -
@@ -275,10 +267,7 @@ Open at release
   (234.8 ps on the event net from the input slice's leaf, 137 ps on the
   decoded IRQ_MASK write), in signoff/pending with six attempts in
   runs/eco-b1-1.rst; a metal-only change adds no repeater;
-- the clean run's verdict line of topaz_cluster_b1 (its ``drc`` and
-  ``faults`` were running at landing; an ``--only drc`` run on the same bytes
-  passed, and ``faults`` passed in an ``--only`` run of the checkout), and the
-  clean run's sign-off of topaz_tile, topaz_cluster, topaz_tile_b0 and
+- the clean run's sign-off of topaz_tile, topaz_cluster, topaz_tile_b0 and
   topaz_cluster_b0;
 - ``--release`` on topaz_cluster_b0, topaz_tile_b1 and topaz_cluster_b1;
 - the items that release 1.1 left open, listed in the README (trunk reading

@@ -27,6 +27,20 @@ topaz_cluster_b0,setup_slack_ns,0.102776
 topaz_cluster_b0,synth_cells,17842
 topaz_cluster_b0,timed_endpoints,12054
 topaz_cluster_b0,wire_length_um,264594
+topaz_cluster_b1,bench_msample_per_s,133.59
+topaz_cluster_b1,cell_area_um2,2520.98
+topaz_cluster_b1,core_area_um2,164311
+topaz_cluster_b1,die_area_um2,166177
+topaz_cluster_b1,excepted_endpoints,356
+topaz_cluster_b1,exceptions,14
+topaz_cluster_b1,hold_slack_ns,0.00734
+topaz_cluster_b1,max_delays_ns,1.25
+topaz_cluster_b1,period_ns,1.25
+topaz_cluster_b1,power_mw,227.731
+topaz_cluster_b1,setup_slack_ns,0.102738
+topaz_cluster_b1,synth_cells,12235
+topaz_cluster_b1,timed_endpoints,12060
+topaz_cluster_b1,wire_length_um,265203
 topaz_tile,bench_msample_per_s,133.59
 topaz_tile,cell_area_um2,4697.19
 topaz_tile,core_area_um2,22126.1

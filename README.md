@@ -19,10 +19,8 @@ with the project's own checks. Revision B1, a metal-only change of B0 with the
 spare cells that adds STATUS bit 1 WAITING to each tile and bit 24 INPUT_SOF to
 the cluster's interrupt registers, is built and proved equal to its patched RTL.
 In the clean run of release 1.2 the tile gave `SIGNOFF PASS`, and the cluster
-ran every check but `drc` and `faults` (still running when this was landed;
-`drc` passed in an `--only` run on the same layout and `faults` in one on the
-same patched RTL) with one item open,
-its transition limit, where two new data nets stay over 100 ps (see Status).
+`SIGNOFF OPEN` (30 checks passed, DRC among them), with one item open, its
+transition limit, where two new data nets stay over 100 ps (see Status).
 The RTL was frozen at 43f51c1 and changed once
 since, at c989c48, for the cases T1 to T5 of the design review (stopping and
 rerouting tiles of a fork, dummy pixels), and is frozen at that commit.
@@ -33,9 +31,9 @@ SIGNOFF_ARGS=--record` of 55d8fcf (a fresh clone with an empty build folder
 beside the locked limits) built A0, B0 and B1 of both levels to GDS, passed
 every own check and built and read back the views of all three revisions; its
 six layouts equal the project's checkout byte for byte. Of its six sign-off
-runs, topaz_tile_b1 gave `SIGNOFF PASS` and topaz_cluster_b1 stood as above when
-this was landed; the four runs of A0 and B0, whose layouts are release 1.1's
-bytes, were not reached. `signoff run --release` passed on topaz_tile, topaz_cluster
+runs, topaz_tile_b1 gave `SIGNOFF PASS` and topaz_cluster_b1 `SIGNOFF OPEN`;
+the four runs of A0 and B0, whose layouts are release 1.1's bytes, were not
+reached. `signoff run --release` passed on topaz_tile, topaz_cluster
 and topaz_tile_b0 on the same layouts, and was not run on the other three;
 topaz_cluster_b1's cannot pass while its transition item is open. Once
 complete, release 1.2 is named by the commit that adds its final record.
@@ -112,10 +110,8 @@ Revision B0, the hold and transition ECO on the routed A0 databases:
 
 Revision B1, the metal-only change of B0 with spare cells. Its figures come
 from the clean run of release 1.2 (commit 55d8fcf, runs/release-1.2.rst): the
-sign-off run of topaz_tile_b1, the checks of topaz_cluster_b1 that finished
-there, and `make own-checks-b1`. The cluster's setup slack and clock-pin
-transition come from the sign-off runs in the project's checkout on the same
-B1 bytes, and the spares and clock leaves from `make eco-b1-report` on them
+sign-off runs of topaz_tile_b1 and topaz_cluster_b1 and `make own-checks-b1`,
+with the spares and clock leaves from `make eco-b1-report` on the same bytes
 (runs/eco-b1-1.rst).
 
 | B1 target | tile | cluster | check |
@@ -272,9 +268,9 @@ Open:
   repeater; six attempts are recorded (runs/eco-b1-1.rst) and the item
   stands in `signoff/pending`;
 - release 1.2 (runs/release-1.2.rst): the clean run of 55d8fcf built every
-  layout, own check and view and gave `SIGNOFF PASS` for topaz_tile_b1; the
-  verdict of topaz_cluster_b1 (its `drc` and `faults` were running at
-  landing), the clean sign-off runs of the four A0 and B0 configurations and
+  layout, own check and view and gave `SIGNOFF PASS` for topaz_tile_b1 and
+  `SIGNOFF OPEN` for topaz_cluster_b1; the clean sign-off runs of the four A0
+  and B0 configurations and
   `--release` on topaz_cluster_b0, topaz_tile_b1 and topaz_cluster_b1 are
   still to be made;
 - the SRAM views are typical-only, so timing through the SRAMs, power and IR

@@ -268,10 +268,20 @@ module topaz_switch (
     end
   end
 
-  // a stopped tile with ENABLE clear never leaves a start of frame at its sink
+  // a stopped tile with ENABLE clear never leaves a start of frame in either entry of its sink slice
   for (genvar t = 0; t < TILES; t++) begin : gen_sink_check
+    logic [1:0] held_sof;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush[t]) begin
+        held_sof <= 2'd0;
+      end else begin
+        held_sof <= held_sof + 2'(tile_sink_valid[t] && slice_ready[t] && sink_sof[t]) - 2'(tin_valid[t] && tin_ready[t] && tin_sof[t]);
+      end
+    end
+
     a_no_stale_sof: assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
-      !(!admit[t] && !busy[t] && tin_valid[t] && tin_sof[t]));
+      !(!admit[t] && !busy[t] && held_sof != 2'd0));
   end
 
   // an output transfer holds until it is taken

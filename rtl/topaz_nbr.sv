@@ -258,10 +258,12 @@ module topaz_nbr
 
   // input admission
   // in the last line of a frame one sample is in flight at a time, so that no
-  // sample of the next frame is taken before the last group has started.
+  // sample of the next frame is taken before the last group has started. a stopping
+  // tile also drops samples without TUSER, because a start of frame that its sink
+  // took before the stop can wait behind them.
   always_comb begin
     case (state_next)
-      IDLE: input_open = enable || (stopping && tin_valid && tin_sof);
+      IDLE: input_open = enable || stopping;
       LINE: input_open = !fill_frame_next;
       default: input_open = 1'b0;
     endcase

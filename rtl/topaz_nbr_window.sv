@@ -154,10 +154,11 @@ module topaz_nbr_window
   assign group_x = WIDTH_BITS'(group_index * WIDTH_BITS'(N_PE));
 
   // load pipeline
+  // an abort lets a taken group load, since the bundles issued for it read its window
   assign take_distance = group_distance >= WIDTH_BITS'(N_PE + 2) ? DISTANCE_BITS'(N_PE + 2) : group_distance[DISTANCE_BITS-1:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
+    if (!rst_n) begin
       load_valid <= '0;
     end else begin
       load_valid <= {load_valid[LOAD_STAGES-2:0], group_take};

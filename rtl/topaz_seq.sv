@@ -100,8 +100,8 @@ module topaz_seq
     end
   end
 
-  // a take never reaches the controller while it aborts
-  assign group_take = take && !flush;
+  // a take in the first cycle of an abort still loads the window, because its first bundle is issued
+  assign group_take = take;
 
   // bundle tags, cycle 1
   always_ff @(posedge clk) begin

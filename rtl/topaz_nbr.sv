@@ -87,6 +87,8 @@ module topaz_nbr
   logic                     input_open;
   logic                     input_single;
   logic                     input_drained;
+  logic [1:0]               stop_left;
+  logic                     stop_owed;
 
   logic                     at_word_end;
   logic                     near_word_end;
@@ -256,14 +258,26 @@ module topaz_nbr
     end
   end
 
+  // samples that left the sink slice since the stop began
+  // the sink takes no start of frame once ENABLE is cleared, so after two samples of
+  // its slice every start of frame that the sink took before has left the slice.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !stopping) begin
+      stop_left <= 2'd0;
+    end else if (tin_valid && tin_ready && stop_left != 2'd2) begin
+      stop_left <= stop_left + 2'd1;
+    end
+  end
+
+  assign stop_owed = stopping && (stop_left == 2'd0 || (stop_left == 2'd1 && !(tin_valid && tin_ready)));
+
   // input admission
   // in the last line of a frame one sample is in flight at a time, so that no
   // sample of the next frame is taken before the last group has started. a stopping
-  // tile also drops samples without TUSER, because a start of frame that its sink
-  // took before the stop can wait behind them.
+  // tile drops the samples ahead of a start of frame that its sink took before the stop.
   always_comb begin
     case (state_next)
-      IDLE: input_open = enable || stopping;
+      IDLE: input_open = enable || (stopping && tin_valid && tin_sof) || stop_owed;
       LINE: input_open = !fill_frame_next;
       default: input_open = 1'b0;
     endcase
@@ -512,7 +526,7 @@ module topaz_nbr
       err_short <= short_line && !abort;
       err_long <= long_line && !abort;
       err_early_sof <= early_sof && !abort;
-      idle <= state == IDLE && !window_busy && !head_valid && !(tin_valid && (tin_sof || tin_ready));
+      idle <= state == IDLE && !window_busy && !head_valid && !(tin_valid && (tin_sof || tin_ready || stop_owed));
     end
   end
 

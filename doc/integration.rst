@@ -19,7 +19,7 @@ Clocks and resets
    * - ``hclk``
      - 400 MHz AHB-Lite fabric clock, asynchronous to ``clk``
    * - ``rst_n``, ``hresetn``
-     - active low, asynchronous, each asserted for at least 8 cycles of its clock with the clock running. ``hresetn`` also for at least two clk cycles plus two hclk cycles with ``clk`` running, which is the longer limit when hclk runs more than three times as fast as clk
+     - active low, asynchronous, each asserted for at least 8 cycles of its clock with the clock running. ``rst_n`` also for at least two hclk cycles with ``hclk`` running, and ``hresetn`` for at least two clk cycles plus two hclk cycles with ``clk`` running, which is the longer limit when hclk runs more than three times as fast as clk
 
 The two resets may be asserted and released in any order. The effect of each
 reset alone is given in the interface manual ("Topaz-ISP pixel cluster

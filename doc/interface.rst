@@ -144,8 +144,8 @@ Address map
 
 All registers are 32 bits wide and word aligned. Only 32-bit transfers
 (``hsize`` = 2) to word-aligned addresses are supported. Any other size, an
-unaligned address or an address not listed below ends with an ERROR response
-and has no side effect.
+unaligned address or an unmapped address ends with an ERROR response and has no
+side effect.
 
 .. list-table::
    :header-rows: 1
@@ -166,9 +166,50 @@ and has no side effect.
      - clk
      - configuration space of tile t (t = 0 to 5), 8 KiB each
 
+An address outside these ranges is unmapped, and so is an address inside them
+that names no register or memory word (0x0124 to 0x013C, and offsets 0x18 and
+0x1C of each counter block).
+
 Registers in the hclk domain answer with no wait state. Every access to the clk
 domain passes the crossing and holds ``hreadyout`` low until the clk domain has
-answered, for 6 to 9 hclk cycles at the nominal clocks.
+answered. The request rises one hclk cycle after the address phase. The
+acknowledge rises 3 + L to 4 + L clk cycles later, for the request's two
+synchronizer stages, the start of the access, the latency L of its target and
+the acknowledge register. The two hclk synchronizer stages take the
+acknowledge at the first hclk edge after it and at the next, and the slave
+answers at the edge after that. ``hreadyout`` therefore stays low for
+3 + ceil(t / T) hclk cycles, where t is the time from request to acknowledge
+and T the hclk period. An access whose address phase falls in the
+last data cycle of another clk-domain access, such as a pipelined NONSEQ or the
+SEQ beat of a burst, first waits for the four-phase handshake of the crossing to
+return to idle. The earlier request falls with its answer, its acknowledge
+falls 2 to 3 clk cycles later, and the new request rises only once the two hclk
+synchronizer stages have seen the acknowledge low. At the nominal clocks this
+gives, in hclk cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - L, clk cycles
+     - ``hreadyout`` low, alone
+     - ``hreadyout`` low, directly after another access
+   * - ROUTE
+     - 1
+     - 5 to 6
+     - 7 to 8
+   * - IRQ_STATUS, IRQ_MASK, COUNT, a tile register, an ERROR answer of a tile
+     - 4
+     - 7 to 8
+     - 8 to 10
+   * - program memory
+     - 5
+     - 7 to 8
+     - 9 to 10
+   * - scratchpad
+     - 6
+     - 8 to 9
+     - 9 to 11
 
 Cluster registers
 ~~~~~~~~~~~~~~~~~
@@ -785,20 +826,23 @@ without TUSER is a missing start of frame.
 Resets
 ------
 
-Each clock domain has its own reset. Both reset pins are asynchronous and pass
-a two-stage synchronizer, so a reset must stay asserted for at least 8 cycles
-of its clock, with the clock running. ``hresetn`` must also stay asserted for
-at least two clk cycles plus two hclk cycles, with ``clk`` running too, which
-is the longer limit when hclk runs more than three times as fast as clk. The
-crossing withdraws its request to the clk domain one hclk cycle after the
-synchronized ``hresetn`` takes effect, and the clk side, which samples the
-request through two synchronizer stages, can still acknowledge the abandoned
-access up to two clk cycles after that. The hclk side samples the acknowledge
-for the last time before it raises the next request at the edge where its
-synchronized reset ends, which leaves the acknowledge one hclk cycle less than
-that reset lasts, and the synchronized reset can fall up to one hclk cycle
-short of ``hresetn``. An acknowledge that arrives later answers the next access
-in place of its own.
+Each clock domain has its own reset. Both reset pins are asynchronous and pass a
+two-stage synchronizer, so a reset must stay asserted for at least 8 cycles of
+its clock, with the clock running. ``rst_n`` must also stay asserted for at
+least two hclk cycles, with hclk running, because the hclk side of the crossing
+ends an access that waits on the clk domain only when its synchronizer samples
+that domain's reset, and the clk side takes no request that was raised across
+its reset. ``hresetn`` must also stay asserted for at least two clk cycles plus
+two hclk cycles, with ``clk`` running too, which is the longer limit when hclk
+runs more than three times as fast as clk. The crossing withdraws its request to
+the clk domain one hclk cycle after the synchronized ``hresetn`` takes effect,
+and the clk side, which samples the request through two synchronizer stages, can
+still acknowledge the abandoned access up to two clk cycles after that. The hclk
+side samples the acknowledge for the last time before it raises the next request
+at the edge where its synchronized reset ends, which leaves the acknowledge one
+hclk cycle less than that reset lasts, and the synchronized reset can fall up to
+one hclk cycle short of ``hresetn``. An acknowledge that arrives later answers
+the next access in place of its own.
 
 .. list-table::
    :header-rows: 1

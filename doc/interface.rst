@@ -319,7 +319,7 @@ for the stream input:
    * - t (0 to 5)
      - tile t completed a frame
    * - 8 + t
-     - tile t set an error flag
+     - tile t detected an error, also with its flag already set
    * - 16 + t
      - tile t stopped
    * - 24 (B1 only)
@@ -346,7 +346,8 @@ Status counters
 ~~~~~~~~~~~~~~~
 
 Each tile t has six 32-bit counters. They count in every cycle in which their
-event occurs, wrap at 2^32, and are cleared by a write of any value.
+event occurs, wrap at 2^32, and are cleared by a write of any value. An event in
+the cycle of the clearing write counts, so the counter reads 1.
 
 .. list-table::
    :header-rows: 1
@@ -372,6 +373,8 @@ event occurs, wrap at 2^32, and are cleared by a write of any value.
    * - 5
      - 0x14
      - cycles in which the tile detected at least one error
+
+A tile whose fork waits for another sink counts no input stall.
 
 Tile configuration space
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -462,19 +465,20 @@ Tile registers
      - bits 1:0: elements in the tile
 
 CTRL, ERROR and the reads of every register are allowed at any time. The
-registers marked "stopped", the program memory and the scratchpads accept an
-access only while STOPPED is 1. An access at another time ends with an ERROR
-response and has no effect. A write to MODE, WIDTH, HEIGHT or a kernel register
-is compared as a 32-bit number with the listed range (MODE 0 to 1, a start 0 to
-255), and a value outside it ends with an ERROR response and has no effect. For
-FRAME_LENGTH the values 1 to 3 are outside the range. In CTRL and ERROR, bits
-that are not listed read 0 and ignore writes. A write to STATUS or INFO, or an
-access to an unmapped word, ends with an ERROR response.
+registers marked "stopped" accept a write, and the program memory and the
+scratchpads any access, only while STOPPED is 1. An access at another time ends
+with an ERROR response and has no effect. A write to MODE, WIDTH, HEIGHT or a
+kernel register is compared as a 32-bit number with the listed range (MODE 0 to
+1, a start 0 to 255), and a value outside it ends with an ERROR response and has
+no effect. For FRAME_LENGTH the values 1 to 3 are outside the range. In CTRL and
+ERROR, bits that are not listed read 0 and ignore writes. A write to STATUS or
+INFO, or an access to an unmapped word, ends with an ERROR response.
 
 Program memory is written in bundle halves. A write of the low half (even word
-address) is held in the tile. A write of the high half (odd word address) writes
-the whole bundle, with the held low half in bits 31:0. Software therefore writes
-the low half first. Reads return either half of the stored bundle.
+address) is held in the tile, and the held low half is not reset. A write of the
+high half (odd word address) writes the whole bundle, with the held low half in
+bits 31:0. Software therefore writes the low half first. Reads return either
+half of the stored bundle.
 
 The ERROR flags are sticky and are cleared by writing 1:
 

@@ -612,14 +612,15 @@ and error flags do not change, and no result is sent for it. Histograms and
 sums kept by a kernel therefore count every pixel of the frame exactly once,
 for any WIDTH. The frame kernel runs on every element.
 
-Output row y is computed once input line y + 2 (5x5) or y + 1 (3x3) has arrived.
+A kernel iteration of a group in line y starts once the sample two columns past
+the group's last pixel, or the last sample of the line, has arrived in line
+y + 2 (5x5) or y + 1 (3x3), and the output FIFO has room for its N_PE results.
 The last two rows (5x5) or the last row (3x3) of a frame are computed from the
 stored lines after the last input line. The tile takes the first sample of the
 next frame only after the last group of the current frame has started.
 
-A kernel iteration starts when the window of its group is complete and the
-output FIFO has room for its N_PE results. Between iterations the tile issues
-empty bundles. The bundles of one iteration are issued in consecutive cycles.
+Between iterations the tile issues empty bundles. The bundles of one iteration
+are issued in consecutive cycles.
 
 Bundles and slots
 ~~~~~~~~~~~~~~~~~
@@ -668,7 +669,9 @@ reset clears them.
 Both slots of a bundle read their operands before either writes. If both slots
 write one register, slot 1 wins, also for its visibility: when slot 1 writes by
 a load or MUL, bundle i + 1 reads the value from before bundle i even if slot 0
-wrote an ALU result. If both slots store to one result register, slot 1 wins.
+wrote an ALU result. A slot 1 load that is not performed writes nothing, so
+the result of slot 0 stands and is visible from bundle i + 1. If both slots
+store to one result register, slot 1 wins.
 
 .. list-table::
    :header-rows: 1
@@ -825,7 +828,8 @@ input as follows, and sets the flag named.
 
 A sample with TUSER ends the dropping of a long line, and is handled as a start
 of frame. After HEIGHT lines the frame is complete, and a further sample
-without TUSER is a missing start of frame.
+without TUSER is a missing start of frame once the TLAST that ends a long last
+line has passed.
 
 Resets
 ------

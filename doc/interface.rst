@@ -300,7 +300,10 @@ tiles concerned clears the state.
 
 ROUTE[0] to ROUTE[5] accept a write only while the tile of that sink is stopped.
 ROUTE[6] to ROUTE[8] accept a write only while all six tiles are stopped. A write
-at another time ends with an ERROR response and has no effect.
+at another time ends with an ERROR response and has no effect. A pixel not yet
+joined when ROUTE[6] to ROUTE[8] change takes the new routes, so software
+changes them only after ``m_axis`` has taken the last pixel of the previous
+frame.
 
 Every source and every sink has a register slice, so a sample needs at least
 four cycles from one tile's output to the next tile's input.
@@ -530,18 +533,24 @@ completes every frame whose start of frame its sink took before the write, its
 last output rows, its frame kernel and the drain of its output FIFO, and then
 stops. A tile that is waiting for a start of frame, with none taken by its sink,
 stops at once. STOPPED rises when the tile has stopped, and sets the stopped
-event in IRQ_STATUS. Reset leaves the tile stopped without that event.
+event in IRQ_STATUS. Writing ENABLE = 1 before STOPPED rises withdraws the stop.
+Reset leaves the tile stopped without that event.
 
 Writing ABORT = 1 stops the tile at once. The tile issues no further bundle,
 drops the partial frame, empties its line state and output FIFO, clears ENABLE
 and sets STOPPED within 16 cycles. The two register slices of the switch that
 serve the tile alone, at its input and at its output, are emptied when the write
-takes effect. The slice of the stream input and the slice of the stream output
+takes effect. They stay emptied until STOPPED rises, so samples without TUSER
+that reach the sink meanwhile are dropped with the partial frame and not counted
+in COUNT[t][0]. The slice of the stream input and the slice of the stream output
 are never emptied by an abort, so a sample that a fork has delivered to other
 tiles is kept for them, and a transfer that is valid on ``m_axis`` stays valid
 with the same data until ``m_axis_tready`` takes it. Bundles that were already
 issued complete, so the scratchpad holds the effect of every bundle issued
-before the abort. The results of the aborted iteration are dropped.
+before the abort. The results of the aborted iteration are dropped. An ABORT of
+a stopped tile leaves STOPPED at 1 and sets no stopped event. An ENABLE = 1
+written after ABORT, before STOPPED rises, is kept, so STOPPED rises for one
+cycle with its event and the tile then runs again.
 
 A stopped tile takes no input: its switch sink takes no sample, so its source
 and a fork that feeds it wait. It sends no output. Because a stopped tile's sink
@@ -579,7 +588,7 @@ state:
    * - ENABLE cleared, until STOPPED rises
      - 0
      - 0
-   * - ABORT flush
+   * - ABORT flush of a running tile
      - 0
      - 0
 

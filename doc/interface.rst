@@ -557,8 +557,12 @@ and a fork that feeds it wait. It sends no output. Because a stopped tile's sink
 holds no start of frame, ROUTE[0] to ROUTE[5] can be rewritten while samples
 wait at the source, and the next start of frame goes to the new route. A sample
 without TUSER that follows the last frame of a stopping tile, which only a
-malformed input sends, may wait at the sink and is dropped with NO_SOF when the
-tile runs again.
+malformed input sends, is taken and dropped before the tile stops if the tile's
+sink slice held it when ENABLE was cleared. Later ones wait in the sink slice,
+up to two of them and already delivered to the other tiles of a fork, and then
+at the source. When the tile runs again, it counts them in COUNT[t][0] and drops
+them as a missing start of frame ("Malformed frames"), with no NO_SOF for the
+rest of a long last line.
 
 In revision B1, STATUS bit 1 (WAITING) tells a running tile that waits for input
 from one that is busy. WAITING is 1 while the tile runs (ENABLE = 1, STOPPED = 0

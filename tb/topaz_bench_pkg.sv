@@ -23,6 +23,9 @@ package topaz_bench_pkg;
   localparam int REG_FRAME_LENGTH = 'h009;
   localparam int REG_INFO = 'h00A;
 
+  // STATUS of a running tile that waits for a start of frame
+  localparam logic [31:0] STATUS_WAITING = 32'h0;
+
   localparam int COUNT_IN = 0;
   localparam int COUNT_OUT = 1;
   localparam int COUNT_IN_STALL = 2;
@@ -37,8 +40,11 @@ package topaz_bench_pkg;
   localparam int KIND_COUNT = 4;
   localparam int KIND_GUARD = 5;
   localparam int KIND_EDGE = 6;
+  localparam int KIND_COPY = 7;
 
   localparam int PROGRAM_BUNDLES = 34;
+  localparam int COPY_START = 34;
+  localparam int STORED_BUNDLES = 42;
   localparam int COUNT_WORD = 255;
 
   localparam int INPUT_WORDS = 262144;
@@ -282,7 +288,7 @@ package topaz_bench_pkg;
     static int height_of[6];
     static int histogram[6][4][16];
     static int pixel_count[6][4];
-    static logic [63:0] program_bundles[PROGRAM_BUNDLES];
+    static logic [63:0] program_bundles[STORED_BUNDLES];
 
     static function void clear();
       input_queued_end = 0;
@@ -382,6 +388,7 @@ package topaz_bench_pkg;
     // guarded access at bundles 24 to 29: plus one, and a load from 0x480 that becomes the unaligned 0x481
     // when x >= WIDTH
     // window edges at bundles 30 to 33, 5x5 only: planes (x + 1, y - 2), (x + 2, y - 2) and (x + 2, y + 2)
+    // copy at bundles 34 to 41: plane 0 is the centre sample
     static function void build_program();
       logic [31:0] nop;
       nop = 32'h00000013;
@@ -419,6 +426,11 @@ package topaz_bench_pkg;
       program_bundles[31] = {nop, op_lw(3, 0, 'h460)};
       program_bundles[32] = {op_sw(2, 0, 'h4C4), op_sw(1, 0, 'h4C0)};
       program_bundles[33] = {nop, op_sw(3, 0, 'h4C8)};
+      program_bundles[34] = {nop, op_lw(1, 0, 'h430)};
+      program_bundles[35] = {nop, nop};
+      program_bundles[36] = {nop, op_sw(1, 0, 'h4C0)};
+      for (int b = 37; b < 42; b++)
+        program_bundles[b] = {nop, nop};
     endfunction
 
     static function void load_program(int tile, int count = 16, int first = 0);
@@ -437,9 +449,10 @@ package topaz_bench_pkg;
         KIND_HISTOGRAM: start = 8;
         KIND_COUNT: start = 16;
         KIND_GUARD: start = 24;
+        KIND_COPY: start = COPY_START;
         default: start = 30;
       endcase
-      length = kind == KIND_HISTOGRAM ? 8 : kind == KIND_GUARD ? 6 : 4;
+      length = kind == KIND_HISTOGRAM || kind == KIND_COPY ? 8 : kind == KIND_GUARD ? 6 : 4;
       bus::write_ok(tile_address(tile, REG_MODE), {31'd0, window5});
       bus::write_ok(tile_address(tile, REG_WIDTH), width);
       bus::write_ok(tile_address(tile, REG_HEIGHT), height);
@@ -506,6 +519,10 @@ package topaz_bench_pkg;
         if (kind_of[tile] == KIND_EDGE) begin
           x = mirror(x + (plane == 0 ? 1 : 2), width_of[tile]);
           y = mirror(y + (plane == 2 ? 2 : -2), height_of[tile]);
+          current = route_of[tile];
+        end else if (kind_of[tile] == KIND_COPY) begin
+          if (plane != 0)
+            return 0;
           current = route_of[tile];
         end else if (plane == 0) begin
           if (kind_of[tile] == KIND_PLUS_ONE || kind_of[tile] == KIND_COUNT || kind_of[tile] == KIND_GUARD)

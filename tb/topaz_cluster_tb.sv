@@ -512,13 +512,17 @@ module topaz_cluster_tb;
   int output_report_limit = 1 << 30;
   int output_mismatches = 0;
   int output_unreported = 0;
+  string output_first_unreported = "";
 
   function automatic void output_error(string message);
     output_mismatches++;
-    if (output_mismatches > output_report_limit)
+    if (output_mismatches > output_report_limit) begin
+      if (output_unreported == 0)
+        output_first_unreported = message;
       output_unreported++;
-    else
+    end else begin
       bench::error(message);
+    end
   endfunction
 
   int expect_position = 0;
@@ -2759,6 +2763,292 @@ module topaz_cluster_tb;
     case_end(name);
   endtask
 
+  // sweep points: each point ends with one line of its own and at most one error, which lists its faults
+
+  string point_faults[$];
+
+  function automatic void point_begin();
+    point_faults.delete();
+    output_mismatches = 0;
+    output_unreported = 0;
+    output_report_limit = 0;
+  endfunction
+
+  function automatic void point_check(string what, logic [31:0] seen, logic [31:0] expected);
+    if (seen !== expected)
+      point_faults.push_back($sformatf("%s reads 0x%0h, expected 0x%0h", what, seen, expected));
+  endfunction
+
+  function automatic bit point_end(string name, string summary);
+    string text;
+    bench::phase = name;
+    if (output_unreported != 0)
+      point_faults.push_back($sformatf("%0d wrong or unexpected output transfers, the first: %s", output_unreported,
+                                       output_first_unreported));
+    output_unreported = 0;
+    if (point_faults.size() == 0) begin
+      bench::say($sformatf("%s: %s: PASS", name, summary));
+      return 1'b0;
+    end
+    text = point_faults[0];
+    for (int index = 1; index < point_faults.size() && index < 12; index++)
+      text = {text, "; ", point_faults[index]};
+    if (point_faults.size() > 12)
+      text = $sformatf("%s; and %0d more", text, point_faults.size() - 12);
+    bench::say($sformatf("%s: %s: FAIL", name, summary));
+    bench::error(text);
+    return 1'b1;
+  endfunction
+
+  task automatic wait_stream_point(int limit, int quiet_cycles);
+    longint start;
+    start = clk_count;
+    while ((input_position < input_end || expect_position < frames::expect_end)
+           && clk_count - start < longint'(limit))
+      @(posedge clk);
+    if (input_position < input_end || expect_position < frames::expect_end)
+      point_faults.push_back($sformatf("stream not done after %0d clk cycles: %0d of %0d input samples taken, %0d of %0d output transfers seen",
+                                       limit, input_position, input_end, expect_position, frames::expect_end));
+    wait_clk(quiet_cycles);
+  endtask
+
+  // a write queued at a clk negedge has its address phase sampled two or three clk edges later
+  localparam int WRITE_LEAD = 3;
+
+  // Releases the queued input and writes once the stream has reached an event, the input transfer
+  // event_position. Offsets count the clk edges from the one that took the event to the hclk edge that
+  // samples the write's address phase. hclk edges fall on clk counts of one parity for many cycles, so
+  // the input is released at the parity that lets the write meet the offset, and event_lead (the clk
+  // edges from the release to the event) is learned from each point for the next.
+  task automatic write_after_event(int event_position, int offset, inout longint event_lead, input logic [15:0] addr,
+                                   input logic [31:0] data, output longint event_edge, output longint sampled,
+                                   output longint done, output int taken_at_write);
+    longint hclk_edge;
+    longint released;
+    longint push_at;
+    int tag;
+
+    @(posedge hclk);
+    #1ps;
+    hclk_edge = clk_count;
+    while (clk_count < hclk_edge + (((1 + event_lead - offset) & 1) == 0 ? 1 : 2))
+      @(negedge clk);
+    released = clk_count;
+    push_at = released + event_lead + offset - WRITE_LEAD;
+    release_input(-1);
+    fork
+      begin
+        while (input_position < event_position)
+          @(negedge clk);
+        event_edge = clk_count;
+      end
+      begin
+        while (clk_count < push_at)
+          @(negedge clk);
+        tag = push_write(addr, data);
+        while (!tag_sampled[tag]) begin
+          @(posedge hclk);
+          #1ps;
+        end
+        sampled = clk_count;
+        taken_at_write = input_position;
+        bus_wait(tag);
+        done = clk_count;
+        if (tag_error[tag])
+          point_faults.push_back($sformatf("write of 0x%08h to 0x%04h ended with ERROR", data, addr));
+      end
+    join
+    event_lead = event_edge - released;
+  endtask
+
+  localparam int LONG_WIDTH = 6;
+  localparam int LONG_HEIGHT = 3;
+  localparam int LONG_SAMPLES = LONG_WIDTH * LONG_HEIGHT;
+  localparam int FORK_A = 1;
+  localparam int FORK_B = 0;
+
+  // a frame whose last line runs one sample past WIDTH, which the tile drops with LONG_LINE
+  function automatic void queue_long_last_line(int frame);
+    logic [31:0] word;
+    frames::queue_input(LONG_WIDTH, LONG_HEIGHT, frame);
+    frames::input_words[frames::input_queued_end - 1][17] = 1'b0;
+    word = frames::sample_at(LONG_WIDTH, LONG_HEIGHT - 1, frame);
+    word[17] = 1'b1;
+    frames::push_input(word);
+    frames::queue_expected(LONG_WIDTH, LONG_HEIGHT, frame);
+  endfunction
+
+  function automatic void read_tile_state(int slot, int tile);
+    for (int counter = 0; counter < 6; counter++)
+      bus::read_save(count_address(tile, counter), slot + counter);
+    bus::read_save(tile_address(tile, REG_STATUS), slot + 6);
+    bus::read_save(tile_address(tile, REG_ERROR), slot + 7);
+  endfunction
+
+  int long_line_points = 0;
+  int long_line_failed = 0;
+  int long_line_early = 0;
+  int long_line_missed = 0;
+  longint long_line_lead;
+
+  // Tiles A and B copy the centre sample and take the stream input through one fork, and only A's
+  // output is routed. Frame 1 has a last line of seven samples and frame 2 follows at once. B's ENABLE
+  // is cleared by a write sampled offset clk cycles after s_axis took the start of frame 1. Once s_axis
+  // has taken frame 2's start of frame and two more samples, that start of frame has left the input
+  // slice for both sinks, and B must complete frame 2. Before that the bench cannot tell, and accepts
+  // a stop after frame 1, where the long line's last sample may wait at B's sink and meet NO_SOF later.
+  task automatic fork_stop_long_line(bit window5, int offset, int frame, output bit hit);
+    string name;
+    string summary;
+    string tile_name;
+    longint sof_edge;
+    longint sampled;
+    longint done;
+    longint elapsed;
+    int taken_at_write;
+    int tiles[2];
+    int b_frames;
+    int b_samples;
+    bit tail_waits;
+
+    name = $sformatf("fork stop after a long last line, %s, offset %0d", window5 ? "5x5" : "3x3", offset);
+    bench::phase = name;
+    point_begin();
+    reset_both();
+    bench::phase = name;
+    tiles = '{FORK_A, FORK_B};
+    foreach (tiles[index])
+      frames::configure_tile(tiles[index], KIND_COPY, window5, LONG_WIDTH, LONG_HEIGHT);
+    frames::set_route(FORK_A, 1);
+    frames::set_route(FORK_B, 1);
+    frames::set_route(6, tile_source(FORK_A, 0));
+    frames::start_tile(FORK_B);
+    frames::start_tile(FORK_A);
+    bus_run();
+    queue_long_last_line(frame);
+    frames::queue_frame(LONG_WIDTH, LONG_HEIGHT, frame + 1);
+    write_after_event(1, offset, long_line_lead, tile_address(FORK_B, REG_CTRL), 0, sof_edge, sampled, done,
+                      taken_at_write);
+    poll_stopped(FORK_B, done, STOP_BOUND, elapsed);
+
+    // B stops after frame 2, which A takes whole, or in the early case after frame 1 with frame 2 held
+    // at the input
+    wait_clk(600);
+    read_tile_state(0, FORK_A);
+    read_tile_state(8, FORK_B);
+    bus::read_save(ADDRESS_IRQ_STATUS, 16);
+    bus_run();
+    b_frames = saved_data[8 + COUNT_FRAMES];
+    b_samples = saved_data[8 + COUNT_IN];
+    summary = $sformatf("write sampled %0d clk cycles after the start of frame with %0d samples taken, B STOPPED read %s after the write, B counted %0d frames and %0d samples",
+                        sampled - sof_edge, taken_at_write, elapsed_text(elapsed), b_frames, b_samples);
+    hit = sampled - sof_edge == offset;
+    if (!hit)
+      long_line_missed++;
+    if (taken_at_write < LONG_SAMPLES + 4) begin
+      long_line_early++;
+      if (b_frames != 1)
+        b_frames = 2;
+    end else begin
+      b_frames = 2;
+    end
+    tail_waits = b_frames == 1 && b_samples == LONG_SAMPLES;
+    if (b_frames == 2) begin
+      wait_stream_point(1000, 0);
+    end else begin
+      if (expect_position != LONG_SAMPLES || input_position >= input_end)
+        point_faults.push_back($sformatf("B stopped after frame 1, and s_axis took %0d samples and m_axis sent %0d transfers, expected frame 2 held at the input and frame 1 whole at the output",
+                                         input_position, expect_position));
+    end
+    point_check("COUNT[A][0]", saved_data[COUNT_IN], b_frames == 2 ? 2 * LONG_SAMPLES + 1 : LONG_SAMPLES + 1);
+    point_check("COUNT[A][1]", saved_data[COUNT_OUT], b_frames * LONG_SAMPLES);
+    point_check("COUNT[A][4]", saved_data[COUNT_FRAMES], b_frames);
+    point_check("COUNT[B][0]", saved_data[8 + COUNT_IN],
+                b_frames == 2 ? 2 * LONG_SAMPLES + 1 : tail_waits ? LONG_SAMPLES : LONG_SAMPLES + 1);
+    point_check("COUNT[B][1]", saved_data[8 + COUNT_OUT], b_frames * LONG_SAMPLES);
+    point_check("COUNT[B][3]", saved_data[8 + COUNT_OUT_STALL], 0);
+    point_check("COUNT[B][4]", saved_data[8 + COUNT_FRAMES], b_frames);
+    foreach (tiles[index]) begin
+      tile_name = index == 0 ? "A" : "B";
+      point_check({"COUNT[", tile_name, "][5]"}, saved_data[8 * index + COUNT_ERRORS], 1);
+      point_check({"ERROR of ", tile_name}, saved_data[8 * index + 7], 32'h10);
+    end
+    point_check("STATUS of A", saved_data[6], STATUS_WAITING);
+    point_check("STATUS of B", saved_data[14], 1);
+    point_check("IRQ_STATUS bits 23:0", saved_data[16] & 32'h00FFFFFF,
+                (32'h00010101 << FORK_B) | (32'h00000101 << FORK_A));
+
+    // A runs frame 2 alone if it waited, then A feeds B and B the output, and B's next frame is frame 3
+    bench::phase = {name, ", rerouted"};
+    foreach (tiles[index])
+      bus::write_ok(tile_address(tiles[index], REG_ERROR), 32'hFF);
+    frames::set_route(FORK_B, 0);
+    frames::stop_tile(FORK_A);
+    frames::wait_stopped(FORK_A, 2000);
+    frames::set_route(6, tile_source(FORK_B, 0));
+    frames::set_route(FORK_B, tile_source(FORK_A, 0));
+    frames::start_tile(FORK_B);
+    frames::start_tile(FORK_A);
+    bus::write_ok(ADDRESS_IRQ_STATUS, 32'hFFFFFFFF);
+    bus_run();
+    if (input_position != input_end || expect_position != frames::expect_end)
+      point_faults.push_back($sformatf("before frame 3, s_axis took %0d of %0d samples and m_axis sent %0d of %0d transfers",
+                                       input_position, input_end, expect_position, frames::expect_end));
+    frames::queue_frame(LONG_WIDTH, LONG_HEIGHT, frame + 2);
+    release_input(-1);
+    wait_stream_point(1000, 100);
+    read_tile_state(0, FORK_A);
+    read_tile_state(8, FORK_B);
+    bus::read_save(ADDRESS_IRQ_STATUS, 16);
+    bus_run();
+    point_check("COUNT[A][0] after the reroute", saved_data[COUNT_IN], 3 * LONG_SAMPLES + 1);
+    point_check("COUNT[A][1] after the reroute", saved_data[COUNT_OUT], 3 * LONG_SAMPLES);
+    point_check("COUNT[A][4] after the reroute", saved_data[COUNT_FRAMES], 3);
+    point_check("COUNT[A][5] after the reroute", saved_data[COUNT_ERRORS], 1);
+    point_check("COUNT[B][0] after the reroute", saved_data[8 + COUNT_IN], (b_frames + 1) * LONG_SAMPLES + 1);
+    point_check("COUNT[B][1] after the reroute", saved_data[8 + COUNT_OUT], (b_frames + 1) * LONG_SAMPLES);
+    point_check("COUNT[B][4] after the reroute", saved_data[8 + COUNT_FRAMES], b_frames + 1);
+    point_check("COUNT[B][5] after the reroute", saved_data[8 + COUNT_ERRORS], tail_waits ? 2 : 1);
+    point_check("ERROR of A after the reroute", saved_data[7], 0);
+    point_check("ERROR of B after the reroute", saved_data[15], tail_waits ? 32'h80 : 0);
+    foreach (tiles[index]) begin
+      tile_name = index == 0 ? "A" : "B";
+      point_check({"STATUS of ", tile_name, " after the reroute"}, saved_data[8 * index + 6], STATUS_WAITING);
+    end
+    point_check("IRQ_STATUS bits 23:0 after the reroute", saved_data[16] & 32'h00FFFFFF,
+                (32'h1 << FORK_B) | (32'h1 << FORK_A) | (tail_waits ? 32'h100 << FORK_B : 0));
+    long_line_points++;
+    if (point_end(name, summary))
+      long_line_failed++;
+  endtask
+
+  // The program memories keep their contents through the resets of the points. A point that misses its
+  // offset by a slip of the hclk phase runs again.
+  task automatic fork_stop_long_line_sweep();
+    string name;
+    bit hit;
+    name = "fork stop after a long last line";
+    bench::phase = name;
+    case_errors_before = bench::error_count;
+    long_line_lead = 2;
+    reset_both();
+    frames::load_program(FORK_A, 8, COPY_START);
+    frames::load_program(FORK_B, 8, COPY_START);
+    bus_run();
+    for (int mode = 0; mode < 2; mode++)
+      for (int offset = 78; offset >= 43; offset--) begin
+        fork_stop_long_line(1'(mode), offset, 3 * offset + mode, hit);
+        if (!hit)
+          fork_stop_long_line(1'(mode), offset, 3 * offset + mode + 2, hit);
+      end
+    bench::say($sformatf("%s: %0d of %0d points failed, %0d with the write sampled before s_axis had taken frame 2's start of frame and two more samples, %0d off their offset and run again",
+                         name, long_line_failed, long_line_points, long_line_early, long_line_missed));
+    cases_run++;
+    if (bench::error_count != case_errors_before)
+      cases_failed++;
+    report_outcome(name, case_errors_before);
+  endtask
+
   task automatic run_streams();
     int last_line;
     int frame_end;
@@ -2782,6 +3072,7 @@ module topaz_cluster_tb;
     reroute_waiting_frame();
     tile_without_sink();
     input_without_route();
+    fork_stop_long_line_sweep();
     bench::say($sformatf("streams: %0d of %0d cases failed", cases_failed, cases_run));
   endtask
 

@@ -41,10 +41,12 @@ package topaz_bench_pkg;
   localparam int KIND_GUARD = 5;
   localparam int KIND_EDGE = 6;
   localparam int KIND_COPY = 7;
+  localparam int KIND_PROBE = 8;
 
   localparam int PROGRAM_BUNDLES = 34;
   localparam int COPY_START = 34;
-  localparam int STORED_BUNDLES = 42;
+  localparam int PROBE_START = 42;
+  localparam int STORED_BUNDLES = 50;
   localparam int COUNT_WORD = 255;
 
   localparam int INPUT_WORDS = 262144;
@@ -356,6 +358,10 @@ package topaz_bench_pkg;
       return encode_r(0, 3, rd, rs1, rs2);
     endfunction
 
+    static function logic [31:0] op_mul(int rd, int rs1, int rs2);
+      return encode_r(1, 0, rd, rs1, rs2);
+    endfunction
+
     static function logic [31:0] encode_s(int funct3, int rs2, int rs1, int imm);
       logic [31:0] value;
       value = {imm[11:5], rs2[4:0], rs1[4:0], funct3[2:0], imm[4:0], 7'b0100011};
@@ -389,6 +395,9 @@ package topaz_bench_pkg;
     // when x >= WIDTH
     // window edges at bundles 30 to 33, 5x5 only: planes (x + 1, y - 2), (x + 2, y - 2) and (x + 2, y + 2)
     // copy at bundles 34 to 41: plane 0 is the centre sample
+    // probe at bundles 42 to 49: slot 0 of bundle j stores x15 to scratchpad word j, and slot 1 sends x12 from
+    // before the iteration on plane 2, loads the centre into x12, squares x12 into x13, sends x13 on plane 1,
+    // loads the left sample into x11 and counts the iterations in x15
     static function void build_program();
       logic [31:0] nop;
       nop = 32'h00000013;
@@ -431,6 +440,14 @@ package topaz_bench_pkg;
       program_bundles[36] = {nop, op_sw(1, 0, 'h4C0)};
       for (int b = 37; b < 42; b++)
         program_bundles[b] = {nop, nop};
+      program_bundles[42] = {op_sw(12, 0, 'h4C8), op_sw(15, 0, 0)};
+      program_bundles[43] = {op_lw(12, 0, 'h430), op_sw(15, 0, 4)};
+      program_bundles[44] = {op_mul(13, 12, 12), op_sw(15, 0, 8)};
+      program_bundles[45] = {op_sw(13, 0, 'h4C4), op_sw(15, 0, 12)};
+      program_bundles[46] = {op_lw(11, 0, 'h42C), op_sw(15, 0, 16)};
+      program_bundles[47] = {nop, op_sw(15, 0, 20)};
+      program_bundles[48] = {nop, op_sw(15, 0, 24)};
+      program_bundles[49] = {op_addi(15, 15, 1), op_sw(15, 0, 28)};
     endfunction
 
     static function void load_program(int tile, int count = 16, int first = 0);
@@ -450,9 +467,10 @@ package topaz_bench_pkg;
         KIND_COUNT: start = 16;
         KIND_GUARD: start = 24;
         KIND_COPY: start = COPY_START;
+        KIND_PROBE: start = PROBE_START;
         default: start = 30;
       endcase
-      length = kind == KIND_HISTOGRAM || kind == KIND_COPY ? 8 : kind == KIND_GUARD ? 6 : 4;
+      length = kind == KIND_HISTOGRAM || kind == KIND_COPY || kind == KIND_PROBE ? 8 : kind == KIND_GUARD ? 6 : 4;
       bus::write_ok(tile_address(tile, REG_MODE), {31'd0, window5});
       bus::write_ok(tile_address(tile, REG_WIDTH), width);
       bus::write_ok(tile_address(tile, REG_HEIGHT), height);

@@ -1135,6 +1135,243 @@ module topaz_cluster_tb;
     bus_run();
   endtask
 
+  // abort early in an iteration
+
+  bit capture_output = 1'b0;
+  logic [47:0] captured[$];
+
+  always @(posedge clk)
+    if (capture_output && m_axis_tvalid && m_axis_tready)
+      captured.push_back(m_axis_tdata);
+
+  localparam int PROBE_GROUPS = LONG_WIDTH / ELEMENTS;
+  localparam int PROBE_ITERATIONS = PROBE_GROUPS * LONG_HEIGHT;
+
+  // x12, x13 and x15 of each element as the probe kernel leaves them
+  logic [31:0] probe_x12[ELEMENTS];
+  logic [31:0] probe_x13[ELEMENTS];
+  logic [31:0] probe_x15[ELEMENTS];
+
+  function automatic void probe_reset();
+    for (int element = 0; element < ELEMENTS; element++) begin
+      probe_x12[element] = 0;
+      probe_x13[element] = 0;
+      probe_x15[element] = 0;
+    end
+  endfunction
+
+  function automatic int probe_centre(int frame, int iteration, int element);
+    return frames::sample_at(ELEMENTS * (iteration % PROBE_GROUPS) + element, iteration / PROBE_GROUPS, frame);
+  endfunction
+
+  // bundles 0 to last of an iteration. Bundle 2 squares x12 from before the load of bundle 1, and bundle 0
+  // and bundle 3 send x12 and x13 from before the iteration.
+  function automatic void probe_bundles(int frame, int iteration, int last, bit send);
+    logic [47:0] data;
+    int x;
+    for (int element = 0; element < ELEMENTS; element++) begin
+      x = ELEMENTS * (iteration % PROBE_GROUPS) + element;
+      data = '0;
+      data[27:16] = probe_x13[element][11:0];
+      data[43:32] = probe_x12[element][11:0];
+      if (send)
+        frames::push_expect(data, x == 0 && iteration == 0, x == LONG_WIDTH - 1);
+      if (last >= 2)
+        probe_x13[element] = probe_x12[element] * probe_x12[element];
+      if (last >= 1)
+        probe_x12[element] = probe_centre(frame, iteration, element);
+      if (last == 7)
+        probe_x15[element]++;
+    end
+  endfunction
+
+  int abort_points = 0;
+  int abort_failed = 0;
+  int abort_missed = 0;
+  int abort_bundle1 = 0;
+  longint abort_lead;
+
+  // Tile 0 runs the probe kernel on a 6 x 3 frame and is aborted by a write sampled offset clk cycles
+  // after s_axis took the frame's last sample. Words 0 to 7 of the scratchpads show which bundles of the
+  // aborted iteration were issued, and the registers that the next frame sends must be those that these
+  // bundles leave. The words start at all ones, the count before iteration 0.
+  task automatic abort_early_iteration(bit window5, int offset, int frame, output bit hit);
+    string name;
+    string summary;
+    longint last_edge;
+    longint sampled;
+    longint done;
+    longint elapsed;
+    int taken_at_write;
+    int iteration;
+    int last;
+    int frames_before;
+    logic [31:0] word;
+    logic [31:0] x12_seen;
+    logic [31:0] x13_seen;
+    bit words_valid;
+
+    name = $sformatf("abort early in an iteration, %s, offset %0d", window5 ? "5x5" : "3x3", offset);
+    bench::phase = name;
+    point_begin();
+    reset_both();
+    bench::phase = name;
+    frames::configure_tile(0, KIND_PROBE, window5, LONG_WIDTH, LONG_HEIGHT);
+    frames::set_route(0, 1);
+    for (int plane = 0; plane < 3; plane++)
+      frames::set_route(6 + plane, tile_source(0, plane));
+    for (int element = 0; element < ELEMENTS; element++)
+      for (int bundle = 0; bundle < 8; bundle++)
+        bus::write_ok(tile_address(0, 'h400 + 'h100 * element + bundle), 32'hFFFFFFFF);
+    frames::start_tile(0);
+    bus_run();
+    frames::queue_input(LONG_WIDTH, LONG_HEIGHT, frame);
+    probe_reset();
+    for (int step = 0; step < PROBE_ITERATIONS; step++)
+      probe_bundles(frame, step, 7, 1'b1);
+    write_after_event(LONG_SAMPLES, offset, abort_lead, tile_address(0, REG_CTRL), 2, last_edge, sampled, done,
+                      taken_at_write);
+    poll_stopped(0, done, 200, elapsed);
+
+    // the frame's transfers that left before the abort, and the issued bundles
+    wait_clk(200);
+    bus::read_save(tile_address(0, REG_CTRL), 0);
+    bus::read_save(tile_address(0, REG_STATUS), 1);
+    bus::read_save(tile_address(0, REG_ERROR), 2);
+    bus::read_save(count_address(0, COUNT_FRAMES), 3);
+    for (int element = 0; element < ELEMENTS; element++)
+      for (int bundle = 0; bundle < 8; bundle++)
+        bus::read_save(tile_address(0, 'h400 + 'h100 * element + bundle), 8 + 8 * element + bundle);
+    bus_run();
+    hit = sampled - last_edge == offset;
+    if (!hit)
+      abort_missed++;
+    point_check("CTRL after the abort", saved_data[0], 0);
+    point_check("STATUS after the abort", saved_data[1], 1);
+    point_check("ERROR after the abort", saved_data[2], 0);
+    frames_before = saved_data[3];
+    frames::expect_end = expect_position;
+
+    // word j holds the iteration count of the last iteration that issued bundle j, so the words must read
+    // n for bundles 0 to last and n - 1 after them
+    iteration = saved_data[8];
+    last = 0;
+    while (last < 7 && saved_data[8 + last + 1] == iteration)
+      last++;
+    words_valid = iteration >= -1 && iteration < PROBE_ITERATIONS;
+    for (int element = 0; element < ELEMENTS; element++)
+      for (int bundle = 0; bundle < 8; bundle++) begin
+        word = saved_data[8 + 8 * element + bundle];
+        if (word != (bundle <= last ? iteration : iteration - 1))
+          words_valid = 1'b0;
+      end
+    if (iteration < 0)
+      summary = "no bundle issued";
+    else
+      summary = $sformatf("iteration %0d issued bundles 0 to %0d", iteration, last);
+    summary = $sformatf("write sampled %0d clk cycles after the last input sample, STOPPED read %s after the write, %0d transfers sent, %s",
+                        sampled - last_edge, elapsed_text(elapsed), expect_position, summary);
+    if (!words_valid) begin
+      point_faults.push_back($sformatf("scratchpad words 0 to 7 of element 0 read %0d %0d %0d %0d %0d %0d %0d %0d, which no sequence of whole bundles leaves",
+                                       saved_data[8], saved_data[9], saved_data[10], saved_data[11], saved_data[12],
+                                       saved_data[13], saved_data[14], saved_data[15]));
+      iteration = -1;
+      last = 7;
+    end
+    if (last >= 1 && last < 7)
+      abort_bundle1++;
+    if (frames_before > 1 || frames_before == 1 && (iteration != PROBE_ITERATIONS - 1 || last != 7))
+      point_faults.push_back($sformatf("COUNT[0][4] reads %0d after the abort, and the frame's last iteration was not issued whole",
+                                       frames_before));
+
+    // the next frame starts from the registers of the issued bundles
+    probe_reset();
+    for (int step = 0; step < iteration; step++)
+      probe_bundles(frame, step, 7, 1'b0);
+    if (iteration >= 0)
+      probe_bundles(frame, iteration, last, 1'b0);
+    frames::queue_input(LONG_WIDTH, LONG_HEIGHT, frame + 1);
+    captured.delete();
+    capture_output = 1'b1;
+    for (int step = 0; step < PROBE_ITERATIONS; step++)
+      probe_bundles(frame + 1, step, 7, 1'b1);
+    frames::start_tile(0);
+    bus_run();
+    release_input(-1);
+    wait_stream_point(1000, 50);
+    capture_output = 1'b0;
+    probe_reset();
+    for (int step = 0; step < iteration; step++)
+      probe_bundles(frame, step, 7, 1'b0);
+    if (iteration >= 0)
+      probe_bundles(frame, iteration, last, 1'b0);
+    for (int element = 0; element < ELEMENTS && element < captured.size(); element++) begin
+      x12_seen = captured[element][43:32];
+      x13_seen = captured[element][27:16];
+      if (x12_seen != probe_x12[element][11:0])
+        point_faults.push_back($sformatf("element %0d sent x12 = 0x%03h in the next frame, expected 0x%03h, the centre sample of iteration %0d",
+                                         element, x12_seen, probe_x12[element][11:0], last >= 1 ? iteration : iteration - 1));
+      if (x13_seen != probe_x13[element][11:0])
+        point_faults.push_back($sformatf("element %0d sent x13 = 0x%03h in the next frame, expected 0x%03h",
+                                         element, x13_seen, probe_x13[element][11:0]));
+    end
+
+    // x15 counted the iterations on from the abort
+    frames::stop_tile(0);
+    frames::wait_stopped(0, 400);
+    bus::read_save(tile_address(0, REG_ERROR), 2);
+    bus::read_save(count_address(0, COUNT_FRAMES), 3);
+    for (int element = 0; element < ELEMENTS; element++) begin
+      bus::read_save(tile_address(0, 'h400 + 'h100 * element), 8 + 2 * element);
+      bus::read_save(tile_address(0, 'h400 + 'h100 * element + 7), 9 + 2 * element);
+    end
+    bus_run();
+    if (saved_data[2] != 0 && saved_data[2] != 32'h80)
+      point_faults.push_back($sformatf("ERROR reads 0x%0h after the next frame, expected 0 or NO_SOF", saved_data[2]));
+    point_check("COUNT[0][4] after the next frame", saved_data[3], frames_before + 1);
+    for (int element = 0; element < ELEMENTS; element++) begin
+      point_check($sformatf("word 0 of element %0d after the next frame", element), saved_data[8 + 2 * element],
+                  probe_x15[element] + PROBE_ITERATIONS - 1);
+      point_check($sformatf("word 7 of element %0d after the next frame", element), saved_data[9 + 2 * element],
+                  probe_x15[element] + PROBE_ITERATIONS - 1);
+    end
+    if (saved_data[2] != 0)
+      summary = {summary, ", NO_SOF after the next frame"};
+    abort_points++;
+    if (point_end(name, summary))
+      abort_failed++;
+  endtask
+
+  // The abort lands from the cycle after the frame's last sample to its last iterations. The first point
+  // of each mode learns the clk edges from the release of the input to its last sample, and a point that
+  // misses its offset by a slip of the hclk phase runs again.
+  task automatic run_abort_sweep();
+    string name;
+    int errors_before;
+    bit hit;
+    name = "abort early in an iteration";
+    bench::phase = name;
+    bench::error_limit = 200;
+    errors_before = bench::error_count;
+    reset_both();
+    frames::load_program(0, 8, PROBE_START);
+    bus_run();
+    if (LONG_WIDTH % ELEMENTS != 0)
+      bench::error($sformatf("the abort sweep needs N_PE to divide %0d", LONG_WIDTH));
+    for (int mode = 0; mode < 2; mode++) begin
+      abort_lead = LONG_SAMPLES + 1;
+      abort_early_iteration(1'(mode), 47, 100 * mode + 99, hit);
+      for (int offset = 47; offset >= 0; offset--) begin
+        abort_early_iteration(1'(mode), offset, 2 * offset + 100 * mode, hit);
+        if (!hit)
+          abort_early_iteration(1'(mode), offset, 2 * offset + 100 * mode + 1, hit);
+      end
+    end
+    bench::say($sformatf("%s: %0d of %0d points failed, %0d with bundle 1 but not bundle 7 of the aborted iteration issued, %0d off their offset and run again",
+                         name, abort_failed, abort_points, abort_bundle1, abort_missed));
+    report_outcome(name, errors_before);
+  endtask
+
   // rst_n alone
 
   function automatic void setup_core_chain();
@@ -3148,6 +3385,7 @@ module topaz_cluster_tb;
       "stop": begin
         run_stop();
         run_frame_event();
+        run_abort_sweep();
       end
       "core_reset": begin
         run_core_reset();

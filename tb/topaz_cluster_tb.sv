@@ -1344,7 +1344,7 @@ module topaz_cluster_tb;
 
   // The abort lands from the cycle after the frame's last sample to its last iterations. The first point
   // of each mode learns the clk edges from the release of the input to its last sample, and a point that
-  // misses its offset by a slip of the hclk phase runs again.
+  // misses its offset by a slip of the hclk phase runs again, up to three times in all.
   task automatic run_abort_sweep();
     string name;
     int errors_before;
@@ -1362,9 +1362,11 @@ module topaz_cluster_tb;
       abort_lead = LONG_SAMPLES + 1;
       abort_early_iteration(1'(mode), 47, 100 * mode + 99, hit);
       for (int offset = 47; offset >= 0; offset--) begin
-        abort_early_iteration(1'(mode), offset, 2 * offset + 100 * mode, hit);
+        hit = 1'b0;
+        for (int attempt = 0; attempt < 3 && !hit; attempt++)
+          abort_early_iteration(1'(mode), offset, 2 * offset + 100 * mode + 200 * attempt, hit);
         if (!hit)
-          abort_early_iteration(1'(mode), offset, 2 * offset + 100 * mode + 1, hit);
+          bench::error($sformatf("%s: offset %0d not met in three attempts", name, offset));
       end
     end
     bench::say($sformatf("%s: %0d of %0d points failed, %0d with bundle 1 but not bundle 7 of the aborted iteration issued, %0d off their offset and run again",
@@ -3260,7 +3262,7 @@ module topaz_cluster_tb;
   endtask
 
   // The program memories keep their contents through the resets of the points. A point that misses its
-  // offset by a slip of the hclk phase runs again.
+  // offset by a slip of the hclk phase runs again, up to three times in all.
   task automatic fork_stop_long_line_sweep();
     string name;
     bit hit;
@@ -3274,9 +3276,11 @@ module topaz_cluster_tb;
     bus_run();
     for (int mode = 0; mode < 2; mode++)
       for (int offset = 78; offset >= 43; offset--) begin
-        fork_stop_long_line(1'(mode), offset, 3 * offset + mode, hit);
+        hit = 1'b0;
+        for (int attempt = 0; attempt < 3 && !hit; attempt++)
+          fork_stop_long_line(1'(mode), offset, 3 * offset + mode + 2 * attempt, hit);
         if (!hit)
-          fork_stop_long_line(1'(mode), offset, 3 * offset + mode + 2, hit);
+          bench::error($sformatf("%s: offset %0d not met in three attempts", name, offset));
       end
     bench::say($sformatf("%s: %0d of %0d points failed, %0d with the write sampled before s_axis had taken frame 2's start of frame and two more samples, %0d off their offset and run again",
                          name, long_line_failed, long_line_points, long_line_early, long_line_missed));

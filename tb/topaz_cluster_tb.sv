@@ -3002,6 +3002,160 @@ module topaz_cluster_tb;
     case_end(name);
   endtask
 
+  // samples without TUSER after the last frame of a stopping tile
+
+  localparam int TAIL_WIDTH = 32;
+  localparam int TAIL_HEIGHT = 3;
+  localparam int TAIL_SAMPLES = TAIL_WIDTH * TAIL_HEIGHT;
+  localparam int TAIL_LENGTH = 40;
+  localparam logic [31:0] ERROR_NO_SOF = 32'h80;
+
+  string tail_name;
+
+  // samples without TUSER in lines of TAIL_WIDTH, which no frame ever takes
+  function automatic void queue_tail(int frame);
+    logic [31:0] word;
+    for (int index = 0; index < TAIL_LENGTH; index++) begin
+      word = frames::sample_at(index % TAIL_WIDTH, TAIL_HEIGHT, frame);
+      word[17] = index % TAIL_WIDTH == TAIL_WIDTH - 1;
+      frames::push_input(word);
+    end
+  endfunction
+
+  function automatic void tail_check(string what, int slot, logic [31:0] expected);
+    if (saved_data[slot] !== expected)
+      bench::error($sformatf("%s: %s reads %0d, expected %0d", tail_name, what, saved_data[slot], expected));
+  endfunction
+
+  // Tile t copies the stream input plus one to the three output planes, on frames of 32 x 3 with 40
+  // samples without TUSER after frames 0 and 2. ENABLE is cleared once with frame 0 held three samples
+  // before its end, so that the sink slice holds only samples of the frame, and once with frame 2
+  // taken whole and its last output row held back by m_axis_tready, so that the sink slice holds two
+  // samples of the tail.
+  task automatic stopping_tail(int tile);
+    longint since;
+    longint elapsed;
+    int held_at;
+    int stopped_at;
+    int total;
+
+    tail_name = $sformatf("tail after the last frame, tile %0d", tile);
+    case_begin(tail_name);
+    frames::load_program(tile);
+    frames::configure_tile(tile, KIND_PLUS_ONE, 1'b0, TAIL_WIDTH, TAIL_HEIGHT);
+    frames::set_route(tile, 1);
+    for (int plane = 0; plane < 3; plane++)
+      frames::set_route(6 + plane, tile_source(tile, plane));
+    frames::start_tile(tile);
+    bus_run();
+    frames::queue_frame(TAIL_WIDTH, TAIL_HEIGHT, 0);
+    queue_tail(0);
+    frames::queue_frame(TAIL_WIDTH, TAIL_HEIGHT, 1);
+
+    // stop in the last line of frame 0
+    bench::phase = {tail_name, ", stop in the frame"};
+    release_input(TAIL_SAMPLES - 3);
+    wait_position(1'b0, TAIL_SAMPLES - 3, 2000);
+    wait_clk(100);
+    bus::read_save(count_address(tile, COUNT_IN), 0);
+    frames::stop_tile(tile);
+    bus::pause_clk(20);
+    bus_run();
+    if (saved_data[0] != TAIL_SAMPLES - 3)
+      bench::error($sformatf("%s: the tile took %0d samples before ENABLE was cleared, expected all %0d that s_axis had taken",
+                             tail_name, saved_data[0], TAIL_SAMPLES - 3));
+    since = clk_count;
+    release_input(-1);
+    poll_stopped(tile, since, STOP_BOUND, elapsed);
+    stopped_at = input_position;
+    read_tile_state(0, tile);
+    bus::pause_clk(300);
+    bus::read_save(count_address(tile, COUNT_IN), 8);
+    bus_run();
+    bench::say($sformatf("%s: STOPPED read %s after the rest of frame 0 was released, s_axis at %0d samples",
+                         tail_name, elapsed_text(elapsed), stopped_at));
+    tail_check("COUNT[t][0] at STOPPED", COUNT_IN, TAIL_SAMPLES);
+    tail_check("COUNT[t][0] 300 clk cycles after STOPPED", 8, TAIL_SAMPLES);
+    tail_check("COUNT[t][4] at STOPPED", COUNT_FRAMES, 1);
+    tail_check("COUNT[t][5] at STOPPED", COUNT_ERRORS, 0);
+    tail_check("ERROR at STOPPED", 7, 0);
+    if (stopped_at > TAIL_SAMPLES + 4 || input_position != stopped_at || expect_position != TAIL_SAMPLES)
+      bench::error($sformatf("%s: with the tile stopped s_axis took %0d then %0d samples and m_axis sent %0d transfers, expected at most %0d, no change and frame 0 whole",
+                             tail_name, stopped_at, input_position, expect_position, TAIL_SAMPLES + 4));
+
+    // the tail is dropped when the tile runs again
+    frames::start_tile(tile);
+    bus_run();
+    wait_stream_done(4000, 100);
+    read_tile_state(0, tile);
+    bus::write_ok(tile_address(tile, REG_ERROR), 32'hFF);
+    bus_run();
+    total = 2 * TAIL_SAMPLES + TAIL_LENGTH;
+    tail_check("COUNT[t][0] after frame 1", COUNT_IN, total);
+    tail_check("COUNT[t][4] after frame 1", COUNT_FRAMES, 2);
+    tail_check("COUNT[t][5] after frame 1", COUNT_ERRORS, 1);
+    tail_check("ERROR after frame 1", 7, ERROR_NO_SOF);
+
+    // stop with frame 2 in its last output row and the tail at the sink
+    bench::phase = {tail_name, ", stop in the last output row"};
+    frames::queue_frame(TAIL_WIDTH, TAIL_HEIGHT, 2);
+    queue_tail(2);
+    frames::queue_frame(TAIL_WIDTH, TAIL_HEIGHT, 3);
+    release_input(-1);
+    wait_position(1'b1, 2 * TAIL_SAMPLES + (TAIL_HEIGHT - 1) * TAIL_WIDTH + 1, 4000);
+    output_hold = 1'b1;
+    wait_clk(300);
+    held_at = input_position;
+    bus::read_save(count_address(tile, COUNT_IN), 0);
+    bus::read_save(count_address(tile, COUNT_FRAMES), 1);
+    bus_run();
+    total += TAIL_SAMPLES;
+    if (saved_data[0] != total || saved_data[1] != 2 || held_at < total + 2 || input_position != held_at)
+      bench::error($sformatf("%s: with m_axis_tready low the tile counted %0d samples and %0d frames and s_axis took %0d then %0d, expected %0d, 2, and at least %0d held",
+                             tail_name, saved_data[0], saved_data[1], held_at, input_position, total, total + 2));
+    frames::stop_tile(tile);
+    bus::pause_clk(20);
+    bus_run();
+    since = clk_count;
+    output_hold = 1'b0;
+    poll_stopped(tile, since, STOP_BOUND, elapsed);
+    stopped_at = input_position;
+    read_tile_state(0, tile);
+    bus::pause_clk(300);
+    bus::read_save(count_address(tile, COUNT_IN), 8);
+    bus::read_save(tile_address(tile, REG_STATUS), 9);
+    bus_run();
+    bench::say($sformatf("%s: STOPPED read %s after m_axis_tready rose, s_axis at %0d samples", tail_name,
+                         elapsed_text(elapsed), stopped_at));
+    tail_check("COUNT[t][0] at STOPPED", COUNT_IN, total + 2);
+    tail_check("COUNT[t][0] 300 clk cycles after STOPPED", 8, total + 2);
+    tail_check("STATUS 300 clk cycles after STOPPED", 9, 1);
+    tail_check("COUNT[t][4] at STOPPED", COUNT_FRAMES, 3);
+    tail_check("COUNT[t][5] at STOPPED", COUNT_ERRORS, 2);
+    tail_check("ERROR at STOPPED", 7, ERROR_NO_SOF);
+    if (input_position != stopped_at || expect_position != 3 * TAIL_SAMPLES)
+      bench::error($sformatf("%s: with the tile stopped s_axis took %0d then %0d samples and m_axis sent %0d transfers, expected no change and frame 2 whole",
+                             tail_name, stopped_at, input_position, expect_position));
+
+    // the rest of the tail is one run with the two samples dropped before the stop, or a run of its own
+    frames::start_tile(tile);
+    bus_run();
+    wait_stream_done(4000, 100);
+    read_tile_state(0, tile);
+    bus_run();
+    total += TAIL_SAMPLES + TAIL_LENGTH;
+    tail_check("COUNT[t][0] after frame 3", COUNT_IN, total);
+    tail_check("COUNT[t][4] after frame 3", COUNT_FRAMES, 4);
+    if (saved_data[COUNT_ERRORS] != 2 && saved_data[COUNT_ERRORS] != 3)
+      bench::error($sformatf("%s: COUNT[t][5] after frame 3 reads %0d, expected 2 or 3", tail_name,
+                             saved_data[COUNT_ERRORS]));
+    tail_check("ERROR after frame 3", 7, ERROR_NO_SOF);
+    frames::stop_tile(tile);
+    frames::wait_stopped(tile, 400);
+    bus_run();
+    case_end(tail_name);
+  endtask
+
   // sweep points: each point ends with one line of its own and at most one error, which lists its faults
 
   string point_faults[$];
@@ -3313,6 +3467,8 @@ module topaz_cluster_tb;
     reroute_waiting_frame();
     tile_without_sink();
     input_without_route();
+    for (int tile = 0; tile < 6; tile++)
+      stopping_tail(tile);
     fork_stop_long_line_sweep();
     bench::say($sformatf("streams: %0d of %0d cases failed", cases_failed, cases_run));
   endtask

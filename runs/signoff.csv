@@ -12,7 +12,7 @@ topaz_cluster,power_mw,227.55
 topaz_cluster,setup_slack_ns,0.103866
 topaz_cluster,synth_cells,12115
 topaz_cluster,timed_endpoints,12054
-topaz_cluster,wire_length_um,262590
+topaz_cluster,wire_length_um,255825
 topaz_cluster_b0,bench_msample_per_s,133.59
 topaz_cluster_b0,cell_area_um2,2520.98
 topaz_cluster_b0,core_area_um2,164311
@@ -26,7 +26,7 @@ topaz_cluster_b0,power_mw,227.722
 topaz_cluster_b0,setup_slack_ns,0.102776
 topaz_cluster_b0,synth_cells,17842
 topaz_cluster_b0,timed_endpoints,12054
-topaz_cluster_b0,wire_length_um,264594
+topaz_cluster_b0,wire_length_um,256747
 topaz_cluster_b1,bench_msample_per_s,133.59
 topaz_cluster_b1,cell_area_um2,2520.98
 topaz_cluster_b1,core_area_um2,164311
@@ -40,7 +40,7 @@ topaz_cluster_b1,power_mw,227.731
 topaz_cluster_b1,setup_slack_ns,0.102738
 topaz_cluster_b1,synth_cells,12235
 topaz_cluster_b1,timed_endpoints,12060
-topaz_cluster_b1,wire_length_um,265203
+topaz_cluster_b1,wire_length_um,257320
 topaz_tile,bench_msample_per_s,133.59
 topaz_tile,cell_area_um2,4697.19
 topaz_tile,core_area_um2,22126.1

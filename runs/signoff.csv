@@ -64,7 +64,7 @@ topaz_tile_b0,hold_slack_ns,0.008656
 topaz_tile_b0,period_ns,1.25
 topaz_tile_b0,power_mw,37.2408
 topaz_tile_b0,setup_slack_ns,0.036664
-topaz_tile_b0,synth_cells,33262
+topaz_tile_b0,synth_cells,34024
 topaz_tile_b0,timed_endpoints,20154
 topaz_tile_b0,wire_length_um,236640
 topaz_tile_b1,bench_msample_per_s,133.59

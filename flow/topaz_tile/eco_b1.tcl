@@ -3,9 +3,12 @@
 set read_data [register {u_regs.cfg_rdata[1]}]
 set old_data [[[$read_data findITerm D] getNet] getName]
 
+# The enable terms come from single inverters beside the read data register, so the group nearest
+# that register takes both them and the final gate. The decode takes the group nearest the driver of
+# its register-word term, which has one net only.
 set final [nearest_group [centre $read_data]]
-set running [nearest_group [place_of [register u_regs.ctrl_enable] [register u_regs.stopped] [register u_regs.flush]]]
-set decode [nearest_group [place_of [register u_regs.request] {*}[lmap bit {0 1 2 3} {register "u_regs.request_addr\[$bit\]"}]]]
+set running $final
+set decode [nearest_group [centre [driver_of [dict get [lindex [dict get $queries is_register true] 0] net]]]]
 set running_place [centre [inst_of ${running}_tie0]]
 set decode_place [centre [inst_of ${decode}_tie0]]
 
@@ -42,10 +45,12 @@ lappend connections \
   ${decode}_buf0 A b1_read_status \
   ${decode}_buf0 Y b1_read_status_far
 
-# WAITING into bit 1 beside the register
+# WAITING into bit 1 beside the register, by the group's AO22 with the old data on both B inputs,
+# since the group's AO21 serves the enable terms
 lappend connections \
-  ${final}_ao0 A1 b1_waiting_far \
-  ${final}_ao0 A2 b1_read_status_far \
-  ${final}_ao0 B $old_data \
-  ${final}_ao0 Y b1_read_data_1 \
+  ${final}_mux0 A1 b1_waiting_far \
+  ${final}_mux0 A2 b1_read_status_far \
+  ${final}_mux0 B1 $old_data \
+  ${final}_mux0 B2 $old_data \
+  ${final}_mux0 Y b1_read_data_1 \
   [$read_data getName] D b1_read_data_1

@@ -19,11 +19,11 @@ topaz_cluster_b0,core_area_um2,164311
 topaz_cluster_b0,die_area_um2,166177
 topaz_cluster_b0,excepted_endpoints,356
 topaz_cluster_b0,exceptions,14
-topaz_cluster_b0,hold_slack_ns,0.00734
+topaz_cluster_b0,hold_slack_ns,0.010583
 topaz_cluster_b0,max_delays_ns,1.25
 topaz_cluster_b0,period_ns,1.25
 topaz_cluster_b0,power_mw,227.722
-topaz_cluster_b0,setup_slack_ns,0.102776
+topaz_cluster_b0,setup_slack_ns,0.060778
 topaz_cluster_b0,synth_cells,17842
 topaz_cluster_b0,timed_endpoints,12054
 topaz_cluster_b0,wire_length_um,256747
@@ -33,11 +33,11 @@ topaz_cluster_b1,core_area_um2,164311
 topaz_cluster_b1,die_area_um2,166177
 topaz_cluster_b1,excepted_endpoints,356
 topaz_cluster_b1,exceptions,14
-topaz_cluster_b1,hold_slack_ns,0.00734
+topaz_cluster_b1,hold_slack_ns,0.010583
 topaz_cluster_b1,max_delays_ns,1.25
 topaz_cluster_b1,period_ns,1.25
 topaz_cluster_b1,power_mw,227.731
-topaz_cluster_b1,setup_slack_ns,0.102738
+topaz_cluster_b1,setup_slack_ns,0.060825
 topaz_cluster_b1,synth_cells,12235
 topaz_cluster_b1,timed_endpoints,12060
 topaz_cluster_b1,wire_length_um,257320

@@ -48,13 +48,18 @@ $(SPARE_WORK)/timing/trial/timing.rpt: $(call spare_results,$(SPARE_WORK))/6_fin
 $(SPARE_WORK)/timing/a0/timing.rpt: $(SPARE_A0_DB)
 
 # placement, fixed sections, nets and the GDS base layers against A0
-SPARE_NETS := _04622_ _04643_ _04651_ _26916_ clknet_leaf_15_clock_free_tap_net spare_eco_abort_flush \
-  spare_eco_abort_flush_n spare_eco_err_long spare_g15_tie
+# the nets that the trial script reports as touched, found by query, so that a new synthesis's net names
+# need no edit here; a log without that line stops the comparison
+SPARE_NETS := $(SPARE_WORK)/eco/touched.tsv
+$(SPARE_NETS): $(call spare_results,$(SPARE_WORK))/6_final.odb
+	{ echo net; sed -n 's/^spare eco: touched //p' $(SPARE_WORK)/eco/spare_eco_trial.log | tr ' ' '\n'; } > $@.run
+	test $$(wc -l < $@.run) -gt 1 || { echo "no 'spare eco: touched' line in $(SPARE_WORK)/eco/spare_eco_trial.log"; exit 1; }
+	mv $@.run $@
 SPARE_LAYER_MAP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 spare_compare = $(PYTHON_EXE) checks/spare_eco_compare.py --start-def $(SPARE_A0_DEF) --start-gds $(SPARE_A0_GDS) \
-  --layer-map $(SPARE_LAYER_MAP) --nets $(SPARE_NETS)
+  --layer-map $(SPARE_LAYER_MAP) --nets-file $(SPARE_NETS)
 
-$(SPARE_WORK)/compare.log: $(SPARE_WORK)/final.def $(SPARE_WORK)/final.gds $(SPARE_A0_DEF) $(SPARE_A0_GDS) \
+$(SPARE_WORK)/compare.log: $(SPARE_WORK)/final.def $(SPARE_WORK)/final.gds $(SPARE_A0_DEF) $(SPARE_A0_GDS) $(SPARE_NETS) \
   checks/spare_eco_compare.py checks/common.py
 	$(spare_compare) --trial-def $(SPARE_WORK)/final.def --trial-gds $(SPARE_WORK)/final.gds > $@.run 2>&1 \
 	  || { cat $@.run; exit 1; }
@@ -74,7 +79,7 @@ spare-eco-signoff: $(SPARE_WORK)/final.def $(SPARE_WORK)/final.gds
 # the comparison refuses a trial with one cell moved by one site (54 nm), in its DEF and in the GDS merged from it
 SPARE_BAD_WORK := build/spare-eco-bad
 SPARE_BAD_CELL := spare_g15_xor0
-spare-eco-compare-bad: $(SPARE_WORK)/final.def
+spare-eco-compare-bad: $(SPARE_WORK)/final.def $(SPARE_NETS)
 	@mkdir -p $(call spare_results,$(SPARE_BAD_WORK)) $(SPARE_BAD_WORK)/logs/asap7/topaz_tile/base
 	awk '$$1 == "-" && $$2 == "$(SPARE_BAD_CELL)" { x = $$7; sub(" " x " ", " " x + 54 " ") } { print }' \
 	  $(SPARE_WORK)/final.def > $(call spare_results,$(SPARE_BAD_WORK))/6_final.def

@@ -438,3 +438,14 @@ with ideal clocks. The records below the table give the cause and the fix.
      - 0
      - layouts equal to the checkout's at all six; topaz_tile_b1 SIGNOFF PASS; topaz_cluster_b1 SIGNOFF OPEN (transition, pending), DRC passed
      - release-1.2.rst
+   * - fault-1
+     - 2c4b4ac in the checkout, from an empty build folder
+     - tile, cluster
+     - A0 from the mended RTL, B0 and B1 by their ECOs; ``--release`` on all six
+     - +26.3, +101.7 (flat +55.0); B0 +26.7, +60.8
+     - 0
+     - +12.4, +16.7 (flat +12.6); B0 +7.4, +10.6 (flat +7.6)
+     - 0
+     - 0
+     - A0 and B0 SIGNOFF PASS at both levels; B1 SIGNOFF FAIL at both (transition, pending rows); layouts equal to a fresh clone's for A0 and B0
+     - fault-1.rst

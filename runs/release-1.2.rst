@@ -9,7 +9,12 @@ B1"; runs/eco-b1-1.rst). The commits after 55d8fcf add this record, the
 recorded figures and the README only, so every layout, netlist and view named
 here is the one that the clean run built.
 
-**Release 1.2 is not complete.** What stands:
+**Release 1.2 is not complete.** Two tile faults found after this clean run
+changed the RTL of every revision, so release 1.2 is now to be the design of
+the mended RTL (commit 2c4b4ac) and its six new layouts; their release runs,
+four SIGNOFF PASS for A0 and B0 and SIGNOFF FAIL for both B1 configurations on
+their transition items, are in runs/fault-1.rst. What follows is the record of
+55d8fcf. What stood for it:
 
 - the clean build of 55d8fcf, from the RTL to the GDS of all six layouts, every
   own check on A0, B0 and B1, and the hand-off views of both levels and all

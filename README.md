@@ -14,29 +14,33 @@ loads programs and tables and reads per-tile status counters. The cluster holds
 The routed cluster: six tiles in two rows facing the spine, the north row mirrored,
 clock at the southwest corner, stream input west and output east at the spine.
 
-Revisions A0 and B0 pass the full sign-off (`SIGNOFF PASS`) at both levels,
-with the project's own checks. Revision B1, a metal-only change of B0 with the
-spare cells that adds STATUS bit 1 WAITING to each tile and bit 24 INPUT_SOF to
-the cluster's interrupt registers, is built and proved equal to its patched RTL.
-In the clean run of release 1.2 the tile gave `SIGNOFF PASS`, and the cluster
-`SIGNOFF OPEN` (30 checks passed, DRC among them), with one item open, its
-transition limit, where two new data nets stay over 100 ps (see Status).
-The RTL was frozen at 43f51c1 and changed once
-since, at c989c48, for the cases T1 to T5 of the design review (stopping and
-rerouting tiles of a fork, dummy pixels), and is frozen at that commit.
+Revisions A0 and B0 pass the full sign-off with the release bars
+(`signoff run --release`, `SIGNOFF PASS`) at both levels, with the project's
+own checks. Revision B1, a metal-only change of B0 with the spare cells that
+adds STATUS bit 1 WAITING to each tile and bit 24 INPUT_SOF to the cluster's
+interrupt registers, is built and proved equal to its patched RTL; its
+transition limit is open at both levels, where the new wires of the change
+take existing nets over 100 ps (see Status).
+The RTL was frozen at 43f51c1 and changed twice since: at c989c48, for the
+cases T1 to T5 of the design review (stopping and rerouting tiles of a fork,
+dummy pixels), and at 94bd604, 8a3dd12 and 88d5d83, for two tile faults (a
+stopping tile that stopped with a taken start of frame in its sink slice, and
+an abort that let issued loads read the previous group's window;
+[runs/fault-1.rst](runs/fault-1.rst)). It is frozen at 88d5d83. All six layouts
+were built again from it: A0 from the RTL, B0 by its ECO on the new A0
+databases and B1 by its metal-only change on the new B0 databases.
 
-Release 1.2 is not complete. Its design is commit 55d8fcf, and its record is
-[runs/release-1.2.rst](runs/release-1.2.rst). A clean `make signoff
-SIGNOFF_ARGS=--record` of 55d8fcf (a fresh clone with an empty build folder
-beside the locked limits) built A0, B0 and B1 of both levels to GDS, passed
-every own check and built and read back the views of all three revisions; its
-six layouts equal the project's checkout byte for byte. Of its six sign-off
-runs, topaz_tile_b1 gave `SIGNOFF PASS` and topaz_cluster_b1 `SIGNOFF OPEN`;
-the four runs of A0 and B0, whose layouts are release 1.1's bytes, were not
-reached. `signoff run --release` passed on topaz_tile, topaz_cluster
-and topaz_tile_b0 on the same layouts, and was not run on the other three;
-topaz_cluster_b1's cannot pass while its transition item is open. Once
-complete, release 1.2 is named by the commit that adds its final record.
+Release 1.2 is not complete. It was to be the design of commit 55d8fcf
+([runs/release-1.2.rst](runs/release-1.2.rst)); the tile faults changed the
+RTL of every revision after that clean run, so release 1.2 is now to be the
+design of commit 2c4b4ac, the mended RTL and its six layouts. On these layouts
+`signoff run --release` gave `SIGNOFF PASS` for topaz_tile, topaz_cluster,
+topaz_tile_b0 and topaz_cluster_b0 in the project's checkout, and
+`SIGNOFF FAIL` for topaz_tile_b1 on its transition item alone, now a pending
+row, and for topaz_cluster_b1 on its pending transition item and its tile's
+verdict (runs/fault-1.rst). No clean `make signoff` of this design has been
+run. Once complete, release 1.2 is named by the commit that adds its final
+record.
 
 Release 1.1 is commit 1b2aa8e: the design of commit be545a0, with legal cells
 only, spare cells in both levels, the trunk model, the hand-off SDC written by
@@ -58,32 +62,32 @@ headers carry the time of writing.
 
 ## Targets and results
 
-The figures below come from the clean run of release 1.1 (commit be545a0,
-runs/release-1.1.rst): the sign-off runs of both levels and revisions and the
-project's own checks on the same layouts (`make own-checks`,
-`make own-checks-b0`). Flat figures are timing of the routed cluster with each
-tile's routed netlist and parasitics, at SS with 5% OCV unless a corner is
-named.
+The figures below come from the release runs of the six configurations on the
+layouts of the mended RTL (commit 2c4b4ac, in the project's checkout,
+runs/fault-1.rst) and the project's own checks on the same layouts
+(`make own-checks`, `make own-checks-b0`, `make own-checks-b1`). Flat figures
+are timing of the routed cluster with each tile's routed netlist and
+parasitics, at SS with 5% OCV unless a corner is named.
 
 | target (specification) | tile | cluster | check |
 | --- | --- | --- | --- |
-| clock 800 MHz at SS, setup with 30 ps uncertainty and 5% OCV | +36.5 ps | +103.9 ps, flat +62.5 ps | sign-off slack, flat timing |
-| hold at SS and FF, 5 ps uncertainty | +13.6 ps | +13.2 ps, flat +13.8 ps | sign-off slack, flat timing |
+| clock 800 MHz at SS, setup with 30 ps uncertainty and 5% OCV | +26.3 ps | +101.7 ps, flat +55.0 ps | sign-off slack, flat timing |
+| hold at SS and FF, 5 ps uncertainty | +12.4 ps | +16.7 ps, flat +12.6 ps | sign-off slack, flat timing |
 | AHB-Lite clock 400 MHz, scan shift 100 MHz, both modes | met | met | sign-off slack |
-| clock insertion: tile 350 ps (270 planned), cluster 595 ps (560 planned) | 226.2 ps | 468.8 ps flat (296.4 ps at FF) | clock-tree check |
-| top's share of the insertion, 290 ps | | 237.1 ps to the latest tile pin | flat clock report |
-| skew: tile 80 ps (65 planned), cluster 100 ps flat | 29.9 ps | 49.6 ps flat | clock-tree check |
-| tile clock pins spread at most 30 ps | | 8.1 ps (SS), 4.3 ps (FF) | clock-tree check |
-| max transition: data 150 ps, clock 80 ps | 132.7 ps, 55.2 ps | 120.2 ps, 55.2 ps | sign-off electrical, clock-transition check |
-| hold buffers under 8% of cell area | 1.67% | 0.80% | hold-buffer check |
-| SLVT at most 35% of cells | 2.5% | 7.2% | SLVT check |
-| utilization 54% per tile | 53.4% | | utilization check |
+| clock insertion: tile 350 ps (270 planned), cluster 595 ps (560 planned) | 280.0 ps | 509.6 ps flat (317.7 ps at FF) | clock-tree check |
+| top's share of the insertion, 290 ps | | 236.0 ps to the latest tile pin | flat clock report |
+| skew: tile 80 ps (65 planned), cluster 100 ps flat | 32.5 ps | 42.7 ps flat | clock-tree check |
+| tile clock pins spread at most 30 ps | | 8.6 ps (SS), 6.9 ps (FF) | clock-tree check |
+| max transition: data 150 ps, clock 80 ps | 130.2 ps, 52.9 ps | 121.1 ps, 61.7 ps flat | sign-off electrical, clock-transition check |
+| hold buffers under 8% of cell area | 2.46% | 0.67% | hold-buffer check |
+| SLVT at most 35% of cells | 2.8% | 6.3% | SLVT check |
+| utilization 54% per tile | 53.7% | | utilization check |
 | outline: tile 23,000 um2, cluster 168,000 um2 | 22,785 um2 | 166,177 um2 | sign-off goals |
 | channels between tiles at most 12 um | | 11.664 um | utilization check |
 | layers: tile M1-M6, top M1-M7, power M8-M9 | met | met | sign-off routing, floorplan check |
-| static IR drop: 0.8% tile, 1.7% top (2.5% together) | 0.55% | 1.39% (VDD), 1.46% (VSS) | sign-off IR drop |
+| static IR drop: 0.8% tile, 1.7% top (2.5% together) | 0.48% | 1.39% (VDD), 1.46% (VSS) | sign-off IR drop |
 | throughput at least 133 Msample/s | | 133.59 | testbench, workload run |
-| about 180,000 placed cells (plan corrected to 219,000) | 32,870 and 392 spares | 214,838 in all, and 2,576 spares | placed-cell check |
+| about 180,000 placed cells (plan corrected to 219,000) | 33,632 and 392 spares | 219,407 in all, and 2,576 spares | placed-cell check |
 | only cells that the flow allows | none barred (9 clock gates of the RTL) | none barred | barred-cell check |
 | spare cells, about 1% of the cell area | 28 groups, 392 cells, 45.72 um2 (0.98%) | 16 groups, 224 cells, 26.13 um2 (1.07%) | spare-cell check |
 | 42 SRAMs | 7 | 42 | sign-off |
@@ -97,36 +101,34 @@ Revision B0, the hold and transition ECO on the routed A0 databases:
 
 | B0 target | tile | cluster | check |
 | --- | --- | --- | --- |
-| hold at SS and FF, 10 ps uncertainty | +8.7 ps | +7.3 ps, flat +7.6 ps | sign-off slack, flat timing |
-| data transition at most 100 ps | 79.8 ps | 85.9 ps | sign-off electrical |
-| setup with 30 ps uncertainty | +36.7 ps | +102.8 ps, flat +63.2 ps | sign-off slack, flat timing |
+| hold at SS and FF, 10 ps uncertainty | +7.4 ps | +10.6 ps, flat +7.6 ps | sign-off slack, flat timing |
+| data transition at most 100 ps | 80.7 ps | 91.5 ps | sign-off electrical |
+| setup with 30 ps uncertainty | +26.7 ps | +60.8 ps, flat +53.6 ps | sign-off slack, flat timing |
 | logic equal to A0 | proved | proved | sign-off equivalence |
 | clock tree, ports, pins and outline frozen | met | met | sign-off frozen |
-| at most 3% of A0 standard cells moved, SRAMs and tiles in place | 9 moved (0.027%) | 15 moved (0.084%) | ECO-change check |
-| cells added and resized | 559, 298 | 683, 415 | ECO-change check |
+| at most 3% of A0 standard cells moved, SRAMs and tiles in place | 11 moved (0.032%) | 5 moved (0.028%) | ECO-change check |
+| cells added and resized | 610, 327 | 480, 330 | ECO-change check |
 | spare cells unchanged and unused | met | met | spare-change check |
-| hold buffers under 8%, SLVT at most 35% | 1.69%, 2.6% | 0.80%, 7.7% | hold-buffer and SLVT checks |
-| clock insertion and skew, flat | | 468.7 ps, 49.5 ps | clock-tree check |
+| hold buffers under 8%, SLVT at most 35% | 2.51%, 2.8% | 0.67%, 6.6% | hold-buffer and SLVT checks |
+| clock insertion and skew, flat | | 509.5 ps, 42.7 ps | clock-tree check |
 
 Revision B1, the metal-only change of B0 with spare cells. Its figures come
-from the clean run of release 1.2 (commit 55d8fcf, runs/release-1.2.rst): the
-sign-off runs of topaz_tile_b1 and topaz_cluster_b1 and `make own-checks-b1`,
-with the spares and clock leaves from `make eco-b1-report` on the same bytes
-(runs/eco-b1-1.rst).
+from the release runs of topaz_tile_b1 and topaz_cluster_b1 on the layouts of
+the mended RTL and `make own-checks-b1` on the same bytes (runs/fault-1.rst).
 
 | B1 target | tile | cluster | check |
 | --- | --- | --- | --- |
 | function of the patched RTL | proved | proved | sign-off equivalence |
 | no cell added, removed, resized or moved | 0 of each | 0 of each | ECO-change check, sign-off frozen |
 | base layers, ports, pins, pin order, outline, clock tree as B0 | met | met, 3 spare flip-flops as new clock sinks | sign-off frozen, metal-only check |
-| hold at SS and FF, 10 ps uncertainty | +8.7 ps | +7.3 ps, flat +7.6 ps | sign-off slack, flat timing |
-| setup with 30 ps uncertainty | +36.9 ps | +102.7 ps, flat +63.2 ps | sign-off slack, flat timing |
-| data transition at most 100 ps | 87.3 ps | 234.8 ps (two nets over) | sign-off electrical |
-| clock transition at most 80 ps | 40.0 ps at TT (limit 60) | 40.3 ps at TT, 55.2 ps flat at SS | sign-off clocks, clock-transition check |
-| clock insertion and skew, flat | | 468.9 ps, 50.0 ps | clock-tree check |
-| spares used | 11 cells in groups 09, 13 and 15 | 29 cells in groups 01, 02 and 07 | spare-cell check |
+| hold at SS and FF, 10 ps uncertainty | +7.4 ps | +10.6 ps, flat +7.6 ps | sign-off slack, flat timing |
+| setup with 30 ps uncertainty | +26.8 ps | +60.8 ps, flat +53.6 ps | sign-off slack, flat timing |
+| data transition at most 100 ps | 105.8 ps, three nets over (open) | 217.2 ps, two nets over (open) | sign-off electrical |
+| clock transition at most 80 ps | 37.8 ps at TT (limit 60), 53.0 ps at SS | 73.6 ps flat at SS (`spare_g02_dff0`) | sign-off clocks, clock-transition check |
+| clock insertion and skew, flat | | 514.9 ps, 46.9 ps | clock-tree check |
+| spares used | 11 cells in groups 09 and 15 | 29 cells in groups 01, 02 and 07 | spare-cell check |
 | scan chains | 4 of 1,183, unchanged | chain 24 at 442, chain 27 at 441 (inverting) | scan shift check |
-| testbench on the patched RTL and both netlists | 12 runs pass on the RTL and both netlists, 133.59 Msample/s | 12 runs pass on the RTL and both netlists; mutants 28 of 30 and 20 of 20, both faults caught | sign-off bench and gate simulation |
+| testbench on the patched RTL and both netlists | 12 runs pass on the RTL and both netlists, 133.59 Msample/s; mutants 30 of 30 and 19 of 20 | 12 runs pass on the RTL and both netlists; mutants 28 of 30 and 20 of 20 | sign-off bench, gate simulation and mutants |
 
 ![routed tile with its spare groups](doc/topaz_tile_spares.png)
 
@@ -238,7 +240,14 @@ Closed:
   removed, resized or moved and the base layers equal to B0's, proved equal to
   the resynthesized patched RTL at both levels, with its own checks
   (`make own-checks-b1`), views and sign-off configurations
-  (runs/eco-b1-1.rst).
+  (runs/eco-b1-1.rst);
+- two tile faults mended in the RTL of every revision: a stopping tile now
+  takes every sample that its sink slice held when the stop began, so it
+  stops with no taken start of frame left there, and the window load of a
+  taken group completes through an abort, so every load of an issued bundle
+  reads its own group's window; each has a test in the testbench that fails on
+  the RTL of d0085dd and passes now, and all six layouts were built again from
+  the mended RTL (runs/fault-1.rst).
 
 Open:
 
@@ -262,17 +271,21 @@ Open:
   (`topaz_nbr_input.sv` line 44 and `topaz_nbr_window.sv` line 141), with
   their reasons in the same notes (runs/bench-2.rst);
 - B1 at the cluster: two new data nets stay over the 100 ps transition limit
-  (234.8 ps at SS on the event net from the input slice's leaf, 137 ps on the
+  (217.2 ps at SS on the event net from the input slice's leaf, and the
   decoded IRQ_MASK write). The spare groups near the input slice lie 103 um
   from the status unit with none between, and a metal-only change adds no
   repeater; six attempts are recorded (runs/eco-b1-1.rst) and the item
   stands in `signoff/pending`;
-- release 1.2 (runs/release-1.2.rst): the clean run of 55d8fcf built every
-  layout, own check and view and gave `SIGNOFF PASS` for topaz_tile_b1 and
-  `SIGNOFF OPEN` for topaz_cluster_b1; the clean sign-off runs of the four A0
-  and B0 configurations and
-  `--release` on topaz_cluster_b0, topaz_tile_b1 and topaz_cluster_b1 are
-  still to be made;
+- B1 in the tile: on the layout of the mended tile the change's new branches
+  take three existing INVx1-driven nets to 105.8, 103.7 and 102.2 ps at SS,
+  against 100 ps, where release 1.1's layout read 87.3 ps. Two choices of
+  spare groups are recorded (runs/fault-1.rst), a third was not made, and the
+  item stands in `signoff/pending`;
+- release 1.2 (runs/release-1.2.rst, runs/fault-1.rst): on the layouts of the
+  mended RTL `--release` passed on the four A0 and B0 configurations in the
+  project's checkout, and failed on topaz_tile_b1's transition item and on
+  topaz_cluster_b1's transition item and its tile's verdict; no clean `make signoff` of this
+  design has been run;
 - the SRAM views are typical-only, so timing through the SRAMs, power and IR
   drop are estimates;
 - the planned size of about 180,000 placed cells was corrected to 219,000 from

@@ -100,6 +100,64 @@ proc query {name polarity place} {
   return $best
 }
 
+# drive strength that a master's name gives (INVx3 3, BUFx12f 12, INVxp67 0.67), 1 where it gives none
+proc drive_of {master} {
+  if {[regexp {x(\d+)f?_} $master -> whole]} {
+    return [expr {double($whole)}]
+  }
+  if {[regexp {xp(\d+)_} $master -> fraction]} {
+    return [expr {double("0.$fraction")}]
+  }
+  return 1.0
+}
+
+# net of a queried function, true or inverted, that a branch to a place loads least: a net's transition
+# grows with its driver's resistance times its capacitance, taken here as the half-perimeter of its pins
+# and the place over the drive strength in the driver's name; a register's own output also carries its
+# scan path, so it counts 30 um more, as in query
+proc query_driven {name polarity place} {
+  global queries
+  if {![dict exists $queries $name $polarity]} {
+    error "eco b1: no query $name"
+  }
+  set best {}
+  set best_cost 1e12
+  foreach candidate [dict get $queries $name $polarity] {
+    set net [net_of [dict get $candidate net]]
+    lassign $place xmin ymin
+    lassign $place xmax ymax
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+      lassign [centre [$iterm getInst]] x y
+      set xmin [expr {min($xmin, $x)}]
+      set ymin [expr {min($ymin, $y)}]
+      set xmax [expr {max($xmax, $x)}]
+      set ymax [expr {max($ymax, $y)}]
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set length [distance [list $xmin $ymin] [list $xmax $ymax]]
+    if {[[$driver getMaster] isSequential]} {
+      set length [expr {$length + 30.0}]
+    }
+    set cost [expr {$length / [drive_of [[$driver getMaster] getName]]}]
+    if {$cost < $best_cost} {
+      set best [$net getName]
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "eco b1: no $polarity net of $name"
+  }
+  puts [format "eco b1: %s %s from %s (%s), %.1f um over drive" $name $polarity $best \
+    [[[driver_of $best] getMaster] getName] $best_cost]
+  return $best
+}
+
 # spare groups, free until the change takes one, chosen by distance
 set used_groups {}
 proc free_groups {place} {

@@ -121,6 +121,12 @@ lappend connections \
   ${mask}_dff0 QN b1_mask_n \
   [$mask_next getName] SI b1_mask_n
 
+# the mask bit's own output is a DFFHQNx1, so its way to the status group's read term goes through the
+# mask group's XOR2 as a buffer, with its other input on the group's tie net
+lappend connections \
+  ${mask}_xor0 A b1_mask_n \
+  ${mask}_xor0 Y b1_mask_n_far
+
 # the interrupt level takes bit 24 into its OR, with the old D inverted in the group, and is
 # buffered for the way back to the register
 set level_data [[[$irq_level findITerm D] getNet] getName]
@@ -147,7 +153,7 @@ lappend connections \
   ${status}_nor0 B b1_status_n \
   ${status}_nor0 Y b1_read_status_bit \
   ${status}_nor1 A [query read_mask inverted $status_place] \
-  ${status}_nor1 B b1_mask_n \
+  ${status}_nor1 B b1_mask_n_far \
   ${status}_nor1 Y b1_read_mask_bit \
   ${status}_xor0 A b1_read_status_bit \
   ${status}_xor0 B b1_read_mask_bit \

@@ -589,9 +589,9 @@ number of registers inverts from its scan input to its scan output. In B1 chain
 tester's chain description of B1 carries both.
 
 The tile's change takes 9 spare cells of groups 09 and 15, and the top's
-29 of groups 01, 02 and 07, with the flip-flops ``spare_g02_dff0``
+30 of groups 01, 02 and 07, with the flip-flops ``spare_g02_dff0``
 (``input_sof``), ``spare_g01_dff0`` (IRQ_STATUS bit 24) and ``spare_g07_dff0``
-(IRQ_MASK bit 24). 383 of the tile's 392 spare cells and 195 of the top's 224
+(IRQ_MASK bit 24). 383 of the tile's 392 spare cells and 194 of the top's 224
 are left for later changes, with 26 groups of the tile and 13 of the top
 untouched.
 

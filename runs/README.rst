@@ -449,3 +449,14 @@ with ideal clocks. The records below the table give the cause and the fix.
      - 0
      - A0 and B0 SIGNOFF PASS at both levels; B1 SIGNOFF FAIL at both (transition, pending rows); layouts equal to a fresh clone's for A0 and B0
      - fault-1.rst
+   * - eco-b1-2
+     - fa25ab1 (tile), 06d7499 (top), in the checkout, from an empty build folder at ae71115
+     - tile, cluster
+     - B1 changes of both levels on the B0 layouts of the mended RTL; ``--release`` on both B1 configurations
+     - +26.6, +60.8 (flat +53.6)
+     - 0
+     - +7.4, +10.6 (flat +7.6)
+     - 0
+     - 0 router violations
+     - topaz_tile_b1 SIGNOFF PASS (worst data transition 85.5 ps); topaz_cluster_b1 SIGNOFF FAIL on its pending transition item (four nets, 217.0 ps)
+     - eco-b1-2.rst

@@ -158,7 +158,8 @@ neither size these drivers nor add a repeater. On release 1.1's layout the same
 change read 87.3 ps. The miss stays open as a pending row of topaz_tile_b1
 (``signoff/pending``), with two attempts; a third, taking each term from
 another net of the same function with a stronger driver or a nearer place,
-was not made.
+was not made. (That third attempt came after this record, in
+runs/eco-b1-2.rst, and closed the tile's item.)
 
 Builds
 ------

@@ -11,10 +11,11 @@ here is the one that the clean run built.
 
 **Release 1.2 is not complete.** Two tile faults found after this clean run
 changed the RTL of every revision, so release 1.2 is now to be the design of
-the mended RTL (commit 2c4b4ac) and its six new layouts; their release runs,
-four SIGNOFF PASS for A0 and B0 and SIGNOFF FAIL for both B1 configurations on
-their transition items, are in runs/fault-1.rst. What follows is the record of
-55d8fcf. What stood for it:
+the mended RTL and its six new layouts, with the B1 changes of fa25ab1 (tile)
+and 06d7499 (top), that is commit 06d7499. Their release runs are in
+runs/fault-1.rst (four SIGNOFF PASS for A0 and B0) and runs/eco-b1-2.rst
+(SIGNOFF PASS for topaz_tile_b1, SIGNOFF FAIL for topaz_cluster_b1 on its
+pending transition item). What follows is the record of 55d8fcf. What stood for it:
 
 - the clean build of 55d8fcf, from the RTL to the GDS of all six layouts, every
   own check on A0, B0 and B1, and the hand-off views of both levels and all

@@ -18,9 +18,9 @@ Revisions A0 and B0 pass the full sign-off with the release bars
 (`signoff run --release`, `SIGNOFF PASS`) at both levels, with the project's
 own checks. Revision B1, a metal-only change of B0 with the spare cells that
 adds STATUS bit 1 WAITING to each tile and bit 24 INPUT_SOF to the cluster's
-interrupt registers, is built and proved equal to its patched RTL; its
-transition limit is open at both levels, where the new wires of the change
-take existing nets over 100 ps (see Status).
+interrupt registers, is built and proved equal to its patched RTL. The B1 tile passes the full
+sign-off with the release bars; at the cluster the transition limit is open,
+where the new wires of the change take four nets over 100 ps (see Status).
 The RTL was frozen at 43f51c1 and changed twice since: at c989c48, for the
 cases T1 to T5 of the design review (stopping and rerouting tiles of a fork,
 dummy pixels), and at 94bd604, 8a3dd12 and 88d5d83, for two tile faults (a
@@ -33,13 +33,14 @@ databases and B1 by its metal-only change on the new B0 databases.
 Release 1.2 is not complete. It was to be the design of commit 55d8fcf
 ([runs/release-1.2.rst](runs/release-1.2.rst)); the tile faults changed the
 RTL of every revision after that clean run, so release 1.2 is now to be the
-design of commit 2c4b4ac, the mended RTL and its six layouts. On these layouts
+design of commit 06d7499: the mended RTL and its six layouts, with the B1
+changes of fa25ab1 (tile) and 06d7499 (top). On these layouts
 `signoff run --release` gave `SIGNOFF PASS` for topaz_tile, topaz_cluster,
-topaz_tile_b0 and topaz_cluster_b0 in the project's checkout, and
-`SIGNOFF FAIL` for topaz_tile_b1 on its transition item alone, now a pending
-row, and for topaz_cluster_b1 on its pending transition item and its tile's
-verdict (runs/fault-1.rst). No clean `make signoff` of this design has been
-run. Once complete, release 1.2 is named by the commit that adds its final
+topaz_tile_b0 and topaz_cluster_b0 (at 2c4b4ac, whose A0 and B0 layouts
+fa25ab1 builds byte for byte, runs/fault-1.rst) and for topaz_tile_b1
+(runs/eco-b1-2.rst), all in the project's checkout, and `SIGNOFF FAIL` for
+topaz_cluster_b1 on its pending transition item alone (runs/eco-b1-2.rst).
+No clean `make signoff` of this design has been run. Once complete, release 1.2 is named by the commit that adds its final
 record.
 
 Release 1.1 is commit 1b2aa8e: the design of commit be545a0, with legal cells
@@ -63,8 +64,9 @@ headers carry the time of writing.
 ## Targets and results
 
 The figures below come from the release runs of the six configurations on the
-layouts of the mended RTL (commit 2c4b4ac, in the project's checkout,
-runs/fault-1.rst) and the project's own checks on the same layouts
+layouts of the mended RTL (A0 and B0 at commit 2c4b4ac, runs/fault-1.rst; B1
+at 06d7499, runs/eco-b1-2.rst; all in the project's checkout) and the
+project's own checks on the same layouts
 (`make own-checks`, `make own-checks-b0`, `make own-checks-b1`). Flat figures
 are timing of the routed cluster with each tile's routed netlist and
 parasitics, at SS with 5% OCV unless a corner is named.
@@ -114,7 +116,7 @@ Revision B0, the hold and transition ECO on the routed A0 databases:
 
 Revision B1, the metal-only change of B0 with spare cells. Its figures come
 from the release runs of topaz_tile_b1 and topaz_cluster_b1 on the layouts of
-the mended RTL and `make own-checks-b1` on the same bytes (runs/fault-1.rst).
+commit 06d7499 and `make own-checks-b1` on the same bytes (runs/eco-b1-2.rst).
 
 | B1 target | tile | cluster | check |
 | --- | --- | --- | --- |
@@ -122,11 +124,11 @@ the mended RTL and `make own-checks-b1` on the same bytes (runs/fault-1.rst).
 | no cell added, removed, resized or moved | 0 of each | 0 of each | ECO-change check, sign-off frozen |
 | base layers, ports, pins, pin order, outline, clock tree as B0 | met | met, 3 spare flip-flops as new clock sinks | sign-off frozen, metal-only check |
 | hold at SS and FF, 10 ps uncertainty | +7.4 ps | +10.6 ps, flat +7.6 ps | sign-off slack, flat timing |
-| setup with 30 ps uncertainty | +26.8 ps | +60.8 ps, flat +53.6 ps | sign-off slack, flat timing |
-| data transition at most 100 ps | 105.8 ps, three nets over (open) | 217.2 ps, two nets over (open) | sign-off electrical |
+| setup with 30 ps uncertainty | +26.6 ps | +60.8 ps, flat +53.6 ps | sign-off slack, flat timing |
+| data transition at most 100 ps | 85.5 ps at SS | 217.0 ps, four nets over (open) | sign-off electrical |
 | clock transition at most 80 ps | 37.8 ps at TT (limit 60), 53.0 ps at SS | 73.6 ps flat at SS (`spare_g02_dff0`) | sign-off clocks, clock-transition check |
 | clock insertion and skew, flat | | 514.9 ps, 46.9 ps | clock-tree check |
-| spares used | 11 cells in groups 09 and 15 | 29 cells in groups 01, 02 and 07 | spare-cell check |
+| spares used | 9 cells in groups 09 and 15 | 30 cells in groups 01, 02 and 07 | spare-cell check |
 | scan chains | 4 of 1,183, unchanged | chain 24 at 442, chain 27 at 441 (inverting) | scan shift check |
 | testbench on the patched RTL and both netlists | 12 runs pass on the RTL and both netlists, 133.59 Msample/s; mutants 30 of 30 and 19 of 20 | 12 runs pass on the RTL and both netlists; mutants 28 of 30 and 20 of 20 | sign-off bench, gate simulation and mutants |
 
@@ -247,7 +249,12 @@ Closed:
   taken group completes through an abort, so every load of an issued bundle
   reads its own group's window; each has a test in the testbench that fails on
   the RTL of d0085dd and passes now, and all six layouts were built again from
-  the mended RTL (runs/fault-1.rst).
+  the mended RTL (runs/fault-1.rst);
+- B1 in the tile within the transition limit on the layout of the mended
+  tile: the change takes each term from the net of its function that its
+  branch loads least for its driver, and topaz_tile_b1 passes the sign-off
+  with the release bars, worst data transition 85.5 ps at SS
+  (runs/eco-b1-2.rst).
 
 Open:
 
@@ -270,22 +277,20 @@ Open:
   tb/README.rst; the tile's draw with seed 2 leaves one of 30 and one of 20
   (`topaz_nbr_input.sv` line 44 and `topaz_nbr_window.sv` line 141), with
   their reasons in the same notes (runs/bench-2.rst);
-- B1 at the cluster: two new data nets stay over the 100 ps transition limit
-  (217.2 ps at SS on the event net from the input slice's leaf, and the
-  decoded IRQ_MASK write). The spare groups near the input slice lie 103 um
-  from the status unit with none between, and a metal-only change adds no
-  repeater; six attempts are recorded (runs/eco-b1-1.rst) and the item
-  stands in `signoff/pending`;
-- B1 in the tile: on the layout of the mended tile the change's new branches
-  take three existing INVx1-driven nets to 105.8, 103.7 and 102.2 ps at SS,
-  against 100 ps, where release 1.1's layout read 87.3 ps. Two choices of
-  spare groups are recorded (runs/fault-1.rst), a third was not made, and the
-  item stands in `signoff/pending`;
-- release 1.2 (runs/release-1.2.rst, runs/fault-1.rst): on the layouts of the
-  mended RTL `--release` passed on the four A0 and B0 configurations in the
-  project's checkout, and failed on topaz_tile_b1's transition item and on
-  topaz_cluster_b1's transition item and its tile's verdict; no clean `make signoff` of this
-  design has been run;
+- B1 at the cluster: four nets stay over the 100 ps transition limit at SS
+  (217.0, 140.0, 109.3 and 103.8 ps; 40 pins). The event travels 106 um from a BUFx2 in the input
+  slice's spare group, since the spine's groups lie 103 um apart with none
+  between; the decoded IRQ_MASK write has one OR3x1 driver 41 um from the
+  nearest group; the two copies of status address bit 0 that the read bit
+  takes are buffer nets of 22 and 26 pins whose nearest pin lies 28 um from
+  the nearest group. No spare lies where it could repeat these nets, and a
+  metal-only change sizes no driver. Eight attempts are recorded (runs/eco-b1-1.rst, runs/eco-b1-2.rst)
+  and the item stands in `signoff/pending`;
+- release 1.2 (runs/release-1.2.rst, runs/fault-1.rst, runs/eco-b1-2.rst):
+  on the layouts of the mended RTL `--release` passed on the four A0 and B0
+  configurations and on topaz_tile_b1 in the project's checkout, and
+  topaz_cluster_b1 fails on its pending transition item; no clean
+  `make signoff` of this design has been run;
 - the SRAM views are typical-only, so timing through the SRAMs, power and IR
   drop are estimates;
 - the planned size of about 180,000 placed cells was corrected to 219,000 from

@@ -166,3 +166,12 @@ of ``input_sof``) and 20 of 20. The run took 24 minutes and read the pending
 row as it stood before this record; the row's text was then rewritten to name
 these four nets and figures. With the release bars an open item fails the
 run, so topaz_cluster_b1 cannot pass while the row stands.
+
+Views and CI
+------------
+
+``make views`` on these layouts (all three revisions, both levels) ended with
+status 0; the B1 abstracts equal B0's, byte for byte (tile LEF
+``deebde838252a3e5``, cluster LEF ``72170f5c1507a6cc``, first 16 hex digits of
+SHA-256). ``.ci/run`` in a fresh clone of 262f432 with an empty HOME printed
+"ci: every step passed" after 13 minutes.

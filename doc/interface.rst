@@ -211,6 +211,14 @@ gives, in hclk cycles:
      - 8 to 9
      - 9 to 11
 
+The handshake returns to idle two to three hclk cycles after the earlier
+answer, since the acknowledge falls 2 to 3 clk cycles after the request and
+then passes the two hclk synchronizer stages. An access whose address phase
+falls one hclk cycle after the last data cycle of another clk-domain access can
+therefore still wait for it, and holds ``hreadyout`` low up to one cycle longer
+than alone. Two or more hclk cycles after that data cycle, an access waits as
+it does alone. For an ERROR response, the count ends before its first cycle.
+
 Cluster registers
 ~~~~~~~~~~~~~~~~~
 
@@ -557,8 +565,10 @@ and a fork that feeds it wait. It sends no output. Because a stopped tile's sink
 holds no start of frame, ROUTE[0] to ROUTE[5] can be rewritten while samples
 wait at the source, and the next start of frame goes to the new route. A sample
 without TUSER that follows the last frame of a stopping tile, which only a
-malformed input sends, is taken and dropped before the tile stops if the tile's
-sink slice held it when ENABLE was cleared. Later ones wait in the sink slice,
+malformed input sends, is taken before the tile stops, counted in COUNT[t][0]
+and dropped with NO_SOF, if it is one of the first two samples that leave the
+tile's sink slice once ENABLE is cleared in the tile, the frame's own samples
+included. Later ones wait in the sink slice,
 up to two of them and already delivered to the other tiles of a fork, and then
 at the source. When the tile runs again, it counts them in COUNT[t][0] and drops
 them as a missing start of frame ("Malformed frames"), with no NO_SOF for the

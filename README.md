@@ -21,14 +21,9 @@ adds STATUS bit 1 WAITING to each tile and bit 24 INPUT_SOF to the cluster's
 interrupt registers, is built and proved equal to its patched RTL. The B1 tile passes the full
 sign-off with the release bars; at the cluster the transition limit is open,
 where the new wires of the change take four nets over 100 ps (see Status).
-The RTL was frozen at 43f51c1 and changed twice since: at c989c48, for the
-cases T1 to T5 of the design review (stopping and rerouting tiles of a fork,
-dummy pixels), and at 94bd604, 8a3dd12 and 88d5d83, for two tile faults (a
-stopping tile that stopped with a taken start of frame in its sink slice, and
-an abort that let issued loads read the previous group's window;
-[runs/fault-1.rst](runs/fault-1.rst)). It is frozen at 88d5d83. All six layouts
-were built again from it: A0 from the RTL, B0 by its ECO on the new A0
-databases and B1 by its metal-only change on the new B0 databases.
+The RTL is frozen at 88d5d83. All six layouts are built from it: A0 from the
+RTL, B0 by its ECO on the A0 databases and B1 by its metal-only change on the
+B0 databases.
 
 Release 1.2 is not complete. It was to be the design of commit 55d8fcf
 ([runs/release-1.2.rst](runs/release-1.2.rst)); the tile faults changed the

@@ -539,8 +539,11 @@ with TUSER for the tile, so the next start of frame waits in the source's slice
 and a fork that also feeds other tiles delivers it to none of them. The tile
 completes every frame whose start of frame its sink took before the write, its
 last output rows, its frame kernel and the drain of its output FIFO, and then
-stops. A tile that is waiting for a start of frame, with none taken by its sink,
-stops at once. STOPPED rises when the tile has stopped, and sets the stopped
+stops. A start of frame that the sink holds back in mid-frame cuts that frame
+short. Once the tile has taken every sample ahead of it, the tile completes the
+frame as for an early start of frame ("Malformed frames"), with EARLY_SOF, and
+stops, and the start of frame waits at the source. A tile that is waiting for a
+start of frame, with none taken by its sink, stops at once. STOPPED rises when the tile has stopped, and sets the stopped
 event in IRQ_STATUS. Writing ENABLE = 1 before STOPPED rises withdraws the stop.
 Reset leaves the tile stopped without that event.
 
@@ -917,7 +920,9 @@ to ``clk``, and each one is registered inside the tile.
    * - ``tin_valid``, ``tin_data[11:0]``, ``tin_sof``, ``tin_eol``
      - in
      -
-     - input sample, start of frame, end of line
+     - input sample, start of frame, end of line. ``tin_sof`` with
+       ``tin_valid`` low marks a start of frame that the closed switch sink
+       holds at its source
    * - ``tin_ready``
      - out
      - 1

@@ -78,6 +78,9 @@ The spine between the two tile rows holds the top's own logic.
   next frame in the spine. The loader keeps a copy of each tile's ENABLE as
   written for this, ahead of the tile by the latency of the configuration
   bus. A stopping tile still runs a frame whose start of frame its sink took.
+  While its input slice is empty, the sink shows a start of frame that it
+  holds at the source on the tile's ``tin_sof``, so that a stopping tile can
+  end a frame that this start of frame cuts short.
   A sample that a closed sink refuses counts as an input stall of the tile.
   An abort empties only the tile's own two slices.
 - The AHB-Lite slave answers its own registers on hclk and passes every other

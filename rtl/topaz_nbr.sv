@@ -89,6 +89,8 @@ module topaz_nbr
   logic                     input_drained;
   logic [1:0]               stop_left;
   logic                     stop_owed;
+  logic                     held_sof;
+  logic                     frame_cut;
 
   logic                     at_word_end;
   logic                     near_word_end;
@@ -202,6 +204,8 @@ module topaz_nbr
             step = can_step;
             take = can_step;
           end
+        end else if (frame_cut) begin
+          early_sof = 1'b1;
         end
       end
       FLUSH: begin
@@ -268,6 +272,18 @@ module topaz_nbr
       stop_left <= stop_left + 2'd1;
     end
   end
+
+  // a start of frame held at the closed switch sink, shown with tin_valid low, ends the
+  // frame of a stopping tile once every sample ahead of it has been taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_sof <= 1'b0;
+    end else begin
+      held_sof <= !tin_valid && tin_sof;
+    end
+  end
+
+  assign frame_cut = stopping && held_sof && !tin_valid;
 
   assign stop_owed = stopping && (stop_left == 2'd0 || (stop_left == 2'd1 && !(tin_valid && tin_ready)));
 

@@ -59,6 +59,8 @@ module topaz_switch (
   logic [TILES-1:0]              tile_sink_ready;
   logic [TILES-1:0]              slice_ready;
   logic [TILES-1:0]              sink_open;
+  logic [TILES-1:0]              sink_held_sof;
+  logic [TILES-1:0]              slice_sof;
   logic [SOURCES-1:0]            tiles_ready;
   logic [SOURCES-1:0]            feeds_output;
   logic [SOURCES-1:0]            selected;
@@ -204,6 +206,18 @@ module topaz_switch (
     end
   end
 
+  // a start of frame that a closed sink leaves at its source shows on tin_sof while tin_valid is low,
+  // so that a stopping tile can end the frame that it cuts short
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sink_held_sof <= '0;
+    end else begin
+      for (int t = 0; t < TILES; t++) begin
+        sink_held_sof[t] <= |(sink_source[t] & source_valid) && sink_sof[t] && !sink_open[t];
+      end
+    end
+  end
+
   // tile input slices
   // a tile with ENABLE clear takes no further start of frame, and a stopped one nothing,
   // so a stop leaves no sample of the next frame at the sink and the fork holds it
@@ -224,8 +238,10 @@ module topaz_switch (
       .in_data   ({sink_sof[t], sink_eol[t], sink_data[t]}),
       .out_valid (tin_valid[t]),
       .out_ready (tin_ready[t]),
-      .out_data  ({tin_sof[t], tin_eol[t], tin_data[t]})
+      .out_data  ({slice_sof[t], tin_eol[t], tin_data[t]})
     );
+
+    assign tin_sof[t] = tin_valid[t] ? slice_sof[t] : sink_held_sof[t];
   end
 
   // frame marks follow the lowest routed plane
@@ -276,7 +292,7 @@ module topaz_switch (
       if (!rst_n || flush[t]) begin
         held_sof <= 2'd0;
       end else begin
-        held_sof <= held_sof + 2'(tile_sink_valid[t] && slice_ready[t] && sink_sof[t]) - 2'(tin_valid[t] && tin_ready[t] && tin_sof[t]);
+        held_sof <= held_sof + 2'(tile_sink_valid[t] && slice_ready[t] && sink_sof[t]) - 2'(tin_valid[t] && tin_ready[t] && slice_sof[t]);
       end
     end
 

@@ -3444,6 +3444,169 @@ module topaz_cluster_tb;
     report_outcome(name, case_errors_before);
   endtask
 
+  // a frame cut short ahead of a stop
+
+  localparam int CUT_STOP_BOUND = 2000;
+  localparam logic [31:0] ERROR_EARLY_SOF = 32'h40;
+
+  int cut_points = 0;
+  int cut_failed = 0;
+
+  // elapsed is counted from since to the answer of the first read that shows STOPPED, or is -1
+  task automatic poll_stopped_point(int tile, longint since, int limit, output longint elapsed);
+    int tag;
+    elapsed = -1;
+    forever begin
+      tag = push_read(tile_address(tile, REG_STATUS));
+      bus_wait(tag);
+      if (!tag_error[tag] && tag_rdata[tag][0]) begin
+        elapsed = clk_count - since;
+        break;
+      end
+      if (clk_count - since > longint'(limit)) begin
+        point_faults.push_back($sformatf("tile %0d not stopped %0d clk cycles after the answer to the write that clears ENABLE",
+                                         tile, limit));
+        break;
+      end
+    end
+  endtask
+
+  // Tile t copies the centre sample of 6 x 3 frames from the stream input. s_axis sends the first
+  // samples of a frame and then nothing, ENABLE is cleared, and 50 clk cycles after the write's answer
+  // the next frame is offered. Its start of frame waits in the input slice, and only there can the tile
+  // see that its frame was cut short. It must fill the frame with 0, set EARLY_SOF and stop, and once
+  // enabled again send the waiting frame whole.
+  task automatic stop_cut_frame(bit window5, int sent, int tile, int frame);
+    string name;
+    string summary;
+    logic [47:0] data;
+    longint done;
+    longint elapsed;
+    int tag;
+    int stopped_at;
+    int ready_cycles;
+
+    name = $sformatf("stop in a frame cut short, %s, %0d of %0d samples, tile %0d", window5 ? "5x5" : "3x3", sent,
+                     LONG_SAMPLES, tile);
+    bench::phase = name;
+    point_begin();
+    reset_both();
+    bench::phase = name;
+    frames::configure_tile(tile, KIND_COPY, window5, LONG_WIDTH, LONG_HEIGHT);
+    frames::set_route(tile, 1);
+    frames::set_route(6, tile_source(tile, 0));
+    bus::write_ok(count_address(tile, COUNT_IN), 0);
+    bus::write_ok(count_address(tile, COUNT_OUT), 0);
+    bus::write_ok(count_address(tile, COUNT_FRAMES), 0);
+    bus::write_ok(tile_address(tile, REG_ERROR), 32'hFF);
+    frames::start_tile(tile);
+    bus_run();
+
+    // the centre of pixel i is sample i where it arrived and 0 in the rest of the frame
+    frames::queue_input(LONG_WIDTH, LONG_HEIGHT, frame);
+    frames::input_queued_end = sent;
+    for (int index = 0; index < LONG_SAMPLES; index++) begin
+      data = '0;
+      if (index < sent)
+        data[11:0] = 12'(frames::sample_at(index % LONG_WIDTH, index / LONG_WIDTH, frame));
+      frames::push_expect(data, index == 0, index % LONG_WIDTH == LONG_WIDTH - 1);
+    end
+    release_input(-1);
+    wait_position(1'b0, sent, 2000);
+    wait_clk(300);
+    bus::read_save(count_address(tile, COUNT_IN), 0);
+    bus_run();
+    point_check("COUNT[t][0] before the write", saved_data[0], sent);
+
+    // stop, then the next frame
+    tag = push_write(tile_address(tile, REG_CTRL), 0);
+    bus_wait(tag);
+    done = clk_count;
+    if (tag_error[tag])
+      point_faults.push_back("write of 0 to CTRL ended with ERROR");
+    wait_clk(50);
+    frames::queue_input(LONG_WIDTH, LONG_HEIGHT, frame + 1);
+    release_input(-1);
+    poll_stopped_point(tile, done, CUT_STOP_BOUND, elapsed);
+
+    // the cut frame whole, and the start of frame held in the input slice
+    wait_clk(300);
+    stopped_at = input_position;
+    read_tile_state(0, tile);
+    bus::read_save(ADDRESS_IRQ_STATUS, 8);
+    bus_run();
+    ready_cycles = 0;
+    repeat (300) begin
+      @(posedge clk);
+      if (s_axis_tready)
+        ready_cycles++;
+    end
+    bus::read_save(count_address(tile, COUNT_IN), 9);
+    bus::read_save(tile_address(tile, REG_STATUS), 10);
+    bus_run();
+    point_check("COUNT[t][0] after the stop", saved_data[COUNT_IN], sent);
+    point_check("COUNT[t][1] after the stop", saved_data[COUNT_OUT], LONG_SAMPLES);
+    point_check("COUNT[t][4] after the stop", saved_data[COUNT_FRAMES], 1);
+    point_check("STATUS after the stop", saved_data[6], 1);
+    point_check("ERROR after the stop", saved_data[7], ERROR_EARLY_SOF);
+    point_check("IRQ_STATUS bits 23:0 after the stop", saved_data[8] & 32'h00FFFFFF, 32'h00010101 << tile);
+    point_check("COUNT[t][0] 300 clk cycles later", saved_data[9], sent);
+    point_check("STATUS 300 clk cycles later", saved_data[10], 1);
+    if (expect_position != LONG_SAMPLES)
+      point_faults.push_back($sformatf("m_axis sent %0d transfers after the stop, expected the cut frame whole (%0d)",
+                                       expect_position, LONG_SAMPLES));
+    if (stopped_at < sent + 1 || stopped_at > sent + 2 || input_position != stopped_at || ready_cycles != 0)
+      point_faults.push_back($sformatf("s_axis took %0d samples of the next frame by the stop and %0d in the 300 clk cycles after, with s_axis_tready high in %0d of them, expected one or two, then none with s_axis_tready low",
+                                       stopped_at - sent, input_position - stopped_at, ready_cycles));
+    summary = $sformatf("STOPPED read %s after the write, s_axis took %0d samples of the next frame", elapsed_text(elapsed),
+                        stopped_at - sent);
+
+    // the waiting frame once the tile runs again
+    bench::phase = {name, ", enabled again"};
+    bus::write_ok(tile_address(tile, REG_ERROR), 32'hFF);
+    bus::write_ok(ADDRESS_IRQ_STATUS, 32'hFFFFFFFF);
+    frames::queue_expected(LONG_WIDTH, LONG_HEIGHT, frame + 1);
+    frames::start_tile(tile);
+    bus_run();
+    wait_stream_point(1000, 100);
+    read_tile_state(0, tile);
+    bus::read_save(ADDRESS_IRQ_STATUS, 8);
+    bus_run();
+    point_check("COUNT[t][0] after the next frame", saved_data[COUNT_IN], sent + LONG_SAMPLES);
+    point_check("COUNT[t][1] after the next frame", saved_data[COUNT_OUT], 2 * LONG_SAMPLES);
+    point_check("COUNT[t][4] after the next frame", saved_data[COUNT_FRAMES], 2);
+    point_check("STATUS after the next frame", saved_data[6], STATUS_WAITING);
+    point_check("ERROR after the next frame", saved_data[7], 0);
+    point_check("IRQ_STATUS bits 23:0 after the next frame", saved_data[8] & 32'h00FFFFFF, 32'h1 << tile);
+    cut_points++;
+    if (point_end(name, summary))
+      cut_failed++;
+  endtask
+
+  // The program memories keep their contents through the resets of the points.
+  task automatic stop_cut_frame_sweep();
+    string name;
+    int point;
+    name = "stop in a frame cut short";
+    bench::phase = name;
+    case_errors_before = bench::error_count;
+    reset_both();
+    for (int tile = 0; tile < 6; tile++)
+      frames::load_program(tile, 8, COPY_START);
+    bus_run();
+    point = 0;
+    for (int mode = 0; mode < 2; mode++)
+      for (int sent = 1; sent < LONG_SAMPLES; sent++) begin
+        stop_cut_frame(1'(mode), sent, point % 6, 2 * point + 1);
+        point++;
+      end
+    bench::say($sformatf("%s: %0d of %0d points failed", name, cut_failed, cut_points));
+    cases_run++;
+    if (bench::error_count != case_errors_before)
+      cases_failed++;
+    report_outcome(name, case_errors_before);
+  endtask
+
   task automatic run_streams();
     int last_line;
     int frame_end;
@@ -3470,6 +3633,7 @@ module topaz_cluster_tb;
     for (int tile = 0; tile < 6; tile++)
       stopping_tail(tile);
     fork_stop_long_line_sweep();
+    stop_cut_frame_sweep();
     bench::say($sformatf("streams: %0d of %0d cases failed", cases_failed, cases_run));
   endtask
 

@@ -29,7 +29,7 @@ TAPCELL_INPUTS_topaz_cluster := flow/scripts/spare_cells.tcl
 PDN_INPUTS_topaz_cluster := flow/scripts/cluster_pdn.tcl
 PLACE_INPUTS_topaz_cluster := flow/scripts/global_place_done.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl
 REPORT_INPUTS_topaz_cluster := flow/scripts/place_report.tcl
-GRT_INPUTS_topaz_cluster := flow/scripts/cluster_route_layers.tcl flow/scripts/trunk_parasitics.tcl
+GRT_INPUTS_topaz_cluster := flow/scripts/cluster_route_layers.tcl flow/scripts/cluster_global_route.tcl tools/trunk_layers.tcl flow/scripts/trunk_parasitics.tcl
 ROUTE_INPUTS_topaz_cluster := flow/scripts/route_done.tcl flow/scripts/legal_cells.tcl $(SDC_topaz_cluster) $(SHIFT_SDC_topaz_cluster)
 CTS_INPUTS_topaz_cluster := flow/scripts/cluster_clock.tcl flow/scripts/legal_cells.tcl flow/scripts/trunk_parasitics.tcl flow/scripts/clock_util.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_done.tcl flow/scripts/clock_report.tcl flow/scripts/clock_stages.tcl
 

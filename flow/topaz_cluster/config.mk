@@ -84,7 +84,7 @@ export CLOCK_TRUNK_WIRE = 4.3 0.25 4.5 0.24
 # routing: setup alone at global route, whose estimates move the clock by tens of picoseconds,
 # and hold with its margin on the extracted wires after detailed routing
 export HOLD_SLACK_MARGIN = -1000
-export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/trunk_parasitics.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/cluster_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(SCRIPTS)/route_done.tcl
 export ROUTE_HOLD_MARGIN = 10
 

@@ -5,11 +5,11 @@ topaz_cluster,core_area_um2,164311
 topaz_cluster,die_area_um2,166177
 topaz_cluster,excepted_endpoints,356
 topaz_cluster,exceptions,14
-topaz_cluster,hold_slack_ns,0.013209
+topaz_cluster,hold_slack_ns,0.013873
 topaz_cluster,max_delays_ns,1.25
 topaz_cluster,period_ns,1.25
 topaz_cluster,power_mw,227.55
-topaz_cluster,setup_slack_ns,0.103866
+topaz_cluster,setup_slack_ns,0.057228
 topaz_cluster,synth_cells,12115
 topaz_cluster,timed_endpoints,12054
 topaz_cluster,wire_length_um,255825

@@ -3,14 +3,14 @@
 set read_data [register {u_regs.cfg_rdata[1]}]
 set old_data [[[$read_data findITerm D] getNet] getName]
 
-# The enable terms come from single inverters and an AND2x4 beside the read data register, so the group
-# nearest that register takes both them and the final gate. The decode takes the group nearest the driver
-# of its register-word term, which has one net only. Each term comes from the net of its function that the
-# new branch loads least for its driver (query_driven): the tile already has enable's "neither stopped nor
-# flushing" on an AND2x4, the index term as the AND2x2 of "bits 3:2 zero", and the write flag's complement
-# on an INVx3 as well as on an INVx1.
+# The units-idle term has one net, from an AND4x1, so the enable terms take the group nearest that driver
+# and send WAITING to the group nearest the read data register, which takes the final gate. The decode
+# takes the group nearest the driver of its register-word term, which has one net only. Each other term
+# comes from the net of its function that the new branch loads least for its driver (query_driven). The
+# request flag has one true net, an INVx2 of 14 pins that a further branch takes over 100 ps, and four
+# complement nets, so the read request is the NOR of the complement and the write flag.
 set final [nearest_group [centre $read_data]]
-set running $final
+set running [nearest_group [centre [driver_of [dict get [lindex [dict get $queries units_idle true] 0] net]]]]
 set decode [nearest_group [centre [driver_of [dict get [lindex [dict get $queries is_register true] 0] net]]]]
 set running_place [centre [inst_of ${running}_tie0]]
 set decode_place [centre [inst_of ${decode}_tie0]]
@@ -35,9 +35,9 @@ lappend connections \
   ${decode}_nor0 A b1_register_low_n \
   ${decode}_nor0 B [query_driven index_bit0_only inverted $decode_place] \
   ${decode}_nor0 Y b1_status_word \
-  ${decode}_oa0 A1 [query_driven request true $decode_place] \
-  ${decode}_oa0 B [query_driven request_write inverted $decode_place] \
-  ${decode}_oa0 Y b1_read_request \
+  ${decode}_nor1 A [query_driven request inverted $decode_place] \
+  ${decode}_nor1 B [query_driven request_write true $decode_place] \
+  ${decode}_nor1 Y b1_read_request \
   ${decode}_ao0 A1 b1_read_request \
   ${decode}_ao0 A2 b1_status_word \
   ${decode}_ao0 Y b1_read_status \

@@ -274,9 +274,9 @@ instantiates B0 takes B1 with no change of floorplan or pin assignment. Its
 netlists hold B0's cells with new connections, its GDS differs from B0's in M1
 and above only, and its timing models and parasitics change only around the
 spares that it uses. Scan chain 24 of the top is two registers longer in B1
-(442) and chain 27 one longer (441), and chain 27 inverts from ``scan_in[27]``
+(443) and chain 27 one longer (442), and chain 27 inverts from ``scan_in[27]``
 to ``scan_out[27]``, so B1 needs test patterns of its own. B1 uses 9 of the tile's spare cells (groups
-09 and 15) and 30 of the top's (groups 01, 02 and 07); 26 groups of the
+09, 13 and 15) and 30 of the top's (groups 01, 02 and 07); 25 groups of the
 tile and 13 of the top are untouched, and the spare-cell check lists every
 used spare with the net or register it now serves. Software that reads
 STATUS bit 1 or bit 24 of the

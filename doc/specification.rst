@@ -588,22 +588,23 @@ scan input comes from another scan flip-flop: full scan holds, and the chain len
 hold include the new registers. A spare flip-flop has only QN, where a scan
 flip-flop's chain passes its input on unchanged, so a chain that gains an odd
 number of registers inverts from its scan input to its scan output. In B1 chain
-24 gains two registers (442) and chain 27 gains one (441) and inverts. The
+24 gains two registers (443) and chain 27 gains one (442) and inverts. The
 tester's chain description of B1 carries both.
 
-The tile's change takes 9 spare cells of groups 09 and 15, and the top's
+The tile's change takes 9 spare cells of groups 09, 13 and 15, and the top's
 30 of groups 01, 02 and 07, with the flip-flops ``spare_g02_dff0``
 (``input_sof``), ``spare_g01_dff0`` (IRQ_STATUS bit 24) and ``spare_g07_dff0``
 (IRQ_MASK bit 24). 383 of the tile's 392 spare cells and 194 of the top's 224
-are left for later changes, with 26 groups of the tile and 13 of the top
+are left for later changes, with 25 groups of the tile and 13 of the top
 untouched.
 
 The ECO (``make eco-b1``) starts from the routed B0 databases of the tile and
 the top. It finds the nets by their function and the spares by their distance
 from the logic they join, cuts the spare inputs that it uses off their tie
 nets, makes the new connections, and routes only the changed nets. In the
-tile, each term comes from the net of its function that the new branch loads
-least for its driver, since a long branch on a weak driver breaks the
+tile, the terms that have a single net take the group nearest its driver,
+and each other term comes from the net of its function that the new branch
+loads least for its driver, since a long branch on a weak driver breaks the
 transition limit and a metal-only change can neither size a driver nor add one. It stops if
 any instance differs from B0 in master, place, orientation or status, and it
 writes its GDS without a date. The B1 top uses the B1 tile. The RTL, model and

@@ -167,9 +167,9 @@ delay that the cluster's models carry, from the earliest to the latest clock
 sink, as clock tree path arcs of ``clk`` and ``hclk``. The read-back of each
 model prints them at the transition that a BUFx4 driver gives the pin, and
 ``make views`` lists them for both revisions. The figures below are those of
-the clean sign-off run signoff-3 of commit 78a1743. They carry no
-on-chip variation, so the flat timing of the same layout, with 5% OCV, puts
-the latest ``clk`` register at SS 23 ps later (492.6 ps).
+``make views`` on the layouts of the RTL of 6e2544b (runs/fault-2.rst). They
+carry no on-chip variation, so the flat timing of the same layout, with 5%
+OCV, puts the latest ``clk`` register at SS 30 ps later (498.9 ps).
 
 .. list-table::
    :header-rows: 1
@@ -180,28 +180,28 @@ the latest ``clk`` register at SS 23 ps later (492.6 ps).
      - B0 insertion, ps
    * - ``clk``
      - slow
-     - 368.0 to 469.9
-     - 368.1 to 470.4
+     - 365.8 to 468.7
+     - 365.7 to 468.4
    * - ``clk``
      - typical
-     - 276.8 to 356.0
-     - 276.8 to 356.7
+     - 278.5 to 353.5
+     - 278.4 to 353.3
    * - ``clk``
      - fast
-     - 227.2 to 297.4
-     - 227.2 to 297.5
+     - 230.7 to 292.8
+     - 230.7 to 292.7
    * - ``hclk``
      - slow
-     - 113.3 to 122.4
-     - 113.3 to 122.4
+     - 112.4 to 122.5
+     - 112.4 to 122.7
    * - ``hclk``
      - typical
-     - 86.9 to 93.6
-     - 86.9 to 93.6
+     - 89.0 to 97.7
+     - 89.0 to 97.8
    * - ``hclk``
      - fast
-     - 73.5 to 79.2
-     - 73.5 to 79.2
+     - 76.6 to 84.9
+     - 76.6 to 85.0
 
 Every view is read back once by the program that will consume it, and the log
 of what was read is kept in ``logs/`` beside the views. A read-back that cannot

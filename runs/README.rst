@@ -460,3 +460,14 @@ with ideal clocks. The records below the table give the cause and the fix.
      - 0 router violations
      - topaz_tile_b1 SIGNOFF PASS (worst data transition 85.5 ps); topaz_cluster_b1 SIGNOFF FAIL on its pending transition item (four nets, 217.0 ps)
      - eco-b1-2.rst
+   * - fault-2
+     - 6e2544b to 0fdc847, in the checkout
+     - tile, cluster
+     - A0 from the RTL of 6e2544b with the trunk held on M6 and M7, B0 and B1 by their changes; ``--release`` on all six
+     - +31.3, +57.2 (flat +28.8); B0 +31.2, +57.2
+     - 0
+     - +14.8, +13.9 (flat +15.2); B0 +10.2, +7.4 (flat +7.7)
+     - 0
+     - 0
+     - A0, B0 and topaz_tile_b1 SIGNOFF PASS; topaz_cluster_b1 SIGNOFF FAIL on its pending transition item (two nets, 196.7 ps) and one record row (B1 synthesis cells, renewed)
+     - fault-2.rst

@@ -9,13 +9,11 @@ B1"; runs/eco-b1-1.rst). The commits after 55d8fcf add this record, the
 recorded figures and the README only, so every layout, netlist and view named
 here is the one that the clean run built.
 
-**Release 1.2 is not complete.** Two tile faults found after this clean run
-changed the RTL of every revision, so release 1.2 is now to be the design of
-the mended RTL and its six new layouts, with the B1 changes of fa25ab1 (tile)
-and 06d7499 (top), that is commit 06d7499. Their release runs are in
-runs/fault-1.rst (four SIGNOFF PASS for A0 and B0) and runs/eco-b1-2.rst
-(SIGNOFF PASS for topaz_tile_b1, SIGNOFF FAIL for topaz_cluster_b1 on its
-pending transition item). What follows is the record of 55d8fcf. What stood for it:
+**Release 1.2 is not complete.** Two tile faults and then a third, found
+after this clean run, changed the RTL of every revision, so release 1.2 is now
+to be the design of the RTL of 6e2544b and its six layouts. Their release runs
+are in runs/fault-2.rst (four SIGNOFF PASS for A0 and B0, and the B1 runs).
+What follows is the record of 55d8fcf. What stood for it:
 
 - the clean build of 55d8fcf, from the RTL to the GDS of all six layouts, every
   own check on A0, B0 and B1, and the hand-off views of both levels and all

@@ -38,7 +38,7 @@ topaz_cluster_b1,max_delays_ns,1.25
 topaz_cluster_b1,period_ns,1.25
 topaz_cluster_b1,power_mw,227.731
 topaz_cluster_b1,setup_slack_ns,0.060825
-topaz_cluster_b1,synth_cells,12235
+topaz_cluster_b1,synth_cells,11918
 topaz_cluster_b1,timed_endpoints,12060
 topaz_cluster_b1,wire_length_um,257320
 topaz_tile,bench_msample_per_s,133.59

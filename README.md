@@ -18,25 +18,21 @@ Revisions A0 and B0 pass the full sign-off with the release bars
 (`signoff run --release`, `SIGNOFF PASS`) at both levels, with the project's
 own checks. Revision B1, a metal-only change of B0 with the spare cells that
 adds STATUS bit 1 WAITING to each tile and bit 24 INPUT_SOF to the cluster's
-interrupt registers, is built and proved equal to its patched RTL. The B1 tile passes the full
-sign-off with the release bars; at the cluster the transition limit is open,
-where the new wires of the change take four nets over 100 ps (see Status).
-The RTL is frozen at 88d5d83. All six layouts are built from it: A0 from the
-RTL, B0 by its ECO on the A0 databases and B1 by its metal-only change on the
-B0 databases.
+interrupt registers, is built and proved equal to its patched RTL. The B1 tile
+passes the full sign-off with the release bars. At the cluster the transition limit is open, where the new wires of the change
+take two nets over 100 ps (see Status). The RTL is frozen at 6e2544b. All six
+layouts are built from it: A0 from the RTL, B0 by its ECO on the A0 databases
+and B1 by its metal-only change on the B0 databases.
 
-Release 1.2 is not complete. It was to be the design of commit 55d8fcf
-([runs/release-1.2.rst](runs/release-1.2.rst)); the tile faults changed the
-RTL of every revision after that clean run, so release 1.2 is now to be the
-design of commit 06d7499: the mended RTL and its six layouts, with the B1
-changes of fa25ab1 (tile) and 06d7499 (top). On these layouts
+Release 1.2 is not complete ([runs/release-1.2.rst](runs/release-1.2.rst)).
+It is to be the design of the RTL of 6e2544b and its six layouts, as the
+commit that lands with runs/fault-2.rst builds them. On these layouts
 `signoff run --release` gave `SIGNOFF PASS` for topaz_tile, topaz_cluster,
-topaz_tile_b0 and topaz_cluster_b0 (at 2c4b4ac, whose A0 and B0 layouts
-fa25ab1 builds byte for byte, runs/fault-1.rst) and for topaz_tile_b1
-(runs/eco-b1-2.rst), all in the project's checkout, and `SIGNOFF FAIL` for
-topaz_cluster_b1 on its pending transition item alone (runs/eco-b1-2.rst).
-No clean `make signoff` of this design has been run. Once complete, release 1.2 is named by the commit that adds its final
-record.
+topaz_tile_b0, topaz_cluster_b0 and topaz_tile_b1, and `SIGNOFF FAIL` for
+topaz_cluster_b1 on its pending transition item and one record row, all in the project's checkout
+([runs/fault-2.rst](runs/fault-2.rst)). No clean `make signoff` of this design
+has been run. Once complete, release 1.2 is named by the commit that adds its
+final record.
 
 Release 1.1 is commit 1b2aa8e: the design of commit be545a0, with legal cells
 only, spare cells in both levels, the trunk model, the hand-off SDC written by
@@ -59,32 +55,31 @@ headers carry the time of writing.
 ## Targets and results
 
 The figures below come from the release runs of the six configurations on the
-layouts of the mended RTL (A0 and B0 at commit 2c4b4ac, runs/fault-1.rst; B1
-at 06d7499, runs/eco-b1-2.rst; all in the project's checkout) and the
-project's own checks on the same layouts
-(`make own-checks`, `make own-checks-b0`, `make own-checks-b1`). Flat figures
-are timing of the routed cluster with each tile's routed netlist and
-parasitics, at SS with 5% OCV unless a corner is named.
+layouts of the RTL of 6e2544b, built in the project's checkout
+([runs/fault-2.rst](runs/fault-2.rst)), and the project's own checks on the
+same layouts (`make own-checks`, `make own-checks-b0`, `make own-checks-b1`).
+Flat figures are timing of the routed cluster with each tile's routed netlist
+and parasitics, at SS with 5% OCV unless a corner is named.
 
 | target (specification) | tile | cluster | check |
 | --- | --- | --- | --- |
-| clock 800 MHz at SS, setup with 30 ps uncertainty and 5% OCV | +26.3 ps | +101.7 ps, flat +55.0 ps | sign-off slack, flat timing |
-| hold at SS and FF, 5 ps uncertainty | +12.4 ps | +16.7 ps, flat +12.6 ps | sign-off slack, flat timing |
+| clock 800 MHz at SS, setup with 30 ps uncertainty and 5% OCV | +31.3 ps | +57.2 ps, flat +28.8 ps | sign-off slack, flat timing |
+| hold at SS and FF, 5 ps uncertainty | +14.8 ps | +13.9 ps, flat +15.2 ps | sign-off slack, flat timing |
 | AHB-Lite clock 400 MHz, scan shift 100 MHz, both modes | met | met | sign-off slack |
-| clock insertion: tile 350 ps (270 planned), cluster 595 ps (560 planned) | 280.0 ps | 509.6 ps flat (317.7 ps at FF) | clock-tree check |
-| top's share of the insertion, 290 ps | | 236.0 ps to the latest tile pin | flat clock report |
-| skew: tile 80 ps (65 planned), cluster 100 ps flat | 32.5 ps | 42.7 ps flat | clock-tree check |
-| tile clock pins spread at most 30 ps | | 8.6 ps (SS), 6.9 ps (FF) | clock-tree check |
-| max transition: data 150 ps, clock 80 ps | 130.2 ps, 52.9 ps | 121.1 ps, 61.7 ps flat | sign-off electrical, clock-transition check |
-| hold buffers under 8% of cell area | 2.46% | 0.67% | hold-buffer check |
-| SLVT at most 35% of cells | 2.8% | 6.3% | SLVT check |
-| utilization 54% per tile | 53.7% | | utilization check |
+| clock insertion: tile 350 ps (270 planned), cluster 595 ps (560 planned) | 263.4 ps | 498.9 ps flat (310.8 ps at FF) | clock-tree check |
+| top's share of the insertion, 290 ps | | 241.8 ps to the latest tile pin | flat clock report |
+| skew: tile 80 ps (65 planned), cluster 100 ps flat | 29.6 ps | 41.5 ps flat | clock-tree check |
+| tile clock pins spread at most 30 ps | | 11.7 ps (SS), 4.1 ps (FF) | clock-tree check |
+| max transition: data 150 ps, clock 80 ps | 130.3 ps, 52.1 ps | 122.5 ps, 55.9 ps flat | sign-off electrical, clock-transition check |
+| hold buffers under 8% of cell area | 1.92% | 0.61% | hold-buffer check |
+| SLVT at most 35% of cells | 2.2% | 7.5% | SLVT check |
+| utilization 54% per tile | 53.5% | | utilization check |
 | outline: tile 23,000 um2, cluster 168,000 um2 | 22,785 um2 | 166,177 um2 | sign-off goals |
 | channels between tiles at most 12 um | | 11.664 um | utilization check |
 | layers: tile M1-M6, top M1-M7, power M8-M9 | met | met | sign-off routing, floorplan check |
 | static IR drop: 0.8% tile, 1.7% top (2.5% together) | 0.48% | 1.39% (VDD), 1.46% (VSS) | sign-off IR drop |
 | throughput at least 133 Msample/s | | 133.59 | testbench, workload run |
-| about 180,000 placed cells (plan corrected to 219,000) | 33,632 and 392 spares | 219,407 in all, and 2,576 spares | placed-cell check |
+| about 180,000 placed cells (plan corrected to 219,000) | 33,336 and 392 spares | 217,435 in all, and 2,576 spares | placed-cell check |
 | only cells that the flow allows | none barred (9 clock gates of the RTL) | none barred | barred-cell check |
 | spare cells, about 1% of the cell area | 28 groups, 392 cells, 45.72 um2 (0.98%) | 16 groups, 224 cells, 26.13 um2 (1.07%) | spare-cell check |
 | 42 SRAMs | 7 | 42 | sign-off |
@@ -98,33 +93,33 @@ Revision B0, the hold and transition ECO on the routed A0 databases:
 
 | B0 target | tile | cluster | check |
 | --- | --- | --- | --- |
-| hold at SS and FF, 10 ps uncertainty | +7.4 ps | +10.6 ps, flat +7.6 ps | sign-off slack, flat timing |
-| data transition at most 100 ps | 80.7 ps | 91.5 ps | sign-off electrical |
-| setup with 30 ps uncertainty | +26.7 ps | +60.8 ps, flat +53.6 ps | sign-off slack, flat timing |
+| hold at SS and FF, 10 ps uncertainty | +10.2 ps | +7.4 ps, flat +7.7 ps | sign-off slack, flat timing |
+| data transition at most 100 ps | 83.4 ps | 91.6 ps | sign-off electrical |
+| setup with 30 ps uncertainty | +31.2 ps | +57.2 ps, flat +29.5 ps | sign-off slack, flat timing |
 | logic equal to A0 | proved | proved | sign-off equivalence |
 | clock tree, ports, pins and outline frozen | met | met | sign-off frozen |
-| at most 3% of A0 standard cells moved, SRAMs and tiles in place | 11 moved (0.032%) | 5 moved (0.028%) | ECO-change check |
-| cells added and resized | 610, 327 | 480, 330 | ECO-change check |
+| at most 3% of A0 standard cells moved, SRAMs and tiles in place | 10 moved (0.030%) | 4 moved (0.023%) | ECO-change check |
+| cells added and resized | 505, 298 | 569, 373 | ECO-change check |
 | spare cells unchanged and unused | met | met | spare-change check |
-| hold buffers under 8%, SLVT at most 35% | 2.51%, 2.8% | 0.67%, 6.6% | hold-buffer and SLVT checks |
-| clock insertion and skew, flat | | 509.5 ps, 42.7 ps | clock-tree check |
+| hold buffers under 8%, SLVT at most 35% | 1.93%, 2.4% | 0.61%, 7.8% | hold-buffer and SLVT checks |
+| clock insertion and skew, flat | | 498.6 ps, 41.4 ps | clock-tree check |
 
 Revision B1, the metal-only change of B0 with spare cells. Its figures come
-from the release runs of topaz_tile_b1 and topaz_cluster_b1 on the layouts of
-commit 06d7499 and `make own-checks-b1` on the same bytes (runs/eco-b1-2.rst).
+from the release runs of topaz_tile_b1 and topaz_cluster_b1 and from
+`make own-checks-b1` on the same layouts (runs/fault-2.rst).
 
 | B1 target | tile | cluster | check |
 | --- | --- | --- | --- |
 | function of the patched RTL | proved | proved | sign-off equivalence |
 | no cell added, removed, resized or moved | 0 of each | 0 of each | ECO-change check, sign-off frozen |
 | base layers, ports, pins, pin order, outline, clock tree as B0 | met | met, 3 spare flip-flops as new clock sinks | sign-off frozen, metal-only check |
-| hold at SS and FF, 10 ps uncertainty | +7.4 ps | +10.6 ps, flat +7.6 ps | sign-off slack, flat timing |
-| setup with 30 ps uncertainty | +26.6 ps | +60.8 ps, flat +53.6 ps | sign-off slack, flat timing |
-| data transition at most 100 ps | 85.5 ps at SS | 217.0 ps, four nets over (open) | sign-off electrical |
-| clock transition at most 80 ps | 37.8 ps at TT (limit 60), 53.0 ps at SS | 73.6 ps flat at SS (`spare_g02_dff0`) | sign-off clocks, clock-transition check |
-| clock insertion and skew, flat | | 514.9 ps, 46.9 ps | clock-tree check |
-| spares used | 9 cells in groups 09 and 15 | 30 cells in groups 01, 02 and 07 | spare-cell check |
-| scan chains | 4 of 1,183, unchanged | chain 24 at 442, chain 27 at 441 (inverting) | scan shift check |
+| hold at SS and FF, 10 ps uncertainty | +10.2 ps | +7.4 ps, flat +7.7 ps | sign-off slack, flat timing |
+| setup with 30 ps uncertainty | +31.2 ps | +57.2 ps, flat +29.4 ps | sign-off slack, flat timing |
+| data transition at most 100 ps | 84.7 ps at SS | 196.7 ps, two nets over (open) | sign-off electrical |
+| clock transition at most 80 ps | 41.1 ps at TT (limit 60), 52.1 ps at SS | 58.4 ps flat at SS (`spare_g02_dff0`) | sign-off clocks, clock-transition check |
+| clock insertion and skew, flat | | 498.6 ps, 41.5 ps | clock-tree check |
+| spares used | 9 cells in groups 09, 13 and 15 | 30 cells in groups 01, 02 and 07 | spare-cell check |
+| scan chains | 4, longest 1,184, unchanged | chain 24 at 443, chain 27 at 442 (inverting) | scan shift check |
 | testbench on the patched RTL and both netlists | 12 runs pass on the RTL and both netlists, 133.59 Msample/s; mutants 30 of 30 and 19 of 20 | 12 runs pass on the RTL and both netlists; mutants 28 of 30 and 20 of 20 | sign-off bench, gate simulation and mutants |
 
 ![routed tile with its spare groups](doc/topaz_tile_spares.png)
@@ -245,11 +240,21 @@ Closed:
   reads its own group's window; each has a test in the testbench that fails on
   the RTL of d0085dd and passes now, and all six layouts were built again from
   the mended RTL (runs/fault-1.rst);
-- B1 in the tile within the transition limit on the layout of the mended
-  tile: the change takes each term from the net of its function that its
-  branch loads least for its driver, and topaz_tile_b1 passes the sign-off
-  with the release bars, worst data transition 85.5 ps at SS
-  (runs/eco-b1-2.rst).
+- a stopping tile whose frame the next start of frame cuts short completes
+  that frame as a malformed one (EARLY_SOF, the rest 0) and stops, where it
+  waited for the rest of the frame before: the switch shows the start of
+  frame that a closed sink holds at its source on the tile's `tin_sof` while
+  `tin_valid` is low, with no new pin; the streams run's new case fails at all
+  34 points on the RTL of 544eed4 and passes now, and all six layouts were
+  built again (runs/fault-2.rst);
+- the top's clock trunk held on M6 and M7 in routing, which the trunk record
+  had left open: on the first layout of 6e2544b the router laid 62 um of the
+  line to tile column 0 on M4 and its buffer's input slew was 92.3 ps against
+  80 ps; with the nets held it is 43.1 ps (runs/fault-2.rst);
+- B1 in the tile within the transition limit on the layout of 6e2544b: terms
+  with a single net take the spare group nearest its driver, the others come
+  from the net of their function that the branch loads least for its driver,
+  worst data transition 84.7 ps at SS (runs/fault-2.rst).
 
 Open:
 
@@ -259,7 +264,8 @@ Open:
   over the 10 ps target; on the routed top the latest tile pin reads 0.5 ps
   from flat timing.
   The error follows the router's layers and lengths on each trunk net, and
-  three attempts are recorded (runs/trunk-2.rst);
+  three attempts are recorded (runs/trunk-2.rst); the reading was not measured
+  again since the trunk's nets are held on M6 and M7;
 - the handed-over SDC holds the reference registers that the sign-off's helper
   resolves at SS; at FF its port slacks differ from the project's constraints
   by up to 1.1 ps on the tile and 5.1 ps on the cluster (runs/sdc-1.rst);
@@ -271,21 +277,23 @@ Open:
   control mutants (`topaz_tile_regs.sv` line 224), both with their reasons in
   tb/README.rst; the tile's draw with seed 2 leaves one of 30 and one of 20
   (`topaz_nbr_input.sv` line 44 and `topaz_nbr_window.sv` line 141), with
-  their reasons in the same notes (runs/bench-2.rst);
-- B1 at the cluster: four nets stay over the 100 ps transition limit at SS
-  (217.0, 140.0, 109.3 and 103.8 ps; 40 pins). The event travels 106 um from a BUFx2 in the input
-  slice's spare group, since the spine's groups lie 103 um apart with none
-  between; the decoded IRQ_MASK write has one OR3x1 driver 41 um from the
-  nearest group; the two copies of status address bit 0 that the read bit
-  takes are buffer nets of 22 and 26 pins whose nearest pin lies 28 um from
+  their reasons in the same notes (runs/bench-2.rst); the B1 top's draw on
+  the layouts of 6e2544b also leaves the reset of `input_sof` in the patched
+  `topaz_cluster.sv` stuck at 1, with no better test yet (runs/fault-2.rst);
+- B1 at the cluster: two nets stay over the 100 ps transition limit at SS
+  (196.7 and 167.8 ps; 7 pins). The event travels 112 um from a BUFx2 in the
+  input slice's spare group, since the spine's groups lie 103 um apart with
+  none between, and the decoded IRQ_MASK write has one OR3x1 driver 49 um from
   the nearest group. No spare lies where it could repeat these nets, and a
-  metal-only change sizes no driver. Eight attempts are recorded (runs/eco-b1-1.rst, runs/eco-b1-2.rst)
-  and the item stands in `signoff/pending`;
-- release 1.2 (runs/release-1.2.rst, runs/fault-1.rst, runs/eco-b1-2.rst):
-  on the layouts of the mended RTL `--release` passed on the four A0 and B0
-  configurations and on topaz_tile_b1 in the project's checkout, and
-  topaz_cluster_b1 fails on its pending transition item; no clean
-  `make signoff` of this design has been run;
+  metal-only change sizes no driver. Eight attempts are recorded
+  (runs/eco-b1-1.rst, runs/eco-b1-2.rst), the change was not altered for the
+  layouts of 6e2544b, and the item stands in `signoff/pending`;
+- release 1.2 (runs/release-1.2.rst, runs/fault-2.rst): on the layouts of
+  the RTL of 6e2544b `--release` passed on the four A0 and B0 configurations
+  and on topaz_tile_b1 in the project's checkout; topaz_cluster_b1 fails on
+  its pending transition item, and its run also failed the record's B1
+  synthesis cell count, renewed after it and not run again; no clean `make signoff` of this
+  design has been run;
 - the SRAM views are typical-only, so timing through the SRAMs, power and IR
   drop are estimates;
 - the planned size of about 180,000 placed cells was corrected to 219,000 from

@@ -70,8 +70,14 @@ export CTS_HOLD_MARGIN = 0
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_SL
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-# trunk buffers up to 200 um apart, and each outer line's driver 50 um out from the hub
-export CLOCK_REPEATER_STEP = 200
+# trunk buffers up to 120 um apart on the west edge and along the spine, each outer line's driver
+# 50 um out from the hub and the line beyond it in one stage of up to 200 um; the sign-off's
+# extraction reads the trunk's wire at about 12 ohm per um, and with a step of 200 um the west edge
+# was one stage of 153 um, from the root buffer at the clk pin to the spine, whose slew read 82.8 ps
+# at clock_west_1/A at SS, over the 80 ps clock limit, where the spine's and the lines' stages of
+# 144 um read 68.8 to 71.3 ps; the west edge's plan is 141 um, the legalizer having moved its last
+# buffer 12 um, and 120 um gives both it and the spine a stage more
+export CLOCK_REPEATER_STEP = 120
 export CLOCK_LINE_STEP = 200
 export CLOCK_LINE_OFFSET = 50
 export CLOCK_TREE_DISTANCE = 60

@@ -294,15 +294,20 @@ The insertion budget of 595 ps is split as follows.
 The repeated wire of the 615 um trunk costs about 229 ps, and each of two
 splits and the input stage about 13 ps, which gives 270 to 285 ps and needs the
 290 ps share. Most of a trunk stage's delay is the buffer's own, so the top's
-trunk uses few, long stages. BUFx16f cells at most 200 um apart run on M6 and
-M7 from the pin up the west edge and along the spine to a hub at the middle
-tile column. The hub drives the middle column's tap and, 50 um out on either
-side, a driver of its own for each outer column's line. The tile's own trunk
-from its pin to the clock gates runs on M5 and M6. The ASAP7 width tables hold
-no double width on M5 to M7, so the trunks take the next width they list
-(0.12 um on M5, 0.16 um on M6 and M7) with double spacing. In flat timing the
-trunk of commit b123a95 reaches the tile clock pins at about 241 ps and the
-latest register at 492.6 ps (SS, late, with OCV).
+trunk uses few stages, each as long as the 80 ps clock transition limit allows.
+BUFx16f cells at most 120 um apart run on M6 and M7 from the pin up the west
+edge (two stages) and along the spine (three) to a hub at the middle tile
+column. The hub drives the middle column's tap and, 50 um out on either side,
+a driver of its own for each outer column's line, which reaches its column in
+one stage of about 144 um. The tile's own trunk from its pin to the clock
+gates runs on M5 and M6. The ASAP7 width tables hold no double width on M5 to
+M7, so the trunks take the next width they list (0.12 um on M5, 0.16 um on M6
+and M7) with double spacing. The sign-off's extraction reads the top's trunk
+wire at about 12 ohm per um, two to three times the flow's reading of the same
+wire, and the stage length is set by that reading: a stage of 153 um read
+82.8 ps at SS, and the lines' stages of 144 um read up to 66.4 ps. In flat
+timing the trunk of commit 5459a84 reaches the tile clock pins at 242.7 to
+254.9 ps and the latest register at 528.8 ps (SS, late, with OCV).
 
 Skew is held to 80 ps inside a tile and 100 ps over the cluster in flat timing.
 Because the tile pins may spread by up to 30 ps, the tile is held to 65 ps and

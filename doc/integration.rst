@@ -167,9 +167,10 @@ delay that the cluster's models carry, from the earliest to the latest clock
 sink, as clock tree path arcs of ``clk`` and ``hclk``. The read-back of each
 model prints them at the transition that a BUFx4 driver gives the pin, and
 ``make views`` lists them for both revisions. The figures below are those of
-``make views`` on the layouts of the RTL of 6e2544b (runs/fault-2.rst). They
-carry no on-chip variation, so the flat timing of the same layout, with 5%
-OCV, puts the latest ``clk`` register at SS 30 ps later (498.9 ps).
+``make views`` on the layouts of commit 5459a84, the RTL of 6e2544b with the
+top's clock trunk of runs/trunk-3.rst. They carry no on-chip variation, so the
+flat timing of the same layout, with 5% OCV, puts the latest ``clk`` register
+at SS 32 ps later (528.8 ps).
 
 .. list-table::
    :header-rows: 1
@@ -180,28 +181,28 @@ OCV, puts the latest ``clk`` register at SS 30 ps later (498.9 ps).
      - B0 insertion, ps
    * - ``clk``
      - slow
-     - 365.8 to 468.7
-     - 365.7 to 468.4
+     - 392.7 to 497.0
+     - 392.7 to 496.9
    * - ``clk``
      - typical
-     - 278.5 to 353.5
-     - 278.4 to 353.3
+     - 298.5 to 374.5
+     - 298.5 to 374.5
    * - ``clk``
      - fast
-     - 230.7 to 292.8
-     - 230.7 to 292.7
+     - 247.3 to 310.1
+     - 247.3 to 310.1
    * - ``hclk``
      - slow
-     - 112.4 to 122.5
-     - 112.4 to 122.7
+     - 112.6 to 122.3
+     - 112.7 to 122.5
    * - ``hclk``
      - typical
-     - 89.0 to 97.7
-     - 89.0 to 97.8
+     - 89.1 to 97.5
+     - 89.2 to 97.7
    * - ``hclk``
      - fast
-     - 76.6 to 84.9
-     - 76.6 to 85.0
+     - 76.7 to 84.7
+     - 76.8 to 84.9
 
 Every view is read back once by the program that will consume it, and the log
 of what was read is kept in ``logs/`` beside the views. A read-back that cannot

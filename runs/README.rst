@@ -471,3 +471,14 @@ with ideal clocks. The records below the table give the cause and the fix.
      - 0
      - A0, B0 and topaz_tile_b1 SIGNOFF PASS; topaz_cluster_b1 SIGNOFF FAIL on its pending transition item (two nets, 196.7 ps) and one record row (B1 synthesis cells, renewed)
      - fault-2.rst
+   * - trunk-3
+     - 5459a84, in the checkout
+     - cluster
+     - the top's clock trunk with repeaters at most 120 um apart on the west edge and the spine, the three tops rebuilt; ``--release`` on all six (the tile A0 without it, on the bytes of fault-2)
+     - +31.3, +58.1 (flat +28.8); B0 +31.2, +58.0
+     - 0
+     - +14.8, +14.1 (flat +15.2); B0 +10.2, +9.3 (flat +10.4)
+     - 0
+     - 0
+     - A0, B0 and topaz_tile_b1 SIGNOFF PASS; topaz_cluster_b1 SIGNOFF FAIL on its pending transition item alone (two nets, 204.6 ps); worst clock pin on the sign-off's parasitics 66.4 ps at SS (82.8 ps before)
+     - trunk-3.rst

@@ -13,6 +13,10 @@ here is the one that the clean run built.
 after this clean run, changed the RTL of every revision, so release 1.2 is now
 to be the design of the RTL of 6e2544b and its six layouts. Their release runs
 are in runs/fault-2.rst (four SIGNOFF PASS for A0 and B0, and the B1 runs).
+The top's clock trunk then took a stage more on the west edge and along the
+spine, to meet the 80 ps clock transition limit in the sign-off's extraction
+(commit 5459a84), so the three tops are now the layouts that this commit
+builds, with their release runs in runs/trunk-3.rst; the tiles are unchanged.
 What follows is the record of 55d8fcf. What stood for it:
 
 - the clean build of 55d8fcf, from the RTL to the GDS of all six layouts, every

@@ -25,13 +25,15 @@ layouts are built from it: A0 from the RTL, B0 by its ECO on the A0 databases
 and B1 by its metal-only change on the B0 databases.
 
 Release 1.2 is not complete ([runs/release-1.2.rst](runs/release-1.2.rst)).
-It is to be the design of the RTL of 6e2544b and its six layouts, as the
-commit that lands with runs/fault-2.rst builds them. On these layouts
-`signoff run --release` gave `SIGNOFF PASS` for topaz_tile, topaz_cluster,
-topaz_tile_b0, topaz_cluster_b0 and topaz_tile_b1, and `SIGNOFF FAIL` for
-topaz_cluster_b1 on its pending transition item and one record row, all in the project's checkout
-([runs/fault-2.rst](runs/fault-2.rst)). No clean `make signoff` of this design
-has been run. Once complete, release 1.2 is named by the commit that adds its
+It is to be the design of the RTL of 6e2544b and its six layouts as commit
+5459a84 builds them, whose tops have the clock trunk of
+[runs/trunk-3.rst](runs/trunk-3.rst); the tiles are those of
+[runs/fault-2.rst](runs/fault-2.rst), byte for byte. On these layouts
+`signoff run --release` gave `SIGNOFF PASS` for topaz_tile (runs/fault-2.rst),
+topaz_cluster, topaz_tile_b0, topaz_cluster_b0 and topaz_tile_b1, and
+`SIGNOFF FAIL` for topaz_cluster_b1 on its pending transition item alone, all
+in the project's checkout (runs/trunk-3.rst). No clean `make signoff` of this
+design has been run. Once complete, release 1.2 is named by the commit that adds its
 final record.
 
 Release 1.1 is commit 1b2aa8e: the design of commit be545a0, with legal cells
@@ -55,23 +57,26 @@ headers carry the time of writing.
 ## Targets and results
 
 The figures below come from the release runs of the six configurations on the
-layouts of the RTL of 6e2544b, built in the project's checkout
-([runs/fault-2.rst](runs/fault-2.rst)), and the project's own checks on the
-same layouts (`make own-checks`, `make own-checks-b0`, `make own-checks-b1`).
+layouts of the RTL of 6e2544b that commit 5459a84 builds in the project's
+checkout: the tiles' from [runs/fault-2.rst](runs/fault-2.rst), whose tile
+layouts are the same bytes, and the tops' from
+[runs/trunk-3.rst](runs/trunk-3.rst), with the clock trunk restaged. The
+project's own checks ran on the same layouts (`make own-checks`,
+`make own-checks-b0`, `make own-checks-b1`).
 Flat figures are timing of the routed cluster with each tile's routed netlist
 and parasitics, at SS with 5% OCV unless a corner is named.
 
 | target (specification) | tile | cluster | check |
 | --- | --- | --- | --- |
-| clock 800 MHz at SS, setup with 30 ps uncertainty and 5% OCV | +31.3 ps | +57.2 ps, flat +28.8 ps | sign-off slack, flat timing |
-| hold at SS and FF, 5 ps uncertainty | +14.8 ps | +13.9 ps, flat +15.2 ps | sign-off slack, flat timing |
+| clock 800 MHz at SS, setup with 30 ps uncertainty and 5% OCV | +31.3 ps | +58.1 ps, flat +28.8 ps | sign-off slack, flat timing |
+| hold at SS and FF, 5 ps uncertainty | +14.8 ps | +14.1 ps, flat +15.2 ps | sign-off slack, flat timing |
 | AHB-Lite clock 400 MHz, scan shift 100 MHz, both modes | met | met | sign-off slack |
-| clock insertion: tile 350 ps (270 planned), cluster 595 ps (560 planned) | 263.4 ps | 498.9 ps flat (310.8 ps at FF) | clock-tree check |
-| top's share of the insertion, 290 ps | | 241.8 ps to the latest tile pin | flat clock report |
-| skew: tile 80 ps (65 planned), cluster 100 ps flat | 29.6 ps | 41.5 ps flat | clock-tree check |
-| tile clock pins spread at most 30 ps | | 11.7 ps (SS), 4.1 ps (FF) | clock-tree check |
-| max transition: data 150 ps, clock 80 ps | 130.3 ps, 52.1 ps | 122.5 ps, 55.9 ps flat | sign-off electrical, clock-transition check |
-| hold buffers under 8% of cell area | 1.92% | 0.61% | hold-buffer check |
+| clock insertion: tile 350 ps (270 planned), cluster 595 ps (560 planned) | 263.4 ps | 528.8 ps flat (329.2 ps at FF) | clock-tree check |
+| top's share of the insertion, 290 ps | | 254.9 ps to the latest tile pin | flat clock report |
+| skew: tile 80 ps (65 planned), cluster 100 ps flat | 29.6 ps | 42.0 ps flat | clock-tree check |
+| tile clock pins spread at most 30 ps | | 12.2 ps (SS), 4.4 ps (FF) | clock-tree check |
+| max transition: data 150 ps, clock 80 ps | 130.3 ps, 52.1 ps | 128.7 ps; clock 66.4 ps at SS on the sign-off's parasitics (`clock_column0_1/A`), 56.0 ps flat | sign-off electrical; clock pins read on the sign-off's parasitics (runs/trunk-3.rst); clock-transition check |
+| hold buffers under 8% of cell area | 1.92% | 0.62% | hold-buffer check |
 | SLVT at most 35% of cells | 2.2% | 7.5% | SLVT check |
 | utilization 54% per tile | 53.5% | | utilization check |
 | outline: tile 23,000 um2, cluster 168,000 um2 | 22,785 um2 | 166,177 um2 | sign-off goals |
@@ -79,7 +84,7 @@ and parasitics, at SS with 5% OCV unless a corner is named.
 | layers: tile M1-M6, top M1-M7, power M8-M9 | met | met | sign-off routing, floorplan check |
 | static IR drop: 0.8% tile, 1.7% top (2.5% together) | 0.48% | 1.39% (VDD), 1.46% (VSS) | sign-off IR drop |
 | throughput at least 133 Msample/s | | 133.59 | testbench, workload run |
-| about 180,000 placed cells (plan corrected to 219,000) | 33,336 and 392 spares | 217,435 in all, and 2,576 spares | placed-cell check |
+| about 180,000 placed cells (plan corrected to 219,000) | 33,336 and 392 spares | 217,443 in all, and 2,576 spares | placed-cell check |
 | only cells that the flow allows | none barred (9 clock gates of the RTL) | none barred | barred-cell check |
 | spare cells, about 1% of the cell area | 28 groups, 392 cells, 45.72 um2 (0.98%) | 16 groups, 224 cells, 26.13 um2 (1.07%) | spare-cell check |
 | 42 SRAMs | 7 | 42 | sign-off |
@@ -93,31 +98,33 @@ Revision B0, the hold and transition ECO on the routed A0 databases:
 
 | B0 target | tile | cluster | check |
 | --- | --- | --- | --- |
-| hold at SS and FF, 10 ps uncertainty | +10.2 ps | +7.4 ps, flat +7.7 ps | sign-off slack, flat timing |
-| data transition at most 100 ps | 83.4 ps | 91.6 ps | sign-off electrical |
-| setup with 30 ps uncertainty | +31.2 ps | +57.2 ps, flat +29.5 ps | sign-off slack, flat timing |
+| hold at SS and FF, 10 ps uncertainty | +10.2 ps | +9.3 ps, flat +10.4 ps | sign-off slack, flat timing |
+| data transition at most 100 ps | 83.4 ps | 89.1 ps | sign-off electrical |
+| clock transition at most 80 ps | as A0 | 66.3 ps at SS on the sign-off's parasitics (`clock_column0_1/A`) | clock pins read on the sign-off's parasitics (runs/trunk-3.rst) |
+| setup with 30 ps uncertainty | +31.2 ps | +58.0 ps, flat +27.8 ps | sign-off slack, flat timing |
 | logic equal to A0 | proved | proved | sign-off equivalence |
 | clock tree, ports, pins and outline frozen | met | met | sign-off frozen |
-| at most 3% of A0 standard cells moved, SRAMs and tiles in place | 10 moved (0.030%) | 4 moved (0.023%) | ECO-change check |
-| cells added and resized | 505, 298 | 569, 373 | ECO-change check |
+| at most 3% of A0 standard cells moved, SRAMs and tiles in place | 10 moved (0.030%) | 8 moved (0.045%) | ECO-change check |
+| cells added and resized | 505, 298 | 687, 390 | ECO-change check |
 | spare cells unchanged and unused | met | met | spare-change check |
-| hold buffers under 8%, SLVT at most 35% | 1.93%, 2.4% | 0.61%, 7.8% | hold-buffer and SLVT checks |
-| clock insertion and skew, flat | | 498.6 ps, 41.4 ps | clock-tree check |
+| hold buffers under 8%, SLVT at most 35% | 1.93%, 2.4% | 0.62%, 7.8% | hold-buffer and SLVT checks |
+| clock insertion and skew, flat | | 528.6 ps, 42.0 ps | clock-tree check |
 
 Revision B1, the metal-only change of B0 with spare cells. Its figures come
 from the release runs of topaz_tile_b1 and topaz_cluster_b1 and from
-`make own-checks-b1` on the same layouts (runs/fault-2.rst).
+`make own-checks-b1` on the same layouts (runs/fault-2.rst for the tile,
+runs/trunk-3.rst for the cluster).
 
 | B1 target | tile | cluster | check |
 | --- | --- | --- | --- |
 | function of the patched RTL | proved | proved | sign-off equivalence |
 | no cell added, removed, resized or moved | 0 of each | 0 of each | ECO-change check, sign-off frozen |
 | base layers, ports, pins, pin order, outline, clock tree as B0 | met | met, 3 spare flip-flops as new clock sinks | sign-off frozen, metal-only check |
-| hold at SS and FF, 10 ps uncertainty | +10.2 ps | +7.4 ps, flat +7.7 ps | sign-off slack, flat timing |
-| setup with 30 ps uncertainty | +31.2 ps | +57.2 ps, flat +29.4 ps | sign-off slack, flat timing |
-| data transition at most 100 ps | 84.7 ps at SS | 196.7 ps, two nets over (open) | sign-off electrical |
-| clock transition at most 80 ps | 41.1 ps at TT (limit 60), 52.1 ps at SS | 58.4 ps flat at SS (`spare_g02_dff0`) | sign-off clocks, clock-transition check |
-| clock insertion and skew, flat | | 498.6 ps, 41.5 ps | clock-tree check |
+| hold at SS and FF, 10 ps uncertainty | +10.2 ps | +9.2 ps, flat +10.4 ps | sign-off slack, flat timing |
+| setup with 30 ps uncertainty | +31.2 ps | +58.0 ps, flat +27.9 ps | sign-off slack, flat timing |
+| data transition at most 100 ps | 84.7 ps at SS | 204.6 ps, two nets over (open) | sign-off electrical |
+| clock transition at most 80 ps | 41.1 ps at TT (limit 60), 52.1 ps at SS | 66.5 ps at SS on the sign-off's parasitics (`clock_column0_1/A`), 58.3 ps flat (`spare_g02_dff0`) | sign-off clocks, clock pins read on the sign-off's parasitics (runs/trunk-3.rst), clock-transition check |
+| clock insertion and skew, flat | | 528.7 ps, 42.1 ps | clock-tree check |
 | spares used | 9 cells in groups 09, 13 and 15 | 30 cells in groups 01, 02 and 07 | spare-cell check |
 | scan chains | 4, longest 1,184, unchanged | chain 24 at 443, chain 27 at 442 (inverting) | scan shift check |
 | testbench on the patched RTL and both netlists | 12 runs pass on the RTL and both netlists, 133.59 Msample/s; mutants 30 of 30 and 19 of 20 | 12 runs pass on the RTL and both netlists; mutants 28 of 30 and 20 of 20 | sign-off bench, gate simulation and mutants |
@@ -254,10 +261,25 @@ Closed:
 - B1 in the tile within the transition limit on the layout of 6e2544b: terms
   with a single net take the spare group nearest its driver, the others come
   from the net of their function that the branch loads least for its driver,
-  worst data transition 84.7 ps at SS (runs/fault-2.rst).
+  worst data transition 84.7 ps at SS (runs/fault-2.rst);
+- the top's clock trunk within the 80 ps clock transition limit on the
+  sign-off's parasitics: the sign-off's extraction reads the trunk's wire at
+  about 12 ohm per um, and the west edge's single stage of 153 um read 82.8 ps
+  at `clock_west_1/A` at SS (83.5 ps at B0); with repeaters at most 120 um
+  apart up the west edge and along the spine the worst clock pin reads
+  66.4 ps at A0, 66.3 ps at B0 and 66.5 ps at B1, for 30 ps more flat
+  insertion (528.8 ps) (runs/trunk-3.rst).
 
 Open:
 
+- the project's clock-transition check reads the flow's extraction, which
+  gives the trunk's 0.16 um wire about a third of the resistance that the
+  sign-off's extraction gives it: it passed at 55.9 ps where the sign-off's
+  parasitics read 82.8 ps, and it still reads the flow's. The sign-off's
+  electrical check holds clock pins to the SDC's limit for all pins, not to
+  its clock-path limit of 80 ps. The clock pins' reading on the sign-off's
+  parasitics in runs/trunk-3.rst was made by hand with the timer and is no
+  make target;
 - the flow's reading of the cluster's clock trunk before routing, which the
   top's clock balancing and its repairs after the tree use, is up to 15.9 ps
   late against flat timing with the trunk model (25.9 ps early without it),
@@ -265,7 +287,8 @@ Open:
   from flat timing.
   The error follows the router's layers and lengths on each trunk net, and
   three attempts are recorded (runs/trunk-2.rst); the reading was not measured
-  again since the trunk's nets are held on M6 and M7;
+  again since the trunk's nets are held on M6 and M7, nor since the trunk
+  took two more stages (runs/trunk-3.rst);
 - the handed-over SDC holds the reference registers that the sign-off's helper
   resolves at SS; at FF its port slacks differ from the project's constraints
   by up to 1.1 ps on the tile and 5.1 ps on the cluster (runs/sdc-1.rst);
@@ -281,19 +304,19 @@ Open:
   the layouts of 6e2544b also leaves the reset of `input_sof` in the patched
   `topaz_cluster.sv` stuck at 1, with no better test yet (runs/fault-2.rst);
 - B1 at the cluster: two nets stay over the 100 ps transition limit at SS
-  (196.7 and 167.8 ps; 7 pins). The event travels 112 um from a BUFx2 in the
+  (204.6 and 127.7 ps on the layouts of 5459a84; 7 pins). The event travels 112 um from a BUFx2 in the
   input slice's spare group, since the spine's groups lie 103 um apart with
   none between, and the decoded IRQ_MASK write has one OR3x1 driver 49 um from
   the nearest group. No spare lies where it could repeat these nets, and a
   metal-only change sizes no driver. Eight attempts are recorded
   (runs/eco-b1-1.rst, runs/eco-b1-2.rst), the change was not altered for the
-  layouts of 6e2544b, and the item stands in `signoff/pending`;
-- release 1.2 (runs/release-1.2.rst, runs/fault-2.rst): on the layouts of
-  the RTL of 6e2544b `--release` passed on the four A0 and B0 configurations
-  and on topaz_tile_b1 in the project's checkout; topaz_cluster_b1 fails on
-  its pending transition item, and its run also failed the record's B1
-  synthesis cell count, renewed after it and not run again; no clean `make signoff` of this
-  design has been run;
+  layouts of 6e2544b or 5459a84, and the item stands in `signoff/pending`;
+- release 1.2 (runs/release-1.2.rst, runs/fault-2.rst, runs/trunk-3.rst): on
+  the layouts of 5459a84 `--release` passed on the four A0 and B0
+  configurations and on topaz_tile_b1 in the project's checkout (topaz_tile on
+  the same tile bytes in runs/fault-2.rst); topaz_cluster_b1 fails on its
+  pending transition item alone; no clean `make signoff` of this design has
+  been run;
 - the SRAM views are typical-only, so timing through the SRAMs, power and IR
   drop are estimates;
 - the planned size of about 180,000 placed cells was corrected to 219,000 from

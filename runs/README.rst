@@ -474,7 +474,7 @@ with ideal clocks. The records below the table give the cause and the fix.
    * - trunk-3
      - 5459a84, in the checkout
      - cluster
-     - the top's clock trunk with repeaters at most 120 um apart on the west edge and the spine, the three tops rebuilt; ``--release`` on all six (the tile A0 without it, on the bytes of fault-2)
+     - the top's clock trunk with repeaters at most 120 um apart on the west edge and the spine, the three tops rebuilt; ``--release`` on all six
      - +31.3, +58.1 (flat +28.8); B0 +31.2, +58.0
      - 0
      - +14.8, +14.1 (flat +15.2); B0 +10.2, +9.3 (flat +10.4)

@@ -1,9 +1,10 @@
 Clock transition on the cluster's trunk in the sign-off's extraction
 ===================================================================
 
-On the layouts of commit 9d2812c the first pin of the top's clock trunk was
-over the SDC's clock transition limit (``set_max_transition -clock_path 80``
-on ``clk`` and ``hclk``) at topaz_cluster and topaz_cluster_b0, in both modes:
+On the layouts of commit 9d2812c the input of the top's first clock repeater
+after the root buffer was over the SDC's clock transition limit
+(``set_max_transition -clock_path 80`` on ``clk`` and ``hclk``) at
+topaz_cluster and topaz_cluster_b0, in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +26,9 @@ The sign-off's ``electrical`` check passed on these layouts: it holds the
 pins to the SDC's limit for all pins (150 ps at A0, 100 ps at B0), and its
 timer's report of the slew limits does not apply the clock-path limit. Its
 reports named ``clock_west_1/A`` as the worst pin at FF (79.88 ps against
-150 ps). The project's clock-transition check passed at 55.9 ps, because it
-reads the flow's extraction (see Cause). This record gives the cause, the
-change and the runs on the new layouts.
+150 ps). The project's clock-transition check passed at 55.9 ps
+(runs/fault-2.rst), because it reads the flow's extraction (see Cause). This
+record gives the cause, the change and the runs on the new layouts.
 
 Reading
 -------
@@ -110,12 +111,13 @@ wire; the sign-off's does not. On the new A0 layout (commit 5459a84):
      - 1,941 ohm, 19.3 fF
 
 The sign-off's extraction, as the script in its log folder shows, is
-OpenROAD's on the DEF with the kit's rules, with its own via cut resistances. It reads the trunk at two to three
-times the flow's resistance and 0.6 of its capacitance, about 12 ohm per um,
-which is what a wire of the layer's own width gives. With stages of up to
-200 um (``CLOCK_REPEATER_STEP``), chosen on the flow's reading, the west
-edge was one stage, and at 12 ohm per um it was the slowest edge of the
-trunk. The cause of the extraction's difference inside OpenROAD was not
+OpenROAD's on the DEF with the kit's rules, with its own via cut resistances.
+It reads the trunk at two to three times the flow's resistance and 0.6 of its
+capacitance, 12 to 16 ohm per um of distance between the pins, vias included,
+near the platform's 11.9 ohm per um for M6 at the layer's own width. With
+stages of up to 200 um (``CLOCK_REPEATER_STEP``), chosen on the flow's
+reading, the west edge was one stage, and on the sign-off's reading it was the
+slowest stage of the trunk. The cause of the extraction's difference inside OpenROAD was not
 traced further.
 
 Change
@@ -142,10 +144,10 @@ trunk has 14 buffers (12 before):
      - unchanged
 
 The lines stay at one stage of 144 um; the one to column 0 now reads 66.4 ps
-at SS (68.9 ps before), 13.6 ps under the limit. The
-top's flow, the B0 ECO and the B1 change were run again by ``make layout eco
-eco-b1`` (8 threads a stage); the tiles are unchanged (same DEF and GDS
-digests as runs/fault-2.rst).
+at SS (68.9 ps before), 13.6 ps under the limit. The top's flow, the B0 ECO
+and the B1 change were run again by ``make layout eco eco-b1`` (8 threads a
+stage); the tiles are unchanged (same DEF and GDS digests as
+runs/fault-2.rst).
 
 Worst pins of the clock network on the sign-off's parasitics of the new
 layouts, read as above from ``signoff run --only electrical`` of each top,
@@ -211,8 +213,8 @@ timing with both levels' routed netlists and the flow's parasitics, SS with
      - 0 ps
 
 The B0 ECO on the new A0 top added 687 cells, resized 390 and moved 8
-(0.045%), against 569, 373 and 4 on the layout of 9d2812c; the B1 change is
-the same as before, with its two nets over 100 ps now at 204.6 ps (the event
+(0.045%), against 569, 373 and 4 on the layout of 9d2812c. The B1 change
+takes the same 30 spares of groups 01, 02 and 07, with its two nets over 100 ps now at 204.6 ps (the event
 net) and 127.7 ps (the decoded IRQ_MASK write), 7 pins at SS, against 196.7
 and 167.8 ps. The pending row of topaz_cluster_b1 gives these figures.
 
@@ -222,8 +224,8 @@ Sign-off
 ``signoff run signoff/NAME.toml --release -j 8`` ran in the checkout, one
 configuration at a time, the tile of each revision before its top. The tiles
 are the bytes of runs/fault-2.rst; their runs here give the tops their tile
-reports. topaz_tile ran without ``--release``, since its release run of
-runs/fault-2.rst is on the same bytes:
+reports. topaz_tile ran first without ``--release`` and, after the tops, with
+it (the line below is the release run, with the same figures):
 
 ::
 
@@ -236,8 +238,8 @@ runs/fault-2.rst is on the same bytes:
 
 topaz_cluster_b1 failed on ``electrical`` alone, its pending item, which the
 release bars count as a failure; its ``--only electrical`` run without
-``--release`` above listed the same item as open. Its ``record`` passed, with the B1 synthesis at 11,918 cells as
-renewed in runs/fault-2.rst. Its mutant draw left the two survivors of
+``--release`` above listed the same item as open. Its ``record`` passed, with
+the B1 synthesis at 11,918 cells as renewed in runs/fault-2.rst. Its mutant draw left the two survivors of
 runs/fault-2.rst: the synchronizer stage of ``topaz_sync2.sv`` and
 ``u_clk_reset.rst_n[0]`` stuck at 1 at the reset of ``input_sof`` in the
 patched ``topaz_cluster.sv`` (tb/README.rst).
@@ -339,3 +341,5 @@ Not run or not checked
 - The lines to the outer columns keep one stage of 144 um, at 66.4 ps on the
   sign-off's parasitics, 13.6 ps under the limit.
 - No clean ``make signoff`` was run; every run above is in the checkout.
+- ``.ci/run`` passed in a fresh clone of bb529e0 with an empty ``HOME``
+  (13 minutes); the commits after it change this record and the README only.

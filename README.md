@@ -29,8 +29,8 @@ It is to be the design of the RTL of 6e2544b and its six layouts as commit
 5459a84 builds them, whose tops have the clock trunk of
 [runs/trunk-3.rst](runs/trunk-3.rst); the tiles are those of
 [runs/fault-2.rst](runs/fault-2.rst), byte for byte. On these layouts
-`signoff run --release` gave `SIGNOFF PASS` for topaz_tile (runs/fault-2.rst),
-topaz_cluster, topaz_tile_b0, topaz_cluster_b0 and topaz_tile_b1, and
+`signoff run --release` gave `SIGNOFF PASS` for topaz_tile, topaz_cluster,
+topaz_tile_b0, topaz_cluster_b0 and topaz_tile_b1, and
 `SIGNOFF FAIL` for topaz_cluster_b1 on its pending transition item alone, all
 in the project's checkout (runs/trunk-3.rst). No clean `make signoff` of this
 design has been run. Once complete, release 1.2 is named by the commit that adds its
@@ -313,10 +313,9 @@ Open:
   layouts of 6e2544b or 5459a84, and the item stands in `signoff/pending`;
 - release 1.2 (runs/release-1.2.rst, runs/fault-2.rst, runs/trunk-3.rst): on
   the layouts of 5459a84 `--release` passed on the four A0 and B0
-  configurations and on topaz_tile_b1 in the project's checkout (topaz_tile on
-  the same tile bytes in runs/fault-2.rst); topaz_cluster_b1 fails on its
-  pending transition item alone; no clean `make signoff` of this design has
-  been run;
+  configurations and on topaz_tile_b1 in the project's checkout;
+  topaz_cluster_b1 fails on its pending transition item alone; no clean
+  `make signoff` of this design has been run;
 - the SRAM views are typical-only, so timing through the SRAMs, power and IR
   drop are estimates;
 - the planned size of about 180,000 placed cells was corrected to 219,000 from

@@ -1,5 +1,5 @@
 Clock transition on the cluster's trunk in the sign-off's extraction
-===================================================================
+====================================================================
 
 On the layouts of commit 9d2812c the input of the top's first clock repeater
 after the root buffer was over the SDC's clock transition limit

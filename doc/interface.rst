@@ -571,12 +571,12 @@ without TUSER that follows the last frame of a stopping tile, which only a
 malformed input sends, is taken before the tile stops, counted in COUNT[t][0]
 and dropped with NO_SOF, if it is one of the first two samples that leave the
 tile's sink slice once ENABLE is cleared in the tile, the frame's own samples
-included. One that reaches the tile in the cycle in which it stops is counted
-then, and dropped with NO_SOF when the tile runs again. Later ones wait in the
-sink slice, up to two of them and already delivered to the other tiles of a
-fork, and then at the source. When the tile runs again, it counts them in
-COUNT[t][0] and drops them as a missing start of frame ("Malformed frames"),
-with no NO_SOF for the rest of a long last line.
+included. One that reaches the tile in the cycle in which it stops, or in the
+next cycle, is counted then, and dropped with NO_SOF when the tile runs again.
+Later ones wait in the sink slice, up to two of them and already delivered to
+the other tiles of a fork, and then at the source. When the tile runs again, it
+counts them in COUNT[t][0] and drops them as a missing start of frame
+("Malformed frames"), with no NO_SOF for the rest of a long last line.
 
 In revision B1, STATUS bit 1 (WAITING) tells a running tile that waits for input
 from one that is busy. WAITING is 1 while the tile runs (ENABLE = 1, STOPPED = 0
